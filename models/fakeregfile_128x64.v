@@ -1,0 +1,31 @@
+// ----------------------------------------------------------------------------
+// fakeregfile_128x64.v -- simulation model of the 128x64 two-port macro
+// ----------------------------------------------------------------------------
+
+// A read of the address being written in the same cycle returns the old word.
+// The output holds between reads. The bit mask is taken as all ones.
+module fakeregfile_128x64 (
+  input  wire         rclk,
+  input  wire         ren_in,
+  input  wire [6:0]   raddr_in,
+  output reg  [63:0]  rdata_out,
+  input  wire         wclk,
+  input  wire         wen_in,
+  input  wire [6:0]   waddr_in,
+  input  wire [63:0]  wdata_in,
+  input  wire [63:0]  wmask_in
+);
+
+  reg [63:0] mem [0:127];
+
+  always @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= mem[raddr_in];
+  end
+
+  always @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= wdata_in;
+  end
+
+endmodule
