@@ -1,0 +1,692 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst -- Bafoussam-ASD decoder specification
+.. ----------------------------------------------------------------------------
+
+==============================
+Bafoussam-ASD specification
+==============================
+
+1 Design
+========
+
+Bafoussam-ASD is a second-pass algebraic soft-decision decoder for the RS(544,514) code over
+GF(2^10). It receives the codewords that a lane's hard-decision decoder has flagged, each symbol
+with a second choice and a 6-bit reliability, and it returns one corrected codeword or a failure
+record. The 514 most reliable positions are re-encoded into a codeword by erasure decoding, and
+Koetter interpolation with list size 3 then runs over the points at the 30 least reliable positions
+(LRPs) only. The factorization expands each root of the interpolated polynomial as a power series
+in 1/x, so that candidates with errors among the reliable positions are found as well. The
+candidates are scored against the received reliabilities and the best one is sent.
+
+The design is implemented in ASAP7 at 830 MHz. The main figures are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30
+
+   * - Parameter
+     - Value
+   * - Code
+     - RS(544,514), t = 15
+   * - Field
+     - GF(2^10), p(x) = x^10 + x^3 + 1
+   * - Least reliable positions
+     - 30
+   * - List size
+     - 3 (four interpolation banks)
+   * - Cost budget, default and largest
+     - 160 constraints
+   * - Largest multiplicity, default and largest
+     - 3
+   * - Series depth
+     - 30 terms
+   * - Errors at reliable positions, largest
+     - 15
+   * - Coefficient lanes (LANES)
+     - 16 (12 to 18 allowed)
+   * - Core clock
+     - 830 MHz
+   * - Throughput
+     - at most 4,096 cycles per codeword
+
+2 Code and field
+================
+
+2.1 Field
+---------
+
+Elements are 10-bit vectors in which bit k is the coefficient of alpha^k. The primitive element is
+alpha = 0x002, and p(x) = x^10 + x^3 + 1 (0x409) reduces products. The reference model multiplies
+with log and antilog tables of 1,023 entries.
+
+2.2 Code
+--------
+
+The generator is g(x) = (x - alpha^0)(x - alpha^1) ... (x - alpha^29). A codeword
+c(x) = c_0 + c_1 x + ... + c_543 x^543 is systematic, with the message in c_543 to c_30 and the
+parity in c_29 to c_0. The syndromes are S_j = r(alpha^j) for j = 0 to 29. Position i has the
+locator X_i = alpha^i.
+
+2.3 Symbol stream
+-----------------
+
+Four symbols arrive in each 104-bit beat, and a codeword takes 136 beats. The first symbol of the
+stream is c_543. Symbol s (0 to 3) of beat b (0 to 135) has the stream index k = 4b + s and the
+position i = 543 - k. The fields of a symbol are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Field
+     - Bits of sym_data
+     - Meaning
+   * - Hard decision
+     - [26s+9:26s]
+     - h_i
+   * - Second choice
+     - [26s+19:26s+10]
+     - y2_i
+   * - Reliability
+     - [26s+25:26s+20]
+     - rel_i, 0 to 63, larger means a more trustworthy hard decision
+
+2.4 Codeword stream and status
+------------------------------
+
+A decoded codeword leaves as 136 beats of 48 bits. cw_data[10s+9:10s] carries the corrected symbol
+of stream index 4b + s, cw_data[47:40] carries the status byte on every beat, and cw_last is
+asserted on beat 135. A failure leaves as a single beat with cw_last asserted and
+cw_data[39:0] = 0. The status byte is defined in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Name
+     - Value
+   * - [0]
+     - failure
+     - 1 when no candidate survived, or on a framing error
+   * - [1]
+     - framing error
+     - 1 for a short or long frame
+   * - [3:2]
+     - candidates
+     - number of candidates that passed the checks of section 3.8 (0 to 3)
+   * - [7:4]
+     - reliable corrections
+     - number of corrected reliable positions of the chosen candidate (0 to 15)
+
+A failure without framing error has the status 8'h01. A framing error has the status 8'h03.
+
+3 Decoding algorithm
+====================
+
+The steps below are those of the reference model (model/asd.py). The RTL must give the same
+output beats for every input. Arrays are indexed by position i, and h, y2 and rel are the hard
+word, the second choices and the reliabilities. Addition is exclusive or, so signs are omitted.
+
+3.1 Configuration
+-----------------
+
+Each codeword is decoded with the CONFIG value that the core held at the frame's first beat. The
+register fields are mapped to effective values as in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 55
+
+   * - Bits
+     - Field
+     - Effective value
+   * - [7:0]
+     - cost budget B
+     - 0 acts as 1, values above 160 act as 160, default 160
+   * - [9:8]
+     - largest multiplicity M
+     - 0 acts as 1, default 3
+   * - [12]
+     - second choice enable
+     - default 1
+
+The default CONFIG value is 32'h0000_13A0.
+
+3.2 LRP selection
+-----------------
+
+The 30 positions with the smallest key (rel_i, k) are the LRPs, where k is the stream index, so a
+tie in reliability goes to the symbol that arrived first. LRP rank 0 to 29 follows the key order.
+The other 514 positions form the reliable set R.
+
+3.3 Syndromes and re-encoding
+-----------------------------
+
+The syndromes S_0 to S_29 of the hard word h are computed, with S(x) = S_0 + S_1 x + ... +
+S_29 x^29. The LRP polynomials are::
+
+   Gamma(x)  = prod over LRPs j of (1 + X_j x)
+   P(x)      = prod over LRPs j of (x + X_j)
+   Omega(x)  = S(x) Gamma(x) mod x^30
+   P'(X_i)   = prod over LRPs j != i of (X_i + X_j)
+
+Each LRP i then gets three values, none of which needs a division except the last::
+
+   z_hard_i   = X_i^29 Omega(X_i^-1) = Omega_29 + Omega_28 X_i + ... + Omega_0 X_i^29
+   z_second_i = (y2_i + h_i) P'(X_i) + z_hard_i
+   inv_p_i    = 1 / P'(X_i)
+
+The re-encoded codeword psi equals h on R and psi_i = h_i + z_hard_i inv_p_i at each LRP. The
+transformed coordinate of a word c at LRP i is z_i = (c_i + psi_i) P'(X_i), so the hard point has
+z_hard_i and the second point z_second_i.
+
+3.4 Form of a candidate
+-----------------------
+
+Every codeword of the shortened code can be written c_i = v_i f(X_i) with deg f < 514 and the
+column multipliers v_i = 1 / prod over l != i of (X_i + X_l), where l runs over all 544
+positions. A codeword c that differs from psi at the e positions E of R therefore has, at
+every LRP i::
+
+   z_i = w(X_i) / Lambda(X_i),   Lambda(x) = prod over E of (x + X_l),   deg w < e
+
+The candidate psi itself is z = 0. In the variable t = 1/x the same function is the power series
+``z(t) = t W(t) / L(t)`` with L(t) = t^e Lambda(1/t) = prod over E of (1 + X_l t), L(0) = 1, and
+W(t) = t^(e-1) w(1/t) of degree below e. Its constant term is zero.
+
+3.5 Multiplicity assignment
+---------------------------
+
+Each LRP gives two points. The hard point has x = X_i, z = z_hard_i and the weight
+pi = 64 + rel_i. The second point has z = z_second_i and pi = 64 - rel_i, or pi = 0 when
+y2_i = h_i or when the second choice is disabled. Raising a point from multiplicity m to m + 1
+costs m + 1 and has the key pi x {6, 3, 2}[m]. The total cost is the sum of m(m+1)/2 over the 60
+points.
+
+All 180 increments (30 ranks, two points, three levels) are visited once, in order of key
+descending. Ties go to the lower LRP rank, then to the hard point. An increment with key 0 ends the
+visit. A visited increment of a point that is not closed and whose multiplicity is below M is
+taken when the total cost stays at or below B. Otherwise that point is closed and none of its later
+increments is taken. The results m_hard_i and m_second_i lie between 0 and 3.
+
+3.6 Interpolation
+-----------------
+
+Bank j holds g_j(x, z) = q_{j,0}(x) + q_{j,1}(x) z + q_{j,2}(x) z^2 + q_{j,3}(x) z^3, initially
+z^j with the weighted degree wdeg_j = -j. The monomial x^a z^b has the weighted degree a - b, and
+ties are ordered by z-degree with the lower first. The leading z-degree of g_j stays j, so the
+order of a bank is the pair (wdeg_j, j).
+
+The constraints are taken by LRP rank 0 to 29. Within a rank the hard point comes before the
+second point, and a point of multiplicity m gives the Hasse derivative pairs (r, s) with r = 0 to
+m - 1 in the outer loop and s = 0 to m - 1 - r in the inner loop. The number of constraints equals
+the total cost. For each constraint at the point (x_i, z_i)::
+
+   Delta_j = sum over a, b of q_{j,b,a} C(a,r) C(b,s) x_i^a z_i^(b-s)
+
+The binomials are taken mod 2, so C(a,r) is 1 exactly when a AND r = r, and 0^0 = 1. This is the
+Hasse derivative D_(r,s) g_j at (x_i, z_i) multiplied by x_i^r. Any nonzero factor common to the
+four banks can be used in the same way. If every Delta_j is zero the
+banks keep their polynomials. Otherwise the pivot p is the bank of least order among those with
+Delta_j != 0. Every other bank with Delta_j != 0 becomes Delta_p g_j + Delta_j g_p, the pivot
+becomes (x + x_i) g_p, and wdeg_p increases by one. A bank with Delta_j = 0 can be multiplied by
+Delta_p as well, which changes it only by a nonzero scale (the model leaves it unchanged). After
+the last constraint, Q is the g_j of least order.
+
+The coefficients are held as listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Placement
+   * - z-degree b of a bank
+     - rows 8b to 8b + 7
+   * - row r' within the region
+     - x-degrees LANES r' to LANES r' + LANES - 1, lane l at row bits [10l+9:10l]
+   * - row of 184 bits
+     - four 46-bit macros, macro m holds row bits [46m+45:46m]
+   * - largest x-degree
+     - 8 LANES - 1, a larger one is an overflow (never reached, section 4.2)
+
+3.7 Factorization
+-----------------
+
+With D the largest x-degree in Q, the reversed polynomial is Qt(t, z) = t^D Q(1/t, z). Its power
+series roots z(t) = a_1 t + a_2 t^2 + ... + a_30 t^30 are found by Roth-Ruckenstein. The
+constant term a_0 must be zero (section 3.4), so the search stops with no candidate when
+Qt(0, 0) != 0, and otherwise starts from Q_1 = <<Qt(t, t z)>>, where <<.>> divides by the
+largest power of t that divides every coefficient. At level k (1 to 30) the distinct roots gamma
+of Q_k(0, z) are explored in ascending numeric order, depth first. Each root sets a_k = gamma and,
+below level 30, gives Q_(k+1) = <<Q_k(t, t z + gamma)>>. A path ends when Q_k(0, z) has no root or
+when a_30 is set. At most three paths reach level 30, because the z-degree of Q_(k+1)(0, z) is at
+most the multiplicity of its root gamma.
+
+The roots of Q_k(0, z) = c_0 + c_1 z + c_2 z^2 + c_3 z^3 can be found directly in every case that
+a repeated root produces. With v the lowest index of a nonzero coefficient, the root 0 is present
+when v > 0, and the rest c_v + ... + c_d z^(d-v) is solved as follows:
+
+* degree 1: the root c_v / c_(v+1)
+* degree 2 with c_(v+1) = 0: the double root sqrt(c_v / c_(v+2))
+* degree 3 that is c_3 (z + gamma)^3, with gamma = c_2 / c_3: the triple root gamma
+* any other rest of degree 2 or 3: a search over the 1,024 field elements.
+
+Any method that finds the same distinct roots gives the same candidates. With these direct forms,
+a codeword needs at most two searches, because only one node of each level has a z-degree of 2 or
+more, and a search node either branches or leaves only simple roots below it.
+
+3.8 Candidates
+--------------
+
+Each series a_1 to a_30 is turned into a candidate by the following steps. A series that fails a
+step is rejected and sends nothing.
+
+1. Berlekamp-Massey on a_1 to a_30 gives the connection polynomial L(t), L(0) = 1, and its length
+   e. The series is rejected when e > 15.
+2. W(t) = (A(t) L(t) / t) mod t^e with A(t) = a_1 t + ... + a_30 t^30. Its coefficient n - 1 is
+   the sum over j = 0 to n - 1 of L_j a_(n-j), for n = 1 to e.
+3. A Chien search over all 544 positions finds the positions with L(X_i^-1) = 0. The series is
+   rejected unless exactly e such positions are found and none of them is an LRP.
+4. The error value at each root position i is
+   ``v_i = X_i W(X_i^-1) / (L'(X_i^-1) P(X_i))``, which is never zero.
+5. The value at each LRP i is ``z_cand_i = X_i^-1 W(X_i^-1) / L(X_i^-1)``.
+
+The all-zero series gives e = 0, no corrections and z_cand = 0, which is the candidate psi.
+
+3.9 Scoring and output
+----------------------
+
+The candidate symbol at a root position i of R is h_i + v_i, and at the other positions of R it is
+h_i. At LRP i it is h_i when z_cand_i = z_hard_i, y2_i when z_cand_i = z_second_i, and otherwise
+h_i + (z_hard_i + z_cand_i) inv_p_i. Every position where the candidate differs from h adds rel_i
+to its cost when the candidate symbol equals y2_i, and 64 otherwise. The scoring uses y2 even when
+the second choice is disabled. The candidate of least cost is sent, and a tie goes to the earlier
+candidate. Every candidate built this way is a codeword. When no candidate is left, a failure
+record is sent.
+
+3.10 Framing
+------------
+
+A frame closes at sym_last or at its 136th beat, whichever comes first. sym_last on beat 136 gives
+a good frame. sym_last on an earlier beat gives a short frame. A frame whose 136th beat has no
+sym_last is a long frame, and the beats that follow are dropped up to and including the next
+sym_last. A short or long frame is answered by one failure beat with the status 8'h03, in order
+with the other codewords. Note that after a missing sym_last the next frame is dropped whole,
+because its own sym_last ends the drop.
+
+4 Worst-case bounds
+===================
+
+4.1 Constraints
+---------------
+
+The number of constraints equals the total cost, so it is at most B = 160. Each LRP point gives at
+most m(m+1)/2 = 6 of them.
+
+4.2 x-degree
+------------
+
+After any constraint the banks form a Groebner basis of the polynomials that meet the constraints
+so far, and g_j has the least leading monomial x^(d_j) z^j of that module. The polynomial
+z^j times the product over LRPs of (x + X_i)^(mu_i), with mu_i = max(m_hard_i, m_second_i), meets
+every constraint, so d_j is at most the sum of mu_i. Within the budget of 160 that sum is at most
+83 (23 LRPs at multiplicity 3 and seven at 2). Because every other monomial of g_j is smaller than
+its leading one, the x-degree of q_{j,b} is at most d_j - j + b, and at most d_j - j + b - 1 for
+b > j. Every z-component therefore stays at or below x-degree 85, against the region limit
+8 LANES - 1 given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - LANES
+     - Region limit
+     - Bound
+     - Largest seen
+   * - 12
+     - 95
+     - 85
+     - 62
+   * - 16
+     - 127
+     - 85
+     - 62
+   * - 18
+     - 143
+     - 85
+     - 62
+
+The largest x-degree seen is that of the survey run ``python3 model/survey.py --words 100`` (305
+words). The largest in the test cases is 57 (workload).
+
+4.3 Interpolation cycles
+------------------------
+
+A constraint costs T + G - 1 + D cycles with the turnaround T = 6 and the tail D = 3. G is the
+number of rows, in the union over the four banks, that hold a nonzero coefficient before or after
+that constraint's update. The interpolation time is the sum over the constraints. In every word of
+the survey the occupied rows of each z-degree were contiguous from row 0, so counting rows up to
+the highest occupied one gives the same figures.
+
+A bound follows from section 4.2. After k constraints every d_j is at most min(k, 83), so a bank's
+z-degree b reaches x-degree min(k, 83) + b at most. The bound and the largest figures of the
+survey run ``python3 model/survey.py --words 100`` are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 20 25
+
+   * - LANES
+     - Largest G seen
+     - Largest cycles seen
+     - Bound
+     - Rows per region needed
+   * - 12
+     - 22
+     - 3,142
+     - 5,049
+     - 8
+   * - 16
+     - 16
+     - 2,772
+     - 4,210
+     - 6
+   * - 18
+     - 16
+     - 2,656
+     - 3,800
+     - 5
+
+Every word seen stays within the interpolation budget of 3,400 cycles at 16 lanes, but the bound
+does not. The bound is reached only when one bank takes nearly all of the module's degree, which
+was not seen, so the throughput of section 1 is a measured figure and not a guaranteed one. In the
+test cases the decodable flagged words take 2,503 to 2,694 cycles at 16 lanes, and the words
+beyond reach take 2,452.
+
+4.4 Series depth
+----------------
+
+The series z(t) = t W(t) / L(t) of a candidate with e errors at reliable positions satisfies the
+recurrence of L(t) for every coefficient beyond degree e. Berlekamp-Massey returns the unique
+shortest recurrence of a sequence generated by a recurrence of length e once it has 2e terms, so
+30 terms determine L and W for every e up to 15. A series of 30 terms that is not of this form
+fails the length check or the Chien check of section 3.8 unless it happens to describe another
+codeword, which is then a valid candidate.
+
+Only a bounded part of Qt reaches a_30. When gamma is a root of multiplicity mu of Q_k(0, z), the
+division of Q_k(t, t z + gamma) is by t^r with 1 <= r <= mu, and a simple root gives r = 1 and a
+linear Q_(k+1)(0, z). The shift at level 0 is D minus the weighted degree of Q, at most 3. The
+t-coefficients of Q_k above degree s_30 - s_k (with s_k the total shift up to Q_k) never reach a_30,
+so a truncation of Qt at t-degree 90 is always exact. When every root a_1 to a_29 is simple, which
+was the case in every flagged word of the survey, t-degree 32 is enough. The largest total shift in
+the survey was 60, in words with few errors whose Q has a repeated factor.
+
+4.5 Factorization worst case
+----------------------------
+
+The worst case has three candidates that branch at level 1, each with e = 15 errors at reliable
+positions. The work is then at most 88 shifts (one at level 0 and 29 for each path), 88 root
+solutions of which at most two are searches, three Berlekamp-Massey runs of 30 steps, three Chien
+searches over 544 positions with 45 Forney values and 90 LRP values, and 139 candidate beats. The
+multiplicities change only D, which stays at or below 85 (section 4.2), so the level 0 shift reads
+at most 86 columns before truncation.
+
+The cycle estimate in the following table assumes a datapath of 16 lanes that reads and writes one
+row of 16 coefficients of one z-component per cycle, a latency of 6 cycles for each dependent step,
+4 cycles for each Berlekamp-Massey step, 4 cycles for each Forney value, and the truncation of
+section 4.4. It is an estimate made before the RTL exists (run ``python3 model/survey.py``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Step
+     - Simple roots
+     - Repeated roots
+   * - Load of LRP data and Q (36 beats)
+     - 36
+     - 36
+   * - Level 0 shift
+     - 18
+     - 30
+   * - Levels 1 to 29, each of three paths
+     - 342
+     - 542
+   * - Root searches (two)
+     - 140
+     - 140
+   * - Berlekamp-Massey, each of three candidates
+     - 120
+     - 120
+   * - Chien search and Forney, each of three candidates
+     - 100
+     - 100
+   * - LRP values, each of three candidates
+     - 40
+     - 40
+   * - Candidate beats
+     - 139
+     - 139
+   * - Total
+     - 2,139
+     - 2,751
+
+Both totals are within the 3,000-cycle budget. The margin for repeated roots is small, and it
+disappears if root searches are needed at every level, which the direct forms of section 3.7
+avoid. In the survey no word gave more than one accepted candidate, and no word needed more than
+one search.
+
+5 Reference model and test cases
+================================
+
+5.1 Model
+---------
+
+The reference model is written in Python 3.11 with the standard library only. Its files are listed
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - File
+     - Content
+   * - model/gf.py
+     - GF(2^10) tables and polynomial helpers
+   * - model/rs.py
+     - generator, systematic encoder, syndromes, Berlekamp-Massey and a hard-decision decoder
+   * - model/asd.py
+     - the decoder of section 3, with the interpolation and factorization figures
+   * - model/stream.py
+     - beat packing, framing of section 3.10 and the case file format
+   * - model/channel.py
+     - flagged received words for the checks and the cases
+   * - model/checks.py
+     - numeric checks of the identities of section 3
+   * - model/survey.py
+     - the bounds and the survey figures of section 4
+   * - model/compare.py
+     - a case file against a fresh model run
+   * - model/dump.py
+     - intermediate values of each frame of a case, for unit benches
+
+5.2 Checks
+----------
+
+``python3 model/checks.py`` runs the checks in the following table on 24 flagged words and exits
+with a nonzero code when any of them fails. psi and the transmitted series are computed there
+without the formulas under test (psi by Gaussian elimination, w by interpolation through the
+sent word). With ``--fault z_hard``, ``--fault forney``, ``--fault field`` or ``--fault roots`` a
+wrong formula is injected, and the run was seen to fail in each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Check
+     - Compared against
+   * - field tables
+     - shift-and-add multiplication modulo p(x)
+   * - generator and encoder
+     - roots alpha^0 to alpha^29, zero syndromes, systematic message
+   * - column multipliers
+     - v_i f(X_i) has zero syndromes for random f of degree 513
+   * - hard-decision decoder
+     - 1, 8 and 15 random errors
+   * - psi, P'(X_i), inv_p, z_hard, z_second
+     - erasure solution by Gaussian elimination, derivative of P(x)
+   * - z = w / Lambda with deg w < e
+     - Lagrange interpolation of z Lambda through e LRPs, checked at the other 30 - e
+   * - Q meets its constraints
+     - Hasse derivatives with the x_i^-r factor kept
+   * - series, Forney values, LRP values
+     - expansion of t W(t) / L(t) of the sent word, its errors and its z
+   * - Q(x, w / Lambda) = 0
+     - sum over b of q_b w^b Lambda^(3-b) for decoded words
+   * - 14 to 18 LRP errors with 0 to 2 reliable errors
+     - decoded to the sent codeword
+   * - words beyond reach
+     - failure record
+   * - direct root forms
+     - search over all 1,024 elements
+   * - framing, beat packing
+     - short, long and missing sym_last, two good frames
+
+All 20 checks passed in the last run. Of the 24 flagged words all were decoded, and 6 of them would
+have been corrected by hard decision alone.
+
+5.3 Case files
+--------------
+
+The testbench cases are generated with ``python3 tests/cases/generate.py``, which uses fixed seeds
+and writes the NAME_in.hex, NAME_out.hex and NAME_cfg.hex files and cases.txt beside itself. The
+generation takes about 20 s. The file formats are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - File
+     - Content, one value per line in hexadecimal
+   * - NAME_in.hex
+     - one input beat per line, 28 digits: bit 111 end marker, bit 104 sym_last, bits 103:0
+       sym_data. The last line has only bit 111 set.
+   * - NAME_out.hex
+     - one expected output beat per line, 13 digits: bit 51 end marker, bit 48 cw_last, bits 47:0
+       cw_data. The last line has only bit 51 set.
+   * - NAME_cfg.hex
+     - the CONFIG value for the whole case, 8 digits
+   * - cases.txt
+     - the index: name, frames, expected failures, cost per frame, description
+
+A flagged word has its errors at the LRPs, where the second choice is usually the sent symbol,
+and a few more among the next least reliable positions. The cases are listed in the following
+table, with the figures printed by the generator at 16 lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 10 8 14 9 27
+
+   * - Case
+     - Frames
+     - Failures
+     - Cost
+     - Largest G
+     - Cycles
+     - x-degree
+     - Content
+   * - workload
+     - 7
+     - 0
+     - 160
+     - 16
+     - 2,537 to 2,694
+     - 51 to 57
+     - 16 to 19 LRP errors, up to 2 at reliable positions
+   * - noise
+     - 8
+     - 3
+     - 159, 160
+     - 16
+     - 2,452 to 2,588
+     - 41 to 52
+     - random flagged words, five decodable
+   * - backtoback
+     - 2
+     - 0
+     - 160
+     - 16
+     - 2,648 to 2,690
+     - 52 to 55
+     - two decodable words from idle
+   * - framing
+     - 6
+     - 3
+     - 160
+     - 16
+     - 2,632 to 2,652
+     - 52 to 54
+     - short, long and missing sym_last frames, each followed by a good word
+   * - asd_beats_hd
+     - 3
+     - 0
+     - 160
+     - 16
+     - 2,532 to 2,633
+     - 50 to 54
+     - 16 to 21 errors, one or two of them at reliable positions
+   * - failures
+     - 2
+     - 2
+     - 160
+     - 12
+     - 2,452
+     - 41
+     - beyond reach
+   * - budget
+     - 2
+     - 0
+     - 100
+     - 12
+     - 1,517 to 1,522
+     - 39 to 41
+     - CONFIG 32'h0000_1264 (budget 100, multiplicity 2)
+
+No case has two or three accepted candidates, so the status values [3:2] = 2 and 3 are not
+exercised by the cases.
+
+``python3 model/compare.py tests/cases/NAME`` decodes a case again and compares the result with
+NAME_out.hex beat by beat. All seven cases passed, and a case with one changed output digit was
+seen to fail.
+
+5.4 Intermediate values
+-----------------------
+
+``python3 model/dump.py tests/cases/NAME`` writes, for each good frame f of a case, the files
+listed in the following table into build/model/dump/. They let the prepare, interpolation and
+factorization units be checked on their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - File
+     - Content
+   * - NAME_f_lrp.hex
+     - the 30 LRP records in the layout of buffer words 136 to 165, 32 digits a line, rank 0 first
+   * - NAME_f_poly.hex
+     - the ``poly_`` beats, 42 digits a line: bit 167 poly_last, bits 166:165 poly_kind, bits 164:163
+       poly_zdeg, bits 162:160 poly_row, bits 159:0 poly_data
+   * - NAME_f_cand.hex
+     - the ``cand_`` beats, 7 digits a line: bits 26:25 cand_kind, bits 24:20 cand_index, bits 19:10
+       cand_position, bits 9:0 cand_value, kind 0 beats in ascending position
+   * - NAME_f_trace.txt
+     - one line per constraint: rank, point, r, s, x, z, pivot bank, the four weighted degrees
+       after the update and G at 16 lanes
+
+Q is defined only up to a nonzero factor, so the dump scales it to make its first nonzero
+coefficient (lowest z-degree, then lowest x-degree) equal to 1. The RTL's Q must be compared after
+the same scaling. The discrepancies are not dumped, because their scale depends on the
+implementation, while the pivot choice and the weighted degrees do not.
