@@ -2,8 +2,8 @@
 # Makefile -- interpolation unit bench, Verilator
 # ----------------------------------------------------------------------------
 
-ROOT    ?= /work/main
-LANES   ?= 16
+ROOT    ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../../..)
+LANES   ?= 18
 KINDS   ?= random,curve,curve,budget,zero,random,empty,curve
 SEED    ?= 1
 GRANT   ?= 70

@@ -7,7 +7,7 @@
 # built under build/interp/mutants/ and the bench must fail on it. A mutant
 # whose text is not found exactly once counts as a failure.
 
-ROOT=${ROOT:-/work/main}
+ROOT=${ROOT:-$(cd "$(dirname "$0")/../../.." && pwd)}
 HERE=$ROOT/tests/unit/interp
 WORK=$ROOT/build/interp/mutants
 LANES=${LANES:-16}
