@@ -577,7 +577,8 @@ generation takes about 20 s. The file formats are given in the following table.
      - one expected output beat per line, 13 digits: bit 51 end marker, bit 48 cw_last, bits 47:0
        cw_data. The last line has only bit 51 set.
    * - NAME_cfg.hex
-     - the CONFIG value for the whole case, 8 digits
+     - the CONFIG value of each frame, 8 digits. Frame f takes line f, and the last line holds
+       for the frames after it
    * - cases.txt
      - the index: name, frames, expected failures, cost per frame, description
 
@@ -646,19 +647,28 @@ table, with the figures printed by the generator at 16 lanes.
      - 41
      - beyond reach
    * - budget
+     - 4
+     - 1
+     - 100, 160, 100, 30
+     - 8 to 12
+     - 379 to 2,452
+     - 22 to 41
+     - one CONFIG per frame (32'h0000_1264, the default, 32'h0000_1264, 32'h0000_01A0). The
+       first two frames decode differently under each other's value
+   * - reset
      - 2
      - 0
      - 100
      - 12
      - 1,517 to 1,522
      - 39 to 41
-     - CONFIG 32'h0000_1264 (budget 100, multiplicity 2)
+     - CONFIG 32'h0000_1264 for both frames, used by the core reset run
 
 No case has two or three accepted candidates, so the status values [3:2] = 2 and 3 are not
 exercised by the cases.
 
 ``python3 model/compare.py tests/cases/NAME`` decodes a case again and compares the result with
-NAME_out.hex beat by beat. All seven cases passed, and a case with one changed output digit was
+NAME_out.hex beat by beat. All eight cases passed, and a case with one changed output digit was
 seen to fail.
 
 5.4 Intermediate values

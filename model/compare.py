@@ -12,7 +12,7 @@ import stream
 def compare(prefix):
     beats = stream.read_input(prefix + "_in.hex")
     with open(prefix + "_cfg.hex") as handle:
-        config = int(handle.read().split()[0], 16)
+        config = [int(word, 16) for word in handle.read().split()]
     expected = stream.read_output(prefix + "_out.hex")
     output, frames = stream.run(beats, config)
     for index, (got, want) in enumerate(zip(output, expected)):

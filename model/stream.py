@@ -97,16 +97,23 @@ def decode_frame(data, config):
     return codeword_beats(result["word"], result["status"]), result
 
 
+def frame_config(config, number):
+    """A single CONFIG value, or a list of one per frame whose last entry holds on."""
+    if isinstance(config, int):
+        return config
+    return config[min(number, len(config) - 1)]
+
+
 def run(beats, config=asd.DEFAULT_CONFIG):
     """Returns the output beats and one record per closed frame."""
     output = []
     frames = []
-    for kind, data in split_frames(beats):
+    for number, (kind, data) in enumerate(split_frames(beats)):
         if kind == "framing":
             output += failure_beat(FRAMING_STATUS)
             frames.append({"kind": "framing", "status": FRAMING_STATUS})
             continue
-        beats_out, result = decode_frame(data, config)
+        beats_out, result = decode_frame(data, frame_config(config, number))
         output += beats_out
         frames.append({"kind": "good", "status": result["status"], "result": result})
     return output, frames
@@ -132,7 +139,8 @@ def write_output(path, beats):
 
 def write_config(path, config):
     with open(path, "w") as handle:
-        handle.write("%08x\n" % config)
+        for value in [config] if isinstance(config, int) else config:
+            handle.write("%08x\n" % value)
 
 
 def read_input(path):

@@ -18,6 +18,7 @@ import stream
 
 DEFAULT = asd.DEFAULT_CONFIG
 BUDGET_CONFIG = 100 | (2 << 8) | (1 << 12)
+SINGLE_CONFIG = 160 | (1 << 8)
 COMMAND = "python3 tests/cases/generate.py"
 
 
@@ -140,12 +141,29 @@ def failures():
 
 
 def budget():
+    # Each of the first two frames decodes differently under the other frame's
+    # CONFIG, so a frame that took the value written while it was in flight
+    # gives another output.
+    rng = random.Random(6006)
+    only_at_default = lambda w, r: decodes(w, r) and decode_word(w, BUDGET_CONFIG)["failure"]
+    not_at_default = lambda w, r: r["failure"] and decodes(w, decode_word(w, DEFAULT))
+    words = [
+        pick(rng, BUDGET_CONFIG, not_at_default, 1, lrp_errors=18, reliable_errors=4, lrp_second_wrong=3),
+        pick(rng, DEFAULT, only_at_default, 1, lrp_errors=18, reliable_errors=4, lrp_second_wrong=3),
+        pick(rng, BUDGET_CONFIG, lambda w, r: decodes(w, r), 1, lrp_errors=12, reliable_errors=1),
+        pick(rng, SINGLE_CONFIG, lambda w, r: True, 1, lrp_errors=8),
+    ]
+    configs = [BUDGET_CONFIG, DEFAULT, BUDGET_CONFIG, SINGLE_CONFIG]
+    return words, configs, "one CONFIG line per frame: budget 100 with multiplicity 2, the default, then multiplicity 1 without second choices"
+
+
+def reset():
     rng = random.Random(6006)
     words = [
         pick(rng, BUDGET_CONFIG, lambda w, r: decodes(w, r), 1, lrp_errors=16),
         pick(rng, BUDGET_CONFIG, lambda w, r: decodes(w, r), 1, lrp_errors=12, reliable_errors=1),
     ]
-    return words, BUDGET_CONFIG, "CONFIG budget 100 and max multiplicity 2"
+    return words, BUDGET_CONFIG, "two codewords at one non-default CONFIG (budget 100, multiplicity 2), for the reset runs"
 
 
 def framing():
@@ -178,6 +196,7 @@ CASES = [
     ("asd_beats_hd", asd_beats_hd),
     ("failures", failures),
     ("budget", budget),
+    ("reset", reset),
 ]
 
 
@@ -225,7 +244,8 @@ def main():
         costs = ",".join(str(frame["result"]["stats"]["cost"]) if frame["kind"] == "good" else "-"
                          for frame in frames)
         index.append("%-15s %6d  %8d  %-40s %s" % (name, len(frames), failures_count, costs, description))
-        print("%s: %d input beats, %d output beats, CONFIG %08x" % (name, len(beats), len(output), config))
+        shown = " ".join("%08x" % value for value in ([config] if isinstance(config, int) else config))
+        print("%s: %d input beats, %d output beats, CONFIG %s" % (name, len(beats), len(output), shown))
         for number, frame in enumerate(frames):
             print("  frame %d  %s" % (number, describe(frame)))
 
