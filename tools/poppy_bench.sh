@@ -1,0 +1,53 @@
+#!/bin/bash
+# ----------------------------------------------------------------------------
+# poppy_bench.sh -- top-level testbench runs in Poppy, four-state
+# ----------------------------------------------------------------------------
+#
+# tools/poppy_bench.sh                     every run of the bench in design.json
+# tools/poppy_bench.sh +test=rst_core ...  one run with these plusargs
+
+set -u
+cd "$(dirname "$0")/.."
+
+OUT=build/bench/poppy
+mkdir -p "$OUT"
+
+KIT_CELLS=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+THREADS=${THREADS:-2}
+SEED=${SEED:-1}
+
+# File list and runs from the design description
+python3 - > "$OUT/files.f" <<'EOF'
+import glob, json
+design = json.load(open("design.json"))
+for pattern in design["files"] + design["bench"]["files"]:
+    for path in sorted(glob.glob(pattern)):
+        print(path)
+for path in sorted(glob.glob("models/*.v")):
+    print(path)
+EOF
+PERIOD=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+if [ $# -gt 0 ]; then
+  RUNS=("$*")
+else
+  mapfile -t RUNS < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+fi
+
+status=0
+for run in "${RUNS[@]}"; do
+  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+  log="$OUT/$name.log"
+  # shellcheck disable=SC2086
+  poppy sim -f "$OUT/files.f" -v "$KIT_CELLS" --top asd_tb --timescale 1ns/1ps \
+        --threads "$THREADS" --seed "$SEED" $run "+period_ns=$PERIOD" > "$log" 2>&1
+  code=$?
+  last=$(grep -v '^- ' "$log" | grep -v 'warning:' | tail -1)
+  if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q '^ERROR' "$log"; then
+    echo "PASS  $name"
+  else
+    echo "FAIL  $name  ($last)"
+    status=1
+  fi
+done
+exit $status

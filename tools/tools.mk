@@ -1,0 +1,68 @@
+# ----------------------------------------------------------------------------
+# tools.mk -- tool commands for synthesis, layout and equivalence
+# ----------------------------------------------------------------------------
+
+SYNTH_TOOL  := gatesyn
+PNR_TOOL    := laypnr
+EQUIV_TOOL  := eqcheck
+SIM_TOOL    := poppy
+
+SYNTH_EFFORT ?= medium
+
+# Layout stage runner
+# $(1) is the thread count. Every stage script reads its level and folders
+# from the environment.
+PNR_RUN = $(PNR_TOOL) -no_init -no_splash -exit -threads $(1)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+# $(1) level, $(2) file list, $(3) flow SDC, $(4) output folder,
+# $(5) black boxes
+define SYNTH_RUN
+	mkdir -p $(4)
+	@SYNTH_TOP=$(1) SYNTH_FILELIST=$(2) SYNTH_SDC=$(3) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_OUT=$(4) SYNTH_BLACKBOXES="$(5)" SYNTH_THREADS=$(THREADS) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LIBS="$(LIBS_SS)" \
+	SYNTH_MACRO_LIBS="$(call macro_libs,$(1))" SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS) $(call macro_lefs,$(1))" \
+	$(SYNTH_TOOL) tools/synth.tcl > $(4)/synth.log 2>&1 || { tail -30 $(4)/synth.log; exit 1; }
+	@grep -E "FLOW-04[012]" $(4)/synth.log | tail -3
+endef
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+# $(1) level, $(2) reference, $(3) netlist, $(4) work folder. The checker
+# refuses linked paths and inputs in its own folder, so the inputs are copied
+# one folder below the real work folder. Scan is held off and scan_out, which
+# the RTL ties low and the layout drives, is taken off both sides.
+define EQUIV_RUN
+	@echo "equiv    $(1) $(3)"
+	@rm -rf $(4) && mkdir -p $(4)/in
+	@$(SYNTH_TOOL) ref --top $(1) $(foreach l,$(LIBS_SS) $(call macro_libs,$(1)),--lib $(l)) \
+	    $(foreach m,$(MACROS_$(1)),--blackbox $(m)) --remove-port scan_out \
+	    -o $(4)/in/ref.v -f $(2) > $(4)/ref.log 2>&1 || { tail -20 $(4)/ref.log; exit 1; }
+	@python3 tools/drop_port.py scan_out < $(3) > $(4)/in/net.v
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach l,$(LIBS_SS) $(call macro_libs,$(1)),'$(l)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'equiv.log'"; \
+	  echo "budget_wall_s: 1500"; } > $(4)/job.yaml
+	@cd $$(realpath $(4)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -5 run.log; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
+endef
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
