@@ -1,0 +1,200 @@
+# ----------------------------------------------------------------------------
+# Makefile -- synthesis and layout flow of every level
+# ----------------------------------------------------------------------------
+
+include tools/tools.mk
+include flow/lib/kit.mk
+
+SHELL   := /bin/bash
+B       := build
+THREADS ?= 4
+LEVELS  := asd_bank asd_factor asd_top
+STAGES  := 1_floorplan 2_scan 3_gplace 4_stitch 5_dplace
+
+DESIGN_JSON_asd_bank   ?= designs/asd_bank.json
+DESIGN_JSON_asd_factor ?= designs/asd_factor.json
+DESIGN_JSON_asd_top    ?= design.json
+
+# Hardened partitions, black boxes at the top and abstracts in its layout
+BLACKBOXES_asd_top       := asd_bank asd_factor
+PARTITIONS               := asd_bank asd_factor
+PARTITION_LEFS_asd_top   := $(foreach p,$(PARTITIONS),$(B)/$(p)/$(p).lef)
+PARTITION_LIBS_asd_top   := $(foreach p,$(PARTITIONS),$(B)/$(p)/$(p)_ss.lib)
+PARTITION_CHAINS_asd_top := $(foreach p,$(PARTITIONS),$(B)/$(p)/scan_chains.txt)
+
+# Thread count of the placement stages
+PLACE_THREADS_asd_bank   := 4
+PLACE_THREADS_asd_factor := 4
+PLACE_THREADS_asd_top    := 8
+
+STAGE_SCRIPT_1_floorplan := flow/lib/floorplan.tcl
+STAGE_SCRIPT_2_scan      := flow/lib/scan_swap.tcl
+STAGE_SCRIPT_3_gplace    := flow/lib/global_place.tcl
+STAGE_SCRIPT_4_stitch    := flow/lib/scan_stitch.tcl
+STAGE_SCRIPT_5_dplace    := flow/lib/detail_place.tcl
+
+BEFORE_2_scan   := 1_floorplan
+BEFORE_3_gplace := 2_scan
+BEFORE_4_stitch := 3_gplace
+BEFORE_5_dplace := 4_stitch
+
+# Views of a level, handed to the layout stages
+KIT_ENV = KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+    LIBS_SS="$(LIBS_SS)" LIBS_TT="$(LIBS_TT)" LIBS_FF="$(LIBS_FF)" DONT_USE="$(DONT_USE)" \
+    MACRO_LEFS="$(call macro_lefs,$(1))" MACRO_LIBS="$(call macro_libs,$(1))" \
+    PARTITION_LEFS="$(PARTITION_LEFS_$(1))" PARTITION_LIBS="$(PARTITION_LIBS_$(1))" \
+    PARTITION_CHAINS="$(PARTITION_CHAINS_$(1))"
+
+FLOW_COMMON := flow/lib/common.tcl flow/lib/kit.mk tools/tools.mk
+
+.DELETE_ON_ERROR:
+
+.PHONY: all test ci-flow check-bad-cases ir-asd_bank ir-asd_factor ir-asd_top spine-asd_top clean-flowdev FORCE
+all: $(foreach l,$(LEVELS),place-$(l))
+
+test:
+
+# ============================================================================
+# Stages of one level
+# ============================================================================
+# Each stage has a stamp of its inputs' content and runs again only when that
+# changes. Stage results are a database and a DEF of the same name.
+define LEVEL_RULES
+
+$(B)/$(1)/synth/inputs.stamp: FORCE
+	@flow/lib/stamp.sh $$@ $$$$(python3 flow/lib/filelist.py $(DESIGN_JSON_$(1))) \
+	    $(DESIGN_JSON_$(1)) tools/synth.tcl constraints/$(1).sdc $(FLOW_COMMON)
+
+$(B)/$(1)/synth/files.txt: $(B)/$(1)/synth/inputs.stamp
+	@python3 flow/lib/filelist.py $(DESIGN_JSON_$(1)) > $$@
+
+$(B)/$(1)/synth/synth.v: $(B)/$(1)/synth/files.txt
+	@echo "synth    $(1)"
+	@$(call SYNTH_RUN,$(1),$(B)/$(1)/synth/files.txt,constraints/$(1).sdc,$(B)/$(1)/synth,$(BLACKBOXES_$(1)))
+
+synth-$(1): $(B)/$(1)/synth/synth.v
+
+$(B)/$(1)/1_floorplan.stamp: FORCE
+	@flow/lib/stamp.sh $$@ $(B)/$(1)/synth/synth.v flow/lib/floorplan.tcl \
+	    flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl \
+	    flow/lib/grid_partition.tcl constraints/$(1).sdc $(FLOW_COMMON) \
+	    $(wildcard flow/$(1)/outline.tcl) $(PARTITION_LEFS_$(1)) $(PARTITION_LIBS_$(1))
+
+$(B)/$(1)/1_floorplan.stamp: | $(B)/$(1)/synth/synth.v $(PARTITION_LEFS_$(1))
+
+$(foreach s,$(wordlist 2,5,$(STAGES)),$(call STAGE_STAMP,$(1),$(s),$(BEFORE_$(s))))
+
+$(foreach s,$(STAGES),$(call STAGE_RUN,$(1),$(s)))
+
+$(B)/$(1)/abstract.stamp: FORCE | $(B)/$(1)/5_dplace.odb
+	@flow/lib/stamp.sh $$@ $(B)/$(1)/5_dplace.odb flow/lib/abstract.tcl \
+	    flow/$(1)/setup.tcl constraints/$(1).sdc $(FLOW_COMMON)
+
+$(B)/$(1)/$(1).lef: $(B)/$(1)/abstract.stamp
+	@echo "views    $(1) ss tt ff"
+	@for corner in ss tt ff; do \
+	  LEVEL=$(1) BUILD_DIR=$(B)/$(1) ABSTRACT_STAGE=5_dplace ABSTRACT_CORNER=$$$$corner $(call KIT_ENV,$(1)) \
+	    $(call PNR_RUN,4) flow/lib/abstract.tcl > $(B)/$(1)/abstract_$$$$corner.log 2>&1 \
+	    || { tail -30 $(B)/$(1)/abstract_$$$$corner.log; exit 1; }; \
+	done
+
+abstract-$(1): $(B)/$(1)/$(1).lef
+
+floorplan-$(1): $(B)/$(1)/1_floorplan.odb
+scan-$(1):      $(B)/$(1)/2_scan.odb
+gplace-$(1):    $(B)/$(1)/3_gplace.odb
+stitch-$(1):    $(B)/$(1)/4_stitch.odb
+place-$(1):     $(B)/$(1)/5_dplace.odb
+
+.PHONY: synth-$(1) abstract-$(1) floorplan-$(1) scan-$(1) gplace-$(1) stitch-$(1) place-$(1)
+endef
+
+# $(1) level, $(2) stage, $(3) stage before it
+define STAGE_STAMP
+$(B)/$(1)/$(2).stamp: FORCE | $(B)/$(1)/$(3).odb
+	@flow/lib/stamp.sh $$@ $(B)/$(1)/$(3).odb $(STAGE_SCRIPT_$(2)) \
+	    flow/$(1)/setup.tcl constraints/$(1).sdc $(FLOW_COMMON) \
+	    $(PARTITION_LIBS_$(1)) $(PARTITION_CHAINS_$(1))
+
+endef
+
+define STAGE_RUN
+$(B)/$(1)/$(2).odb: $(B)/$(1)/$(2).stamp
+	@echo "layout   $(1) $(2)"
+	@LEVEL=$(1) BUILD_DIR=$(B)/$(1) THREADS=$(PLACE_THREADS_$(1)) $(call KIT_ENV,$(1)) \
+	  $(call PNR_RUN,$(PLACE_THREADS_$(1))) $(STAGE_SCRIPT_$(2)) > $(B)/$(1)/$(2).log 2>&1 \
+	  || { tail -40 $(B)/$(1)/$(2).log; exit 1; }
+	@grep -E "^(wns|tns|hold|util)" $(B)/$(1)/$(2).log || true
+
+endef
+
+$(foreach l,$(LEVELS),$(eval $(call LEVEL_RULES,$(l))))
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# The bank through global placement and scan stitching, the flow's own
+# checks on the floorplan and on that database, then equivalence of its
+# netlist with the RTL.
+ci-flow: $(B)/asd_bank/4_stitch.odb
+	@for stage in 1_floorplan 4_stitch; do \
+	  LEVEL=asd_bank BUILD_DIR=$(B)/asd_bank CHECK_STAGE=$$stage $(call KIT_ENV,asd_bank) \
+	    $(call PNR_RUN,4) flow/lib/ci_checks.tcl > $(B)/asd_bank/ci_checks.$$stage.log 2>&1 \
+	    || { grep -E "^fault|Error" $(B)/asd_bank/ci_checks.$$stage.log | head -30; exit 1; }; \
+	  tail -1 $(B)/asd_bank/ci_checks.$$stage.log; \
+	done
+	$(call EQUIV_RUN,asd_bank,$(B)/asd_bank/synth/files.txt,$(B)/asd_bank/4_stitch.v,$(B)/asd_bank/equiv)
+
+# The flow's checks and the floorplan check, each on an input that must fail
+check-bad-cases: $(B)/asd_bank/4_stitch.odb
+	mkdir -p $(B)/flowdev/bad_cases
+	LEVEL=asd_bank BUILD_DIR=$(B)/asd_bank BROKEN_DB=$(B)/flowdev/bad_cases/broken.odb \
+	  $(call KIT_ENV,asd_bank) $(call PNR_RUN,4) tests/cases/ci_checks_bad/break_layout.tcl \
+	  > $(B)/flowdev/bad_cases/break.log 2>&1
+	! LEVEL=asd_bank BUILD_DIR=$(B)/asd_bank CHECK_STAGE=4_stitch \
+	  CHECK_DB=$(B)/flowdev/bad_cases/broken.odb CHECK_SDC=tests/cases/ci_checks_bad/asd_bank.sdc \
+	  $(call KIT_ENV,asd_bank) $(call PNR_RUN,4) flow/lib/ci_checks.tcl \
+	  > $(B)/flowdev/bad_cases/ci_checks.log 2>&1
+	grep -E "^fault" $(B)/flowdev/bad_cases/ci_checks.log
+	! python3 scripts/check_floorplan.py asd_bank tests/cases/floorplan_bad/asd_bank.def \
+	  --setup tests/cases/floorplan_bad/setup.tcl
+	@echo "bad cases: every check failed as it must"
+
+# Floorplan and scan targets of a placed level
+check-floorplan-%: $(B)/%/5_dplace.odb
+	python3 scripts/check_floorplan.py $* $(B)/$*/5_dplace.def \
+	  $(if $(PARTITION_CHAINS_$*),--partition-chains $(PARTITION_CHAINS_$*))
+
+# Early static IR drop of the placed top, with the partitions' cell areas
+# taken from their placement reports
+cell_area_of = $$(sed -n 's/^util .*(cells \([0-9.]*\) um2.*/\1/p' $(B)/$(1)/5_dplace.log | tail -1)
+
+ir-asd_top: $(B)/asd_top/5_dplace.odb
+	@LEVEL=asd_top BUILD_DIR=$(B)/asd_top $(call KIT_ENV,asd_top) \
+	  BANK_CELL_AREA=$(call cell_area_of,asd_bank) FACTOR_CELL_AREA=$(call cell_area_of,asd_factor) \
+	  $(call PNR_RUN,4) flow/asd_top/ir_estimate.tcl > $(B)/asd_top/ir_estimate.log 2>&1 \
+	  || { tail -30 $(B)/asd_top/ir_estimate.log; exit 1; }
+	@grep -E "^power|Worstcase IR|Percentage" $(B)/asd_top/ir_estimate.log
+
+# Early static IR drop inside a placed partition
+ir-asd_bank ir-asd_factor: ir-%: $(B)/%/5_dplace.odb
+	@LEVEL=$* BUILD_DIR=$(B)/$* $(call KIT_ENV,$*) $(call PNR_RUN,4) flow/lib/ir_partition.tcl \
+	  > $(B)/$*/ir_estimate.log 2>&1 || { tail -30 $(B)/$*/ir_estimate.log; exit 1; }
+	@grep -E "^power|^sources|Worstcase IR|Percentage" $(B)/$*/ir_estimate.log
+
+# Routes across the spine's centre at detailed placement
+spine-asd_top: $(B)/asd_top/5_dplace.odb
+	python3 flow/asd_top/spine_crossing.py $(B)/asd_top/5_dplace.def $(B)/asd_top/5_dplace.guide \
+	  $(B)/asd_bank/asd_bank.lef
+
+# Picture of a level's detailed placement
+VIEWER ?= openroad
+
+picture-%: $(B)/%/5_dplace.odb
+	QT_QPA_PLATFORM=offscreen $(call KIT_ENV,$*) PICTURE_DEF=$(B)/$*/5_dplace.def \
+	  PICTURE_PNG=$(B)/$*/5_dplace.png $(VIEWER) -no_init -exit flow/lib/picture.tcl > $(B)/$*/picture.log 2>&1
+
+clean-flowdev:
+	rm -rf $(B)/flowdev
+
+FORCE:

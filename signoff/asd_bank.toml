@@ -1,0 +1,68 @@
+# ----------------------------------------------------------------------------
+# asd_bank.toml -- sign-off of the interpolation bank
+# ----------------------------------------------------------------------------
+
+include = "signoff/asd_bank.limits.toml"
+design  = "designs/asd_bank.json"
+
+[files]
+synth = "build/asd_bank/synth/synth.v"
+def   = "build/asd_bank/final.def"
+gds   = "build/asd_bank/final.gds"
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/asd_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/asd_bank.shift.sdc"]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+# The exchange keeps 130% of the period outside the bank in each cycle pair.
+# The split between xo_ and xi_ is the one in constraints/asd_bank.sdc.
+[[timing.port]]
+name       = ["xo_*"]
+output_pct = [0, 65]
+
+[[timing.port]]
+name      = ["xi_*"]
+input_pct = [0, 65]
+
+[[timing.port]]
+name      = ["rst_n"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name      = ["scan_in*"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name       = ["scan_out*"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after placement; the RTL ties scan_out low"

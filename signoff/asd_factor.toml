@@ -1,0 +1,79 @@
+# ----------------------------------------------------------------------------
+# asd_factor.toml -- sign-off of the factorization partition
+# ----------------------------------------------------------------------------
+
+include = "signoff/asd_factor.limits.toml"
+design  = "designs/asd_factor.json"
+
+[files]
+synth = "build/asd_factor/synth/synth.v"
+def   = "build/asd_factor/final.def"
+gds   = "build/asd_factor/final.gds"
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/asd_factor.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/asd_factor.shift.sdc"]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+# Starting budget, before the rebudget from the first flat run
+[[timing.port]]
+name      = ["poly_valid", "poly_last", "poly_kind*", "poly_zdeg*", "poly_row*", "poly_data*"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name       = ["poly_ready"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name       = ["cand_valid", "cand_kind*", "cand_index*", "cand_position*", "cand_value*"]
+output_pct = [0, 60]
+
+[[timing.port]]
+name      = ["cand_ready"]
+input_pct = [0, 60]
+
+[[timing.port]]
+name      = ["rst_n"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name      = ["scan_in*"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name       = ["scan_out*"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after placement; the RTL ties scan_out low"
