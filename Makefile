@@ -52,7 +52,25 @@ FLOW_COMMON := flow/lib/common.tcl flow/lib/kit.mk tools/tools.mk
 .PHONY: all test ci-flow check-bad-cases ir-asd_bank ir-asd_factor ir-asd_top spine-asd_top clean-flowdev FORCE
 all: $(foreach l,$(LEVELS),place-$(l))
 
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# Function of every level from the RTL, the bank's flow through global
+# placement with its checks and equivalence, the early constraint checks of
+# every level, and the floorplan check of the placed bank.
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+
 test:
+	signoff run signoff/asd_bank.toml --only $(SIGNOFF_FUNCTION)
+	signoff run signoff/asd_factor.toml --only $(SIGNOFF_FUNCTION)
+	signoff run signoff/asd_top.toml --only $(SIGNOFF_FUNCTION)
+	$(MAKE) ci-flow
+	$(MAKE) check-bad-cases
+	$(MAKE) check-floorplan-asd_bank
+	signoff run signoff/asd_bank.toml --early $(B)/asd_bank/5_dplace.def
+	$(MAKE) synth-asd_factor synth-asd_top
+	signoff run signoff/asd_factor.toml --early $(B)/asd_factor/synth/synth.v
+	signoff run signoff/asd_top.toml --early $(B)/asd_top/synth/synth.v
 
 # ============================================================================
 # Stages of one level

@@ -57,6 +57,8 @@
   "spec": "doc/specification.rst",
   "model": "model/asd.py",
   "macros": [
+    "asd_bank",
+    "asd_factor",
     "fakeram_256x128",
     "fakeregfile_32x46",
     "fakeregfile_128x64",

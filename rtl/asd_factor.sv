@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module asd_factor #(
-  parameter int LANES = 16
+  parameter int LANES = 18
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

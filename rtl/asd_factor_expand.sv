@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module asd_factor_expand #(
-  parameter int LANES = 16
+  parameter int LANES = 18
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -928,9 +928,13 @@ module asd_factor_expand #(
     .gated_clk (series_clk)
   );
 
+  // One enable per slot. A variable part-select write comes back from
+  // synthesis as a shifted mask that simulators resolve differently.
   always_ff @(posedge series_clk) begin
-    if (series_write) begin
-      series[10*32'(series_slot) +: 10] <= chosen_root;
+    for (int s = 0; s < 30; s++) begin
+      if (series_write && series_slot == 5'(s)) begin
+        series[10*s +: 10] <= chosen_root;
+      end
     end
   end
 
