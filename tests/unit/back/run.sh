@@ -42,7 +42,7 @@ for bench in $BENCHES; do
     verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
         --top-module "$bench" -Mdir "$work/obj" \
         $BENCH_DIR/lint.vlt $files $ROOT/models/*.v \
-        $BENCH_DIR/ICGx1_ASAP7_75t_R.sv $BENCH_DIR/$bench.sv > "$work/build.log" 2>&1 || {
+        $BENCH_DIR/$bench.sv > "$work/build.log" 2>&1 || {
         echo "FAIL $bench: build, see $work/build.log"; status=1; continue; }
     (cd "$work" && timeout 600 ./obj/V$bench +vectors="$work" +case="$ROOT/tests/cases/$TOP_CASE" > run.log 2>&1)
     result=$(grep -E "^(PASS|FAIL)" "$work/run.log" | tail -1)

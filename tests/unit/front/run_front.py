@@ -108,7 +108,7 @@ def expected_frame(data, config):
 
 def build(work, rtl_dir):
     sources = [os.path.join(rtl_dir, name) for name in RTL]
-    sources += [os.path.join(HERE, "ICGx1_ASAP7_75t_R.sv"), os.path.join(HERE, "tb_front.sv")]
+    sources += [os.path.join(ROOT, "models", "ICGx1_ASAP7_75t_R.v"), os.path.join(HERE, "tb_front.sv")]
     command = ["verilator", "--binary", "--timing", "-j", "4", "--assert", "-Wno-fatal",
                "-Wno-lint", "-Wno-style", "--top-module", "tb_front", "-Mdir",
                os.path.join(work, "obj"), "-o", "tb_front"] + sources

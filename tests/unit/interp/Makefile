@@ -20,7 +20,7 @@ SPINE_SOURCES := $(RTL)/asd_interp_ctrl.sv $(RTL)/asd_interp_ctrl_points.sv \
                  $(RTL)/asd_pivot_premux.sv $(RTL)/asd_pivot_decide.sv
 SHARED_SOURCES := $(ROOT)/rtl/asd_sram_2p_32x46.sv $(ROOT)/rtl/asd_gf_mul.sv \
                   $(ROOT)/rtl/asd_clock_gate.sv $(ROOT)/models/fakeregfile_32x46.v \
-                  $(HERE)/ICGx1_ASAP7_75t_R.sv
+                  $(ROOT)/models/ICGx1_ASAP7_75t_R.v
 SOURCES := $(BANK_SOURCES) $(SPINE_SOURCES) $(SHARED_SOURCES)
 
 VERILATOR_FLAGS := --binary --timing --assert -Wall -Wno-fatal -j $(JOBS) --build-jobs $(JOBS) \

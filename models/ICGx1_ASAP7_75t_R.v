@@ -1,21 +1,22 @@
 // ----------------------------------------------------------------------------
-// ICGx1_ASAP7_75t_R.sv -- behavioural clock gating cell for the interpolation bench
+// ICGx1_ASAP7_75t_R.v -- simulation model of the kit's clock gating cell
 // ----------------------------------------------------------------------------
 
+// For the unit benches only. The sign-off simulations take the cell from its
+// Liberty view.
 module ICGx1_ASAP7_75t_R (
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE,
-  output logic GCLK
+  input  wire CLK,
+  input  wire ENA,
+  input  wire SE,
+  output wire GCLK
 );
 
-  logic enable_latched;
+  reg enable_latched;
 
   // latch open while the clock is low
-  always_latch begin
-    if (!CLK) begin
+  always @(*) begin
+    if (!CLK)
       enable_latched = ENA | SE;
-    end
   end
 
   assign GCLK = CLK & enable_latched;
