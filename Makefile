@@ -4,12 +4,14 @@
 
 include tools/tools.mk
 include flow/lib/kit.mk
+include mk/checks.mk
 
 SHELL   := /bin/bash
 B       := build
 THREADS ?= 4
 LEVELS  := asd_bank asd_factor asd_top
-STAGES  := 1_floorplan 2_scan 3_gplace 4_stitch 5_dplace
+STAGES  := 1_floorplan 2_scan 3_gplace 4_stitch 5_dplace 6_clock 7_groute 8_droute \
+           9_antenna 10_fill 11_eco final
 
 DESIGN_JSON_asd_bank   ?= designs/asd_bank.json
 DESIGN_JSON_asd_factor ?= designs/asd_factor.json
@@ -20,9 +22,11 @@ BLACKBOXES_asd_top       := asd_bank asd_factor
 PARTITIONS               := asd_bank asd_factor
 PARTITION_LEFS_asd_top   := $(foreach p,$(PARTITIONS),$(B)/$(p)/$(p).lef)
 PARTITION_LIBS_asd_top   := $(foreach p,$(PARTITIONS),$(B)/$(p)/$(p)_ss.lib)
+PARTITION_VIEWS_asd_top  := $(foreach p,$(PARTITIONS),$(foreach c,ss tt ff,$(B)/$(p)/$(p)_$(c).lib))
+PARTITION_GDS_asd_top    := $(foreach p,$(PARTITIONS),$(B)/$(p)/final.gds)
 PARTITION_CHAINS_asd_top := $(foreach p,$(PARTITIONS),$(B)/$(p)/scan_chains.txt)
 
-# Thread count of the placement stages
+# Thread count of the layout stages
 PLACE_THREADS_asd_bank   := 4
 PLACE_THREADS_asd_factor := 4
 PLACE_THREADS_asd_top    := 8
@@ -32,24 +36,55 @@ STAGE_SCRIPT_2_scan      := flow/lib/scan_swap.tcl
 STAGE_SCRIPT_3_gplace    := flow/lib/global_place.tcl
 STAGE_SCRIPT_4_stitch    := flow/lib/scan_stitch.tcl
 STAGE_SCRIPT_5_dplace    := flow/lib/detail_place.tcl
+STAGE_SCRIPT_6_clock     := flow/lib/clock_tree.tcl
+STAGE_SCRIPT_7_groute    := flow/lib/global_route.tcl
+STAGE_SCRIPT_8_droute    := flow/lib/detail_route.tcl
+STAGE_SCRIPT_9_antenna   := flow/lib/antenna.tcl
+STAGE_SCRIPT_10_fill     := flow/lib/fill.tcl
+STAGE_SCRIPT_11_eco      := flow/lib/eco_round.tcl
+STAGE_SCRIPT_final       := flow/lib/final.tcl
 
 BEFORE_2_scan   := 1_floorplan
 BEFORE_3_gplace := 2_scan
 BEFORE_4_stitch := 3_gplace
 BEFORE_5_dplace := 4_stitch
+BEFORE_6_clock  := 5_dplace
+BEFORE_7_groute := 6_clock
+BEFORE_8_droute := 7_groute
+BEFORE_9_antenna := 8_droute
+BEFORE_10_fill  := 9_antenna
+BEFORE_11_eco   := 10_fill
+BEFORE_final    := 11_eco
+
+# Inputs of a stage beside its script and the one before it
+ROUTE_COMMON        := flow/lib/corners.tcl
+STAGE_INPUTS_6_clock = flow/$(1)/clock.tcl flow/lib/clock_pins.tcl $(ROUTE_COMMON)
+STAGE_INPUTS_7_groute = $(ROUTE_COMMON)
+STAGE_INPUTS_8_droute = $(ROUTE_COMMON)
+STAGE_INPUTS_9_antenna = $(ROUTE_COMMON)
+STAGE_INPUTS_10_fill = $(ROUTE_COMMON)
+STAGE_INPUTS_11_eco  = flow/$(1)/eco.tcl $(ROUTE_COMMON)
+STAGE_INPUTS_final   = $(ROUTE_COMMON)
 
 # Views of a level, handed to the layout stages
 KIT_ENV = KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
     LIBS_SS="$(LIBS_SS)" LIBS_TT="$(LIBS_TT)" LIBS_FF="$(LIBS_FF)" DONT_USE="$(DONT_USE)" \
     MACRO_LEFS="$(call macro_lefs,$(1))" MACRO_LIBS="$(call macro_libs,$(1))" \
     PARTITION_LEFS="$(PARTITION_LEFS_$(1))" PARTITION_LIBS="$(PARTITION_LIBS_$(1))" \
+    PARTITION_LIBS_SS="$(filter %_ss.lib,$(PARTITION_VIEWS_$(1)))" \
+    PARTITION_LIBS_TT="$(filter %_tt.lib,$(PARTITION_VIEWS_$(1)))" \
+    PARTITION_LIBS_FF="$(filter %_ff.lib,$(PARTITION_VIEWS_$(1)))" \
     PARTITION_CHAINS="$(PARTITION_CHAINS_$(1))"
 
 FLOW_COMMON := flow/lib/common.tcl flow/lib/kit.mk tools/tools.mk
 
+# Stream-out views of the kit
+KIT_LYT  := $(KIT_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+
 .DELETE_ON_ERROR:
 
-.PHONY: all test ci-flow check-bad-cases ir-asd_bank ir-asd_factor ir-asd_top spine-asd_top clean-flowdev FORCE
+.PHONY: all test images ci-flow check-bad-cases ir-asd_bank ir-asd_factor ir-asd_top spine-asd_top clean-flowdev FORCE
 all: $(foreach l,$(LEVELS),place-$(l))
 
 # ============================================================================
@@ -100,18 +135,19 @@ $(B)/$(1)/1_floorplan.stamp: FORCE
 
 $(B)/$(1)/1_floorplan.stamp: | $(B)/$(1)/synth/synth.v $(PARTITION_LEFS_$(1))
 
-$(foreach s,$(wordlist 2,5,$(STAGES)),$(call STAGE_STAMP,$(1),$(s),$(BEFORE_$(s))))
+$(foreach s,$(wordlist 2,$(words $(STAGES)),$(STAGES)),$(call STAGE_STAMP,$(1),$(s),$(BEFORE_$(s))))
 
 $(foreach s,$(STAGES),$(call STAGE_RUN,$(1),$(s)))
 
-$(B)/$(1)/abstract.stamp: FORCE | $(B)/$(1)/5_dplace.odb
-	@flow/lib/stamp.sh $$@ $(B)/$(1)/5_dplace.odb flow/lib/abstract.tcl \
+# Partition views come from the routed database and its parasitics
+$(B)/$(1)/abstract.stamp: FORCE | $(B)/$(1)/final.odb
+	@flow/lib/stamp.sh $$@ $(B)/$(1)/final.odb $(B)/$(1)/final.spef flow/lib/abstract.tcl \
 	    flow/$(1)/setup.tcl constraints/$(1).sdc $(FLOW_COMMON)
 
 $(B)/$(1)/$(1).lef: $(B)/$(1)/abstract.stamp
 	@echo "views    $(1) ss tt ff"
 	@for corner in ss tt ff; do \
-	  LEVEL=$(1) BUILD_DIR=$(B)/$(1) ABSTRACT_STAGE=5_dplace ABSTRACT_CORNER=$$$$corner $(call KIT_ENV,$(1)) \
+	  LEVEL=$(1) BUILD_DIR=$(B)/$(1) ABSTRACT_STAGE=final ABSTRACT_CORNER=$$$$corner $(call KIT_ENV,$(1)) \
 	    $(call PNR_RUN,4) flow/lib/abstract.tcl > $(B)/$(1)/abstract_$$$$corner.log 2>&1 \
 	    || { tail -30 $(B)/$(1)/abstract_$$$$corner.log; exit 1; }; \
 	done
@@ -123,16 +159,34 @@ scan-$(1):      $(B)/$(1)/2_scan.odb
 gplace-$(1):    $(B)/$(1)/3_gplace.odb
 stitch-$(1):    $(B)/$(1)/4_stitch.odb
 place-$(1):     $(B)/$(1)/5_dplace.odb
+clock-$(1):     $(B)/$(1)/6_clock.odb
+groute-$(1):    $(B)/$(1)/7_groute.odb
+droute-$(1):    $(B)/$(1)/8_droute.odb
+route-$(1):     $(B)/$(1)/final.odb
+gds-$(1):       $(B)/$(1)/final.gds
+
+# GDS of the routed level, with the cells' and partitions' own GDS. The
+# memories have no GDS of their own and stay empty cells.
+$(B)/$(1)/final.gds: $(B)/$(1)/final.odb flow/lib/merge_gds.py $(PARTITION_GDS_$(1))
+	@echo "gds      $(1)"
+	@$(PYTHON_EXE) flow/lib/merge_gds.py --def $(B)/$(1)/final.def --technology $(KIT_LYT) \
+	    $(foreach f,$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1)) $(PARTITION_LEFS_$(1)),--lef $(abspath $(f))) \
+	    $(foreach f,$(CELL_GDS) $(PARTITION_GDS_$(1)),--gds $(f)) \
+	    --allow-empty 'fakeram*' --allow-empty 'fakeregfile*' \
+	    --output $$@ > $(B)/$(1)/gds.log 2>&1 || { tail -20 $(B)/$(1)/gds.log; rm -f $$@; exit 1; }
+	@tail -1 $(B)/$(1)/gds.log
 
 .PHONY: synth-$(1) abstract-$(1) floorplan-$(1) scan-$(1) gplace-$(1) stitch-$(1) place-$(1)
+.PHONY: clock-$(1) groute-$(1) droute-$(1) route-$(1) gds-$(1)
 endef
 
 # $(1) level, $(2) stage, $(3) stage before it
 define STAGE_STAMP
 $(B)/$(1)/$(2).stamp: FORCE | $(B)/$(1)/$(3).odb
-	@flow/lib/stamp.sh $$@ $(B)/$(1)/$(3).odb $(STAGE_SCRIPT_$(2)) \
+	@flow/lib/stamp.sh $$@ $(B)/$(1)/$(3).odb $(STAGE_SCRIPT_$(2)) $(call STAGE_INPUTS_$(2),$(1)) \
 	    flow/$(1)/setup.tcl constraints/$(1).sdc $(FLOW_COMMON) \
-	    $(PARTITION_LIBS_$(1)) $(PARTITION_CHAINS_$(1))
+	    $(PARTITION_LIBS_$(1)) $(PARTITION_CHAINS_$(1)) \
+	    $(if $(filter 1_% 2_% 3_% 4_% 5_%,$(2)),,$(PARTITION_VIEWS_$(1)))
 
 endef
 
@@ -142,7 +196,7 @@ $(B)/$(1)/$(2).odb: $(B)/$(1)/$(2).stamp
 	@LEVEL=$(1) BUILD_DIR=$(B)/$(1) THREADS=$(PLACE_THREADS_$(1)) $(call KIT_ENV,$(1)) \
 	  $(call PNR_RUN,$(PLACE_THREADS_$(1))) $(STAGE_SCRIPT_$(2)) > $(B)/$(1)/$(2).log 2>&1 \
 	  || { tail -40 $(B)/$(1)/$(2).log; exit 1; }
-	@grep -E "^(wns|tns|hold|util)" $(B)/$(1)/$(2).log || true
+	@grep -E "^(wns|tns|hold|util|corner|antenna|eco)" $(B)/$(1)/$(2).log || true
 
 endef
 
@@ -210,7 +264,20 @@ VIEWER ?= openroad
 
 picture-%: $(B)/%/5_dplace.odb
 	QT_QPA_PLATFORM=offscreen $(call KIT_ENV,$*) PICTURE_DEF=$(B)/$*/5_dplace.def \
-	  PICTURE_PNG=$(B)/$*/5_dplace.png $(VIEWER) -no_init -exit flow/lib/picture.tcl > $(B)/$*/picture.log 2>&1
+	  PICTURE_LAYERS="M1 M5 M6" PICTURE_PNG=$(B)/$*/5_dplace.png \
+	  $(VIEWER) -no_init -exit flow/lib/picture.tcl > $(B)/$*/picture.log 2>&1
+
+# Pictures of the final layouts, for the documents
+images: $(foreach l,$(LEVELS),doc/images/$(l).png)
+
+doc/images/%.png: $(B)/%/final.odb flow/lib/picture.tcl
+	@mkdir -p doc/images
+	@QT_QPA_PLATFORM=offscreen $(call KIT_ENV,$*) PICTURE_DEF=$(B)/$*/final.def \
+	  PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" PICTURE_PNG=$@ \
+	  $(VIEWER) -no_init -exit flow/lib/picture.tcl > $(B)/$*/image.log 2>&1 \
+	  || { tail -20 $(B)/$*/image.log; exit 1; }
+	@convert $@ -colors 32 PNG8:$@
+	@echo "image    $@ $$(du -k $@ | cut -f1) kB"
 
 clean-flowdev:
 	rm -rf $(B)/flowdev
