@@ -700,3 +700,253 @@ Q is defined only up to a nonzero factor, so the dump scales it to make its firs
 coefficient (lowest z-degree, then lowest x-degree) equal to 1. The RTL's Q must be compared after
 the same scaling. The discrepancies are not dumped, because their scale depends on the
 implementation, while the pivot choice and the weighted degrees do not.
+
+6 Decoding pipeline
+===================
+
+A codeword passes through five stages, and stages of different codewords overlap. The two
+received-word buffers allow two codewords in flight. The stage budgets at LANES = 16 are given
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Units
+     - Level
+     - Budget (cycles)
+   * - Receive
+     - ``asd_rx``, ``asd_lrp_select``, ``asd_syndrome``
+     - top
+     - 136 + 40
+   * - Prepare
+     - ``asd_mult_assign``, ``asd_reencode``
+     - top
+     - 600
+   * - Interpolate
+     - ``asd_interp_ctrl``, ``asd_pivot``, ``asd_bank`` (four)
+     - top, bank
+     - 3,400
+   * - Factorize
+     - ``asd_factor``
+     - factor
+     - 3,000
+   * - Score and send
+     - ``asd_score``, ``asd_tx``
+     - top
+     - 400 + 136
+
+Interpolation of codeword k+1 overlaps the factorization, scoring and output of codeword k.
+The buffer of codeword k is freed after its last output beat, and codeword k+2 is then received
+and prepared while k+1 still interpolates. With I the interpolation time and B the chain of
+factorize, score, send, receive and prepare, the output intervals alternate between two values
+and the steady period is the larger of I and (I + B)/2. With I = 3,400 and B = 4,312 it is
+3,856 cycles, against the bound of 4,096.
+
+The throughput figure ``cycles_per_codeword`` is the time from the last output beat of the first
+codeword to that of the last, divided by the number of codewords less one. The sustained
+workload sends an odd number of codewords, at least seven, so that the two interval lengths
+count equally and pipeline fill and drain are left out.
+
+Each constraint costs T + G - 1 + D cycles. T is the turnaround from a constraint's final
+discrepancy register to the first updated row written in every bank (planned 6, at most 8), G
+the number of active rows (the union over the four banks) and D the discrepancy tail (3: weight
+product, lane sum, accumulate). The planned turnaround is listed cycle by cycle below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 0
+     - Final discrepancy registered in every bank
+   * - 1
+     - Pivot decision registered on the spine
+   * - 2
+     - Decision registered in every bank, rows start on ``xo_coef``
+   * - 3
+     - Pivot bank's first row registered on the spine
+   * - 4
+     - That row registered in every bank
+   * - 5
+     - Update product registered
+   * - 6
+     - Updated row written
+
+Each spare turnaround cycle that is used costs 160 cycles a codeword.
+
+7 Memories
+==========
+
+All 21 SRAMs are ASAP7 kit macros behind one wrapper module per kind. Each wrapper registers the
+macro output once, so read data is valid two cycles after the request. The two-port macros have
+both clocks on ``clk`` and the write mask tied to all ones. A read and a write of one address in
+the same cycle return the old word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Macro
+     - Count
+     - Use
+   * - ``asd_sram_sp_256x128``
+     - ``fakeram_256x128``
+     - 2 (top)
+     - Received word (words 0 to 135), LRP records (136 to 165), context (166), result (167),
+       candidate store (168 to 215)
+   * - ``asd_sram_2p_32x46``
+     - ``fakeregfile_32x46``
+     - 16 (4 a bank)
+     - Bank polynomial. Rows 8b to 8b+7 hold z-degree b, a 184-bit row holds LANES coefficients
+   * - ``asd_sram_2p_128x64``
+     - ``fakeregfile_128x64``
+     - 2 (factor)
+     - Working polynomial, read from one and written to the other at each expansion level
+   * - ``asd_sram_sp_256x64``
+     - ``fakeram_256x64``
+     - 1 (factor)
+     - Backtrack stack of the root search
+
+The macros have typical Liberty views only (218 ps clock to output, 50 ps setup and hold).
+Sign-off derates them by 10%. Every figure that rests on these views is an estimate.
+
+8 Clocks, resets and modes
+==========================
+
+The design has two clocks, asynchronous to each other. They are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Domain
+   * - ``clk``
+     - 830 MHz (1204.8 ps)
+     - 100 MHz
+     - Every level
+   * - ``pclk``
+     - 100 MHz
+     - 100 MHz
+     - Top only (APB slave and register file)
+
+Setup is timed at SS (0.63 V, 100 C) and hold at FF, with TT for power. Uncertainty is 36 ps for
+setup and 8 ps for hold, and the OCV derate is 5%. The sign-off modes are ``func`` (``scan_en``
+and ``test_mode`` held at 0) and ``shift`` (both held at 1, both clocks at 100 MHz). The flow's
+own constraints leave both pins free, because an integrated clock gate whose test enable is held
+at 1 passes no clock edge in the timer and its registers would get no shift hold repair.
+
+``rst_n`` and ``presetn`` are asynchronous at the ports. Each is synchronized in its own domain
+by ``asd_sync`` (two flops, both edges synchronous, kept out of the scan chains and bypassed by
+the port in ``test_mode``). The synchronized core reset is pipelined to the partitions, whose
+``rst_n`` is synchronous. No ASAP7 scan flop has an asynchronous reset, so every functional flop
+resets synchronously. The synchronized reset forces ``sym_ready``, ``cw_valid`` and ``pready``
+low in the cycle in which the logic behind them enters reset, so that these outputs move only
+at clock edges and no port accepts a transfer while its logic is in reset. Every clock gate opens
+while its level's reset is asserted.
+
+A reset of one domain leaves the other domain running. The outcomes are given in
+doc/interface.rst.
+
+Configuration crosses from ``pclk`` to ``clk`` by a request and acknowledge handshake with held
+data, and counters cross from ``clk`` to ``pclk`` by a snapshot that the APB side requests.
+Every crossing goes through ``asd_sync``.
+
+9 Size and lane count
+=====================
+
+The first complete synthesis of each level gave the cell counts in the following table, at SS
+with the RVT and LVT cells (``make synth-LEVEL``, runs/bank_first_placement.rst). The lane count
+was then chosen from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - First synthesis (16 lanes)
+     - At 18 lanes
+   * - ``asd_bank``
+     - 22,000
+     - 12,107
+     - 13,444
+   * - ``asd_factor``
+     - 19,000
+     - 26,925
+     - 27,552
+   * - ``asd_top`` (own cells)
+     - 13,000
+     - 10,335
+     - about 32,000
+
+The lane count mainly sets the size of the bank, which came out at about half its estimate. The
+largest allowed count, LANES = 18, comes nearest the estimate and also shortens interpolation
+(14.0 to 18.1 cycles a constraint in the interpolation unit's own bench). Every module is
+written for LANES from 12 to 18, and the top instantiates the partitions without a parameter
+override, so the hardened bank and factorization views are built at 18.
+
+The factorization partition is 45% over its estimate, mostly in the candidate unit's lane
+registers. The top's own logic grew to about 2.5 times its estimate as prepare was completed:
+ten parallel lanes of erasure decoding and the greedy multiplicity search keep prepare within
+its 600 cycles (441), and hold about 3,100 registers.
+
+10 Floorplan
+============
+
+The outline of each partition is derived from its synthesized cell area, grown by the scan flop
+swap, over its utilization target (bank 54%, factorization 52%), plus the macros with their
+halos. The top's outline is a 2:1 rectangle whose height is the largest of two bank rows with the
+spine, the factorization partition, and the width that the west region needs divided by two.
+The west region holds the two 256x128 buffers side by side (2 x 16.72 um) facing each other, the
+western one MY and the eastern one R0, with their interface logic between them.
+
+The four banks sit two by two around a horizontal spine: ``u_bank0`` north-west (R0),
+``u_bank1`` north-east (MY), ``u_bank2`` south-west (MX) and ``u_bank3`` south-east (R180). A
+bank's exchange pins and ``clk`` lie on its spine-facing edge near its inner corner, so each
+``xo_`` bit of ``u_bank0`` and ``u_bank2`` lies at the same x, as for ``u_bank1`` and
+``u_bank3``. The pivot selection therefore works in two levels: a 2:1 pre-mux for each column
+pair and the final selection with the spine registers at the centre. Within a bank the four
+register files stand along the outer edge with their pins towards the lanes. The factorization
+partition lies at the east end with its ``poly_`` and ``cand_`` pins facing the spine. The bank
+columns are 10 um apart, and no plain channel between partitions is wider than 12 um.
+
+The spine takes all the height that the two bank rows leave (35.5 um in the placed top) rather
+than the planned 20 um. It holds the pivot selection, the interpolation controller and the
+``poly_`` path, so it is not a plain channel. With 20 um, 157 gcell edges at its centre
+overflowed at global route (runs/top_spine_congestion.rst).
+
+11 Power grid
+=============
+
+Partitions route signals on M1 to M6 and bring their supply out as M6 straps. The top routes
+signals on M1 to M7. Its M8 and M9 mesh drops to the partitions' M6 pins and to its own M5 and M6
+grid, and the west region, whose buffers draw 10 mW on about 2,800 um2, gets denser M8 and M9
+straps. The block is fed from a bump array over it: 16 um pads, one of each rail every 40 um, the
+two rails offset by 20 um. The power sources for IR analysis are the points where the M9 straps
+cross a pad.
+
+Static IR drop is shared between the levels because their drops add: at most 1.5% at the top to
+the partitions' pins and at most 0.5% within each partition. The SRAM powers used for the
+analysis are 1.5 mW (32x46), 2.5 mW (128x64), 3 mW (256x64) and 5 mW (256x128).
+
+12 Clock structure
+==================
+
+Each partition builds its own tree from its ``clk`` pin, which lies on the spine-facing edge
+beside the exchange pins. The top's tree drives the partitions' ``clk`` pins and the top's own
+registers, and is balanced against the latency that the partitions' timing views give, so that
+the spine registers and the bank port registers see the same mean arrival. SRAM clock pins join
+the register tree of their level. ``scan_en`` gets a buffer tree of its own.
+
+13 Test
+=======
+
+Every functional flop becomes an SDFHx1 scan flop after the floorplan, and chains are stitched
+by location after a first global placement. SDFHx1 has only QN, so each chain inverts at every
+flop. Each partition has four chains. The top joins them with its own segments into eight core
+chains on ``clk`` (``scan_in[7:0]``), balanced within 10%, and the ``pclk`` flops form a ninth
+chain (``scan_in[8]``). The reset synchronizers stay out of the chains, so no chain ends on a
+synchronizer's first stage. Every clock gate is an ICGx1 behind ``asd_clock_gate`` with its test
+enable on ``scan_en``.
