@@ -196,10 +196,20 @@ module asd_bank #(
     .write_data    (write_row[183:138])
   );
 
+  // Assertions are armed once a reset has been seen. The flag is sixteen
+  // bits wide, so that a random power-up value almost never arms them early.
+  logic [15:0] checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= '1;
+    end
+  end
+
   // The pass never reads a row in the cycle it is written, so the old-word
   // outcome of the macro is not relied on.
   always_ff @(posedge clk) begin
-    if (rst_n && read_enable && write_enable) begin
+    if (rst_n && &checks_armed && read_enable && write_enable) begin
       assert (read_address != write_address)
         else $error("bank row %0d read and written in one cycle", read_address);
     end

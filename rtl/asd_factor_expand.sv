@@ -994,10 +994,20 @@ module asd_factor_expand #(
   // Assertions
   // ==========================================================================
 
+  // Assertions are armed once a reset has been seen. The flag is sixteen
+  // bits wide, so that a random power-up value almost never arms them early.
+  logic [15:0] checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= '1;
+    end
+  end
+
   // Truncation bound: a pass reads 1 + mu * (30 - k) rows of P_k, where mu is
   // the multiplicity of the chosen root, and never more rows than were written.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && &checks_armed) begin
       if (pass_start && !pass_from_store) begin
         assert (pass_rows <= available && pass_rows != 7'd0)
           else $error("expand: pass of %0d rows exceeds the %0d rows held", pass_rows, available);

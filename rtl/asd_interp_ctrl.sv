@@ -374,12 +374,22 @@ module asd_interp_ctrl #(
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
+  // Assertions are armed once a reset has been seen. The flag is sixteen
+  // bits wide, so that a random power-up value almost never arms them early.
+  logic [15:0] checks_armed;
+
   always_ff @(posedge clk) begin
-    if (rst_n && (start_point || start_bubble)) begin
+    if (!rst_n) begin
+      checks_armed <= '1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && &checks_armed && (start_point || start_bubble)) begin
       assert (degree_top + 12'sd4 < 12'(8 * LANES))
         else $error("row plan beyond the 8-row region (degree %0d)", degree_top);
     end
-    if (rst_n && state == RUN && pass_pending && pass_live && pass_timer > pass_end) begin
+    if (rst_n && &checks_armed && state == RUN && pass_pending && pass_live && pass_timer > pass_end) begin
       assert (1'b0)
         else $error("pass slot missed after a constraint");
     end

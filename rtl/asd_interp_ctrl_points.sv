@@ -241,8 +241,18 @@ module asd_interp_ctrl_points #(
   assign exhausted = running && request_rank == 5'(RANKS) && outstanding == 3'd0 &&
                      fifo_count == 3'd0 && !gen_busy && !gen_ready && !cur_valid;
 
+  // Assertions are armed once a reset has been seen. The flag is sixteen
+  // bits wide, so that a random power-up value almost never arms them early.
+  logic [15:0] checks_armed;
+
   always_ff @(posedge clk) begin
-    if (rst_n && take) begin
+    if (!rst_n) begin
+      checks_armed <= '1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && &checks_armed && take) begin
       assert (cur_valid)
         else $error("constraint taken from an empty list");
     end

@@ -250,8 +250,18 @@ module asd_interp_ctrl_readout #(
 
   assign done = phase == ROWS && poly_valid && poly_ready && poly_last;
 
+  // Assertions are armed once a reset has been seen. The flag is sixteen
+  // bits wide, so that a random power-up value almost never arms them early.
+  logic [15:0] checks_armed;
+
   always_ff @(posedge clk) begin
-    if (rst_n && row_back && phase == ROWS) begin
+    if (!rst_n) begin
+      checks_armed <= '1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && &checks_armed && row_back && phase == ROWS) begin
       assert (flight_row[LATENCY] == wanted[4:0])
         else $error("row %0d returned while row %0d is due", flight_row[LATENCY], wanted);
     end

@@ -167,9 +167,11 @@ module asd_mult_assign (
   logic        beats [LISTS][LISTS];
   logic        wins [LISTS];
 
+  // An empty list holds a stale key and rank read past the table, so its
+  // composite is forced to zero to keep them out of the comparison.
   always_comb begin
     for (int q = 0; q < LISTS; q++) begin
-      composite[q] = {head_valid[q], head_key[q], ~head_rank[q], q < 3};
+      composite[q] = head_valid[q] ? {1'b1, head_key[q], ~head_rank[q], q < 3} : 17'd0;
     end
     for (int q = 0; q < LISTS; q++) begin
       for (int other = 0; other < LISTS; other++) begin

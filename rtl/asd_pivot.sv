@@ -170,8 +170,18 @@ module asd_pivot #(
   logic [2:0] first_delay;
   logic [5:0] differs;
 
+  // Assertions are armed once a reset has been seen. The flag is sixteen
+  // bits wide, so that a random power-up value almost never arms them early.
+  logic [15:0] checks_armed;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= '1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && &checks_armed) begin
       assert (!(decide && cmd_valid))
         else $error("spine decision and controller beat in one cycle");
       if (decide) begin
@@ -202,8 +212,10 @@ module asd_pivot #(
       first_delay <= first_delay - 3'd1;
     end else if (cmd_valid && cmd_op == OP_PASS && first_window) begin
       first_window <= 1'b0;
-      assert (&differs)
-        else $error("banks hold equal polynomials after initialization (%b)", differs);
+      if (&checks_armed) begin
+        assert (&differs)
+          else $error("banks hold equal polynomials after initialization (%b)", differs);
+      end
     end else if (first_window) begin
       differs <= differs | {xo_coef[2*WIDTH +: WIDTH] != xo_coef[3*WIDTH +: WIDTH],
                             xo_coef[1*WIDTH +: WIDTH] != xo_coef[3*WIDTH +: WIDTH],
@@ -215,7 +227,7 @@ module asd_pivot #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && cmd_valid && cmd_op == OP_PASS && first_pending) begin
+    if (rst_n && &checks_armed && cmd_valid && cmd_op == OP_PASS && first_pending) begin
       assert (xo_degree[11:0] != xo_degree[23:12] && xo_degree[11:0] != xo_degree[35:24] &&
               xo_degree[11:0] != xo_degree[47:36] && xo_degree[23:12] != xo_degree[35:24] &&
               xo_degree[23:12] != xo_degree[47:36] && xo_degree[35:24] != xo_degree[47:36])

@@ -641,10 +641,20 @@ module asd_reencode (
     end
   end
 
+  // Assertions are armed once a reset has been seen. The flag is sixteen
+  // bits wide, so that a random power-up value almost never arms them early.
+  logic [15:0] checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= '1;
+    end
+  end
+
   // Prepare is second in priority and the receiver never addresses the buffer
   // in prepare, so every request is granted at once and the fixed schedule holds.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && &checks_armed) begin
       assert (!buf_req || buf_gnt);
       assert (!(take_receive || finish_receive) || buf_rvalid);
     end

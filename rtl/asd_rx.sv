@@ -245,9 +245,19 @@ module asd_rx (
 
   assign buf_we = 1'b1;
 
+  // Assertions are armed once a reset has been seen. The flag is sixteen
+  // bits wide, so that a random power-up value almost never arms them early.
+  logic [15:0] checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= '1;
+    end
+  end
+
   // the receiver is first in priority and never waits for its buffer
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && &checks_armed) begin
       assert (!buf_req || buf_gnt);
     end
   end
