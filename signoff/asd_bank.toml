@@ -17,6 +17,19 @@ gds   = "build/asd_bank/final.gds"
 name  = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.v"]
 
+# Memories of the other levels, for the top-level testbench only
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
 # ============================================================================
 # Modes
 # ============================================================================
@@ -66,3 +79,13 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after placement; the RTL ties scan_out low"
+
+# ============================================================================
+# Structure
+# ============================================================================
+# The partition has no reset synchronizer, so nothing in it reads test_mode.
+# The port stays in the common partition port list.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "no reset bypass in the partition; only the top's reset synchronizers read test_mode"
