@@ -56,9 +56,13 @@ BEFORE_10_fill  := 9_antenna
 BEFORE_11_eco   := 10_fill
 BEFORE_final    := 11_eco
 
+# Tool settings that a level's clock stage sources after loading, and that
+# the database keeps for the later stages
+LAYOUT_HOOKS_asd_top := tools/layout_hooks.tcl
+
 # Inputs of a stage beside its script and the one before it
 ROUTE_COMMON        := flow/lib/corners.tcl
-STAGE_INPUTS_6_clock = flow/$(1)/clock.tcl flow/lib/clock_pins.tcl $(ROUTE_COMMON)
+STAGE_INPUTS_6_clock = flow/$(1)/clock.tcl flow/lib/clock_pins.tcl $(ROUTE_COMMON) $(LAYOUT_HOOKS_$(1))
 STAGE_INPUTS_7_groute = $(ROUTE_COMMON)
 STAGE_INPUTS_8_droute = $(ROUTE_COMMON)
 STAGE_INPUTS_9_antenna = $(ROUTE_COMMON)
@@ -74,7 +78,7 @@ KIT_ENV = KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
     PARTITION_LIBS_SS="$(filter %_ss.lib,$(PARTITION_VIEWS_$(1)))" \
     PARTITION_LIBS_TT="$(filter %_tt.lib,$(PARTITION_VIEWS_$(1)))" \
     PARTITION_LIBS_FF="$(filter %_ff.lib,$(PARTITION_VIEWS_$(1)))" \
-    PARTITION_CHAINS="$(PARTITION_CHAINS_$(1))"
+    PARTITION_CHAINS="$(PARTITION_CHAINS_$(1))" LAYOUT_HOOKS="$(LAYOUT_HOOKS_$(1))"
 
 FLOW_COMMON := flow/lib/common.tcl flow/lib/kit.mk tools/tools.mk
 
@@ -93,12 +97,13 @@ all: $(foreach l,$(LEVELS),place-$(l))
 # Function of every level from the RTL, the bank's flow through global
 # placement with its checks and equivalence, the early constraint checks of
 # every level, and the floorplan check of the placed bank.
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
+SIGNOFF_JOBS     ?= 8
 
 test:
-	signoff run signoff/asd_bank.toml --only $(SIGNOFF_FUNCTION)
-	signoff run signoff/asd_factor.toml --only $(SIGNOFF_FUNCTION)
-	signoff run signoff/asd_top.toml --only $(SIGNOFF_FUNCTION)
+	signoff run signoff/asd_bank.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS)
+	signoff run signoff/asd_factor.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS)
+	signoff run signoff/asd_top.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS)
 	$(MAKE) ci-flow
 	$(MAKE) check-bad-cases
 	$(MAKE) check-floorplan-asd_bank
@@ -276,7 +281,7 @@ doc/images/%.png: $(B)/%/final.odb flow/lib/picture.tcl
 	  PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" PICTURE_PNG=$@ \
 	  $(VIEWER) -no_init -exit flow/lib/picture.tcl > $(B)/$*/image.log 2>&1 \
 	  || { tail -20 $(B)/$*/image.log; exit 1; }
-	@convert $@ -colors 32 PNG8:$@
+	@convert $@ -colors 16 PNG8:$@
 	@echo "image    $@ $$(du -k $@ | cut -f1) kB"
 
 clean-flowdev:
