@@ -264,13 +264,17 @@ module asd_bank_ctrl #(
   logic        write_first;
   logic [31:0] row_written;
 
-  // Assertions are armed once a reset has been seen. The flag is sixteen
-  // bits wide, so that a random power-up value almost never arms them early.
+  // Assertions are armed by a reset held for twelve cycles. The reset pipeline
+  // can hold a short random pulse at power-up, and a 16-bit pattern is set
+  // rather than all ones, so that neither a random nor an all-ones start
+  // arms them before the logic driving this unit has been reset.
+  logic [11:0] reset_history;
   logic [15:0] checks_armed;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= '1;
+    reset_history <= {reset_history[10:0], rst_n};
+    if (reset_history == 12'd0) begin
+      checks_armed <= 16'hA55A;
     end
   end
 
@@ -302,7 +306,7 @@ module asd_bank_ctrl #(
       turn_armed <= turn_seen;
     end else if (write_enable && write_first) begin
       turn_armed <= 1'b0;
-      if (turn_armed && &checks_armed) begin
+      if (turn_armed && checks_armed == 16'hA55A) begin
         assert (turn_count + 4'd1 <= 4'd8)
           else $error("bank turnaround of %0d cycles", turn_count + 4'd1);
       end
@@ -319,7 +323,7 @@ module asd_bank_ctrl #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && &checks_armed && read_enable) begin
+    if (rst_n && checks_armed == 16'hA55A && read_enable) begin
       assert (row_written[read_address])
         else $error("bank row %0d read before initialization", read_address);
     end
@@ -327,11 +331,11 @@ module asd_bank_ctrl #(
 
   // no z-component leaves its 8-row region
   always_ff @(posedge clk) begin
-    if (rst_n && &checks_armed && op_pass) begin
+    if (rst_n && checks_armed == 16'hA55A && op_pass) begin
       assert (!(in_pivot_discrepancy[2:0] == 3'd7 && in_pivot_discrepancy[6:3] != 4'd0))
         else $error("bank row plan beyond row 7");
     end
-    if (rst_n && &checks_armed && update_active && coef_shift && tag_last_component[6]) begin
+    if (rst_n && checks_armed == 16'hA55A && update_active && coef_shift && tag_last_component[6]) begin
       assert (!carry_nonzero)
         else $error("bank coefficient carried out of z-degree %0d at row %0d",
                     tag_component[6], tag_row[6]);
@@ -340,11 +344,11 @@ module asd_bank_ctrl #(
 
   // one op at a time
   always_ff @(posedge clk) begin
-    if (rst_n && &checks_armed && op_init) begin
+    if (rst_n && checks_armed == 16'hA55A && op_init) begin
       assert (!update_active && !seq_valid)
         else $error("bank initialization during a pass");
     end
-    if (rst_n && &checks_armed && (op_pass || op_read)) begin
+    if (rst_n && checks_armed == 16'hA55A && (op_pass || op_read)) begin
       assert (!(seq_valid && seq_pass && !seq_last))
         else $error("bank row request during the rows of a pass");
     end

@@ -994,20 +994,24 @@ module asd_factor_expand #(
   // Assertions
   // ==========================================================================
 
-  // Assertions are armed once a reset has been seen. The flag is sixteen
-  // bits wide, so that a random power-up value almost never arms them early.
+  // Assertions are armed by a reset held for twelve cycles. The reset pipeline
+  // can hold a short random pulse at power-up, and a 16-bit pattern is set
+  // rather than all ones, so that neither a random nor an all-ones start
+  // arms them before the logic driving this unit has been reset.
+  logic [11:0] reset_history;
   logic [15:0] checks_armed;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= '1;
+    reset_history <= {reset_history[10:0], rst_n};
+    if (reset_history == 12'd0) begin
+      checks_armed <= 16'hA55A;
     end
   end
 
   // Truncation bound: a pass reads 1 + mu * (30 - k) rows of P_k, where mu is
   // the multiplicity of the chosen root, and never more rows than were written.
   always_ff @(posedge clk) begin
-    if (rst_n && &checks_armed) begin
+    if (rst_n && checks_armed == 16'hA55A) begin
       if (pass_start && !pass_from_store) begin
         assert (pass_rows <= available && pass_rows != 7'd0)
           else $error("expand: pass of %0d rows exceeds the %0d rows held", pass_rows, available);

@@ -374,22 +374,26 @@ module asd_interp_ctrl #(
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
-  // Assertions are armed once a reset has been seen. The flag is sixteen
-  // bits wide, so that a random power-up value almost never arms them early.
+  // Assertions are armed by a reset held for twelve cycles. The reset pipeline
+  // can hold a short random pulse at power-up, and a 16-bit pattern is set
+  // rather than all ones, so that neither a random nor an all-ones start
+  // arms them before the logic driving this unit has been reset.
+  logic [11:0] reset_history;
   logic [15:0] checks_armed;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= '1;
+    reset_history <= {reset_history[10:0], rst_n};
+    if (reset_history == 12'd0) begin
+      checks_armed <= 16'hA55A;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && &checks_armed && (start_point || start_bubble)) begin
+    if (rst_n && checks_armed == 16'hA55A && (start_point || start_bubble)) begin
       assert (degree_top + 12'sd4 < 12'(8 * LANES))
         else $error("row plan beyond the 8-row region (degree %0d)", degree_top);
     end
-    if (rst_n && &checks_armed && state == RUN && pass_pending && pass_live && pass_timer > pass_end) begin
+    if (rst_n && checks_armed == 16'hA55A && state == RUN && pass_pending && pass_live && pass_timer > pass_end) begin
       assert (1'b0)
         else $error("pass slot missed after a constraint");
     end

@@ -250,18 +250,22 @@ module asd_interp_ctrl_readout #(
 
   assign done = phase == ROWS && poly_valid && poly_ready && poly_last;
 
-  // Assertions are armed once a reset has been seen. The flag is sixteen
-  // bits wide, so that a random power-up value almost never arms them early.
+  // Assertions are armed by a reset held for twelve cycles. The reset pipeline
+  // can hold a short random pulse at power-up, and a 16-bit pattern is set
+  // rather than all ones, so that neither a random nor an all-ones start
+  // arms them before the logic driving this unit has been reset.
+  logic [11:0] reset_history;
   logic [15:0] checks_armed;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= '1;
+    reset_history <= {reset_history[10:0], rst_n};
+    if (reset_history == 12'd0) begin
+      checks_armed <= 16'hA55A;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && &checks_armed && row_back && phase == ROWS) begin
+    if (rst_n && checks_armed == 16'hA55A && row_back && phase == ROWS) begin
       assert (flight_row[LATENCY] == wanted[4:0])
         else $error("row %0d returned while row %0d is due", flight_row[LATENCY], wanted);
     end

@@ -170,18 +170,22 @@ module asd_pivot #(
   logic [2:0] first_delay;
   logic [5:0] differs;
 
-  // Assertions are armed once a reset has been seen. The flag is sixteen
-  // bits wide, so that a random power-up value almost never arms them early.
+  // Assertions are armed by a reset held for twelve cycles. The reset pipeline
+  // can hold a short random pulse at power-up, and a 16-bit pattern is set
+  // rather than all ones, so that neither a random nor an all-ones start
+  // arms them before the logic driving this unit has been reset.
+  logic [11:0] reset_history;
   logic [15:0] checks_armed;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= '1;
+    reset_history <= {reset_history[10:0], rst_n};
+    if (reset_history == 12'd0) begin
+      checks_armed <= 16'hA55A;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && &checks_armed) begin
+    if (rst_n && checks_armed == 16'hA55A) begin
       assert (!(decide && cmd_valid))
         else $error("spine decision and controller beat in one cycle");
       if (decide) begin
@@ -212,7 +216,7 @@ module asd_pivot #(
       first_delay <= first_delay - 3'd1;
     end else if (cmd_valid && cmd_op == OP_PASS && first_window) begin
       first_window <= 1'b0;
-      if (&checks_armed) begin
+      if (checks_armed == 16'hA55A) begin
         assert (&differs)
           else $error("banks hold equal polynomials after initialization (%b)", differs);
       end
@@ -227,7 +231,7 @@ module asd_pivot #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && &checks_armed && cmd_valid && cmd_op == OP_PASS && first_pending) begin
+    if (rst_n && checks_armed == 16'hA55A && cmd_valid && cmd_op == OP_PASS && first_pending) begin
       assert (xo_degree[11:0] != xo_degree[23:12] && xo_degree[11:0] != xo_degree[35:24] &&
               xo_degree[11:0] != xo_degree[47:36] && xo_degree[23:12] != xo_degree[35:24] &&
               xo_degree[23:12] != xo_degree[47:36] && xo_degree[35:24] != xo_degree[47:36])

@@ -245,19 +245,23 @@ module asd_rx (
 
   assign buf_we = 1'b1;
 
-  // Assertions are armed once a reset has been seen. The flag is sixteen
-  // bits wide, so that a random power-up value almost never arms them early.
+  // Assertions are armed by a reset held for twelve cycles. The reset pipeline
+  // can hold a short random pulse at power-up, and a 16-bit pattern is set
+  // rather than all ones, so that neither a random nor an all-ones start
+  // arms them before the logic driving this unit has been reset.
+  logic [11:0] reset_history;
   logic [15:0] checks_armed;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= '1;
+    reset_history <= {reset_history[10:0], rst_n};
+    if (reset_history == 12'd0) begin
+      checks_armed <= 16'hA55A;
     end
   end
 
   // the receiver is first in priority and never waits for its buffer
   always_ff @(posedge clk) begin
-    if (rst_n && &checks_armed) begin
+    if (rst_n && checks_armed == 16'hA55A) begin
       assert (!buf_req || buf_gnt);
     end
   end
