@@ -562,7 +562,7 @@ have been corrected by hard decision alone.
 
 The testbench cases are generated with ``python3 tests/cases/generate.py``, which uses fixed seeds
 and writes the NAME_in.hex, NAME_out.hex and NAME_cfg.hex files and cases.txt beside itself. The
-generation takes about 20 s. The file formats are given in the following table.
+generation takes about 25 s. The file formats are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -647,14 +647,19 @@ table, with the figures printed by the generator at 16 lanes.
      - 41
      - beyond reach
    * - budget
-     - 4
+     - 10
      - 1
-     - 100, 160, 100, 30
-     - 8 to 12
-     - 379 to 2,452
-     - 22 to 41
-     - one CONFIG per frame (32'h0000_1264, the default, 32'h0000_1264, 32'h0000_01A0). The
-       first two frames decode differently under each other's value
+     - 30 to 160
+     - 6 to 14
+     - 379 to 2,457
+     - 17 to 49
+     - one CONFIG per frame (32'h0000_1264, the default, 32'h0000_1264, 32'h0000_01A0,
+       32'h0000_133E, 32'h0000_1228 twice, 32'h0000_03A0 three times). The first two frames
+       decode differently under each other's value, and frame 4 decodes at budget 62 but not at
+       126. Frame 5 is accepted on the second of three series, which is reached by backtracking to
+       a branch at level 2 while a root at level 1 is still pending. Frame 6 has a rejected series
+       whose locator has a repeated root. Frames 7 to 9 carry 10 to 12 errors at reliable
+       positions and are decoded with second choices disabled
    * - reset
      - 2
      - 0

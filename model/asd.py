@@ -424,18 +424,18 @@ def candidate_from_series(series, records):
     lrp = [record["position"] for record in records]
     lrp_set = set(lrp)
     derivative = poly_derivative(connection)
+    roots = [i for i in range(N) if poly_eval(connection, locator_inverse(i)) == 0]
+    if len(roots) != e or any(i in lrp_set for i in roots):
+        return None
+
+    # A repeated root of L gives fewer than e positions and a zero L', so
+    # the count is checked before any Forney value is taken.
     corrections = {}
-    for i in range(N):
+    for i in roots:
         x_inverse = locator_inverse(i)
-        if poly_eval(connection, x_inverse) != 0:
-            continue
-        if i in lrp_set:
-            return None
         numerator = mul(locator(i), poly_eval(evaluator, x_inverse))
         denominator = mul(poly_eval(derivative, x_inverse), lrp_polynomial_value(lrp, locator(i)))
         corrections[i] = div(numerator, denominator)
-    if len(corrections) != e:
-        return None
 
     z_candidate = []
     for record in records:

@@ -13,12 +13,16 @@ sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
 import asd
 import channel
+import gf
 import rs
 import stream
 
 DEFAULT = asd.DEFAULT_CONFIG
 BUDGET_CONFIG = 100 | (2 << 8) | (1 << 12)
 SINGLE_CONFIG = 160 | (1 << 8)
+LOW_CONFIG = 62 | (3 << 8) | (1 << 12)
+SMALL_CONFIG = 40 | (2 << 8) | (1 << 12)
+HARD_ONLY_CONFIG = 160 | (3 << 8)
 COMMAND = "python3 tests/cases/generate.py"
 
 
@@ -68,6 +72,33 @@ def beyond_reach(word, result):
 def beats_hard_decision(word, result):
     hard_word, _ = rs.hard_decode(word["hard"])
     return hard_word != word["codeword"] and decodes(word, result)
+
+
+def nested_branch(word, result):
+    # Series come in search order, so the second one is reached only by
+    # backtracking to the level-2 branch while the level-1 root still waits.
+    series = result["series"]
+    accepted = [s for s, _ in result["candidate_list"]]
+    return (len(series) == 3 and series[0][0] == series[1][0] != series[2][0]
+            and accepted == [series[1]] and decodes(word, result))
+
+
+def repeated_locator_root(word, result):
+    for series in result["series"]:
+        connection, length = rs.berlekamp_massey(series)
+        roots = sum(1 for i in range(rs.N) if gf.poly_eval(connection, asd.locator_inverse(i)) == 0)
+        if 0 < roots < length:
+            return decodes(word, result)
+    return False
+
+
+def seeded_word(seed, config, accept, reliable_errors):
+    """A word from a seed found by a model search, checked against its property."""
+    rng = random.Random(seed)
+    word = channel.flagged_word(rng, lrp_errors=rng.randrange(2, 12), reliable_errors=reliable_errors)
+    if not accept(word, decode_word(word, config)):
+        raise RuntimeError("seed %d no longer gives the expected word" % seed)
+    return word
 
 
 # ----------------------------------------------------------------------------
@@ -154,7 +185,27 @@ def budget():
         pick(rng, SINGLE_CONFIG, lambda w, r: True, 1, lrp_errors=8),
     ]
     configs = [BUDGET_CONFIG, DEFAULT, BUDGET_CONFIG, SINGLE_CONFIG]
-    return words, configs, "one CONFIG line per frame: budget 100 with multiplicity 2, the default, then multiplicity 1 without second choices"
+
+    # budget 62 has bit 6 clear, and the word fails at 62 + 64
+    not_at_126 = lambda w, r: decodes(w, r) and decode_word(w, LOW_CONFIG | 64)["failure"]
+    words.append(pick(rng, LOW_CONFIG, not_at_126, 1, lrp_errors=20, reliable_errors=3, lrp_second_wrong=6))
+    configs.append(LOW_CONFIG)
+
+    # a candidate behind a nested branch, and a series whose locator has a repeated root
+    words.append(seeded_word(305366, SMALL_CONFIG, nested_branch, 1))
+    words.append(seeded_word(200466, SMALL_CONFIG, repeated_locator_root, 1))
+    configs += [SMALL_CONFIG, SMALL_CONFIG]
+
+    # 10 to 12 errors at reliable positions, in reach only without second choices
+    hard_only = lambda w, r: decodes(w, r) and decode_word(w, DEFAULT)["failure"]
+    for lrp_errors, reliable_errors in [(1, 12), (3, 11), (2, 10)]:
+        words.append(pick(rng, HARD_ONLY_CONFIG, hard_only, 1,
+                          lrp_errors=lrp_errors, reliable_errors=reliable_errors))
+        configs.append(HARD_ONLY_CONFIG)
+    return words, configs, ("one CONFIG line per frame: budget 100 with multiplicity 2, the default, "
+                            "multiplicity 1 without second choices, budget 62, two words at budget 40 "
+                            "(nested branch, repeated locator root), then 10 to 12 reliable errors "
+                            "without second choices")
 
 
 def reset():
