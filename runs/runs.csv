@@ -21,3 +21,27 @@ partition_ir_2p7,asd_bank,5_dplace,186.4,0,-9.1,0,not routed,2074.7
 partition_ir_5p4,asd_factor,5_dplace,42.1,0,-9.3,0,not routed,4470.9
 partition_ir_2p7,asd_factor,5_dplace,59.7,0,-8.7,0,not routed,4449.5
 top_grid_2p7_spine35,asd_top,5_dplace,109.1,0,-9.5,0,not routed,6643.2
+lanes18_placement,asd_bank,5_dplace,186.4,0,-9.1,0,not routed,2074.7
+lanes18_placement,asd_factor,5_dplace,66.1,0,-8.6,0,not routed,4459.8
+lanes18_placement,asd_top,5_dplace,124.6,0,16.1,0,not routed,6262.2
+memory_clock_shared_leaf,asd_bank,final,144.1,0,10.0,0,0,2250.6
+memory_clock_own_leaf,asd_bank,final,131.3,0,8.8,0,0,2229.6
+memory_clock_own_leaf,asd_factor,final,33.7,0,12.2,41,0,4579.0
+memory_clock_strong_leaf,asd_bank,final,136.7,0,10.7,0,0,2213.3
+memory_clock_strong_leaf,asd_factor,final,31.2,0,10.9,40,0,4549.8
+top_routed_views,asd_top,5_dplace,86.2,0,11.0,,not routed,6241.3
+top_routed_views,asd_top,6_clock,40.7,0,10.0,,not routed,6358.8
+top_route_reserve_25,asd_top,7_groute,-2460.4,-3546193.6,,4743,not routed,6358.8
+top_route_crosstalk_cures,asd_top,7_groute,-2690.4,-3542319.8,,223,not routed,6358.8
+top_route_first,asd_top,6_clock,84.6,0,10.0,,not routed,6013.8
+top_route_first,asd_top,7_groute,95.1,0,11.4,138,not routed,6236.5
+top_route_first,asd_top,final,108.9,0,7.9,138,0,6236.5
+bank_signoff_second,asd_bank,final,166.3,0,10.5,0,0,2213.3
+factor_signoff_first,asd_factor,final,51.9,0,11.0,40,0,4549.8
+partition_ir_memories,asd_bank,final,138.5,0,10.7,0,0,2213.4
+partition_ir_memories,asd_factor,final,30.1,0,12.4,41,0,4557.6
+top_route_memory_grid,asd_top,5_dplace,122.4,0,10.6,,not routed,6249.4
+top_route_memory_grid,asd_top,6_clock,49.1,0,10.1,,not routed,6075.9
+top_route_memory_grid,asd_top,7_groute,80.9,0,11.8,164,not routed,6330.1
+top_route_memory_grid,asd_top,final,108.1,0,9.2,164,0,6330.1
+bank_signoff_third,asd_bank,final,167.1,0,10.4,0,0,2213.4

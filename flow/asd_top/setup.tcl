@@ -39,6 +39,10 @@ set pin_layer_h      M4
 set pin_layer_v      {M5}
 set tap_distance     25
 
+# The spine's crossing nets fill 84% of its M4 tracks, so the global route
+# holds back a tenth of each layer for the detailed router, not a quarter.
+set routing_reserve  0.10
+
 # ============================================================================
 # Scan
 # ============================================================================

@@ -26,8 +26,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ============================================================================
 # Macros
 # ============================================================================
-# The macros' rails are horizontal M4 bars, joined by the M5 straps above.
+# The macros' rails are horizontal M4 bars. With only the core's M5 straps
+# above, a 6 um register file met one strap of each rail, and sign-off read
+# 0.89% of drop at every register file against the 0.5% share
+# (runs/partition_ir_memories). Their own M5 straps every 1.08 um give each
+# rail a via every 1.08 um.
 define_pdn_grid -name macros -macro -default -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 1.08 -offset 0.300
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen

@@ -1,0 +1,23 @@
+# ----------------------------------------------------------------------------
+# eco.tcl -- bank ECO edits on the routed database
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Endpoints left failing
+# ============================================================================
+report_checks -path_delay min_max -slack_max 0 -group_path_count 50 -format end \
+    > $build_dir/11_eco.failing.rpt
+set setup_left [sta::worst_slack -max]
+set hold_left  [sta::worst_slack -min]
+puts [format "eco      extracted setup %.1f ps, hold %.1f ps" $setup_left $hold_left]
+
+# ============================================================================
+# Edits
+# ============================================================================
+# Hold misses that survived repair on estimated wires get hold cells on the
+# extracted ones. Setup misses are left to the next full run.
+set eco_needed [expr {$hold_left < 0}]
+
+proc eco_edits {} {
+    repair_timing -hold -hold_margin 0
+}
