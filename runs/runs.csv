@@ -45,3 +45,6 @@ top_route_memory_grid,asd_top,6_clock,49.1,0,10.1,,not routed,6075.9
 top_route_memory_grid,asd_top,7_groute,80.9,0,11.8,164,not routed,6330.1
 top_route_memory_grid,asd_top,final,108.1,0,9.2,164,0,6330.1
 bank_signoff_third,asd_bank,final,167.1,0,10.4,0,0,2213.4
+factor_signoff_second,asd_factor,final,37.4,0,12.0,41,0,4557.6
+top_signoff_try,asd_top,final,118.0,0,9.0,164,0,6330.1
+top_eco_first,asd_top,final,108.1,0,9.2,164,0,6330.3

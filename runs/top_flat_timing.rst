@@ -54,10 +54,14 @@ room in every placement.
 The top's tree is meant to give spine registers and bank port registers
 the same mean arrival. It does not: the bank port registers are clocked
 72 to 79 ps before the 427 spine registers at SS, and 36 to 45 ps before at
-FF. The tree builder reads each bank's own latency from its view, so the
-view's figure and the routed bank's mean arrival (232.8 ps in the bank's
-sign-off run) are the next thing to compare, ahead of any change to the
-top's tree. The exchange's hold slack of 32 ps or more at FF leaves room
+FF. The tree builder reads each bank's own latency from its view, whose
+``max_clock_tree_path`` arc at SS runs from 235.5 to 304.3 ps over its
+slew index. That arc is the latest register's latency, while the routed
+bank's registers have a mean arrival of 232.8 ps (clock_latency_ns in the
+bank's sign-off run), so a tree balanced to the arc clocks the banks'
+registers early by the difference. A latency target for the partition pins
+taken from the banks' mean, rather than from the arc, is the fix to try
+next. The exchange's hold slack of 32 ps or more at FF leaves room
 for that change.
 
 The top's 4,838 hold cells were counted by the pin that each chain of them
