@@ -955,3 +955,9 @@ chains on ``clk`` (``scan_in[7:0]``), balanced within 10%, and the ``pclk`` flop
 chain (``scan_in[8]``). The reset synchronizers stay out of the chains, so no chain ends on a
 synchronizer's first stage. Every clock gate is an ICGx1 behind ``asd_clock_gate`` with its test
 enable on ``scan_en``.
+
+The sign-off mode ``shift`` holds ``scan_en`` at 1, where an integrated clock gate passes no edge
+in the timer, so the scan paths between gated registers get no hold check there. They must be
+timed flat on the final parasitics at both corners with ``scan_en`` and ``test_mode`` left free,
+and that run fails on any register without a clock. This run is part of the flat timing of the
+first routed pass and has not been made yet.
