@@ -8,7 +8,8 @@ RESET_XCHECK ?= tools/reset_xcheck.sh
 
 .PHONY: checks check-slvt check-utilization check-channels check-scan check-reset-x flat-timing \
         check-bad-own check-bad-slvt check-bad-utilization check-bad-channels check-bad-scan \
-        check-bad-reset-x check-bad-flat-timing
+        check-bad-reset-x check-bad-flat-timing check-bad-flat-timing-slack \
+        check-bad-flat-timing-clock flat-sessions
 
 checks: check-slvt check-utilization check-channels check-scan check-reset-x flat-timing
 
@@ -50,35 +51,60 @@ check-reset-x:
 # ============================================================================
 # Flat timing
 # ============================================================================
-# Placed levels are timed with wires estimated from their placement. Routed
-# ones are timed by giving each level's extracted SPEF, FLAT_PARASITICS and
-# FLAT_PROPAGATED=1 on the command line.
-FLAT_DIR             := $(CHECKS_DIR)/flat
-FLAT_SPEF_asd_top    ?= $(FLAT_DIR)/asd_top.spef
-FLAT_SPEF_asd_bank   ?= $(FLAT_DIR)/asd_bank.spef
-FLAT_SPEF_asd_factor ?= $(FLAT_DIR)/asd_factor.spef
-FLAT_PARASITICS      ?= estimated from placement, not extracted
-FLAT_PROPAGATED      ?= 0
-FLAT_NETLISTS        := $(B)/asd_top/5_dplace.v $(B)/asd_bank/5_dplace.v $(B)/asd_factor/5_dplace.v
+# The routed top with the routed partitions linked in, each level on its own
+# extracted SPEF, one session for each mode and corner: setup at SS, hold at
+# FF. shift_free is the shift mode with scan_en left free and test_mode at 1.
+# Sessions run two at a time, at four threads each.
+FLAT_DIR        := $(CHECKS_DIR)/flat
+FLAT_MODES      := func shift shift_free
+FLAT_SESSIONS   := $(foreach m,$(FLAT_MODES),$(m).ss $(m).ff)
+FLAT_JOBS       ?= 2
+FLAT_PARASITICS ?= extracted
+FLAT_LEVELS     := asd_top asd_bank asd_factor
 
-$(FLAT_DIR)/%.spef: $(B)/%/5_dplace.odb
-	@mkdir -p $(FLAT_DIR)
-	@LEVEL=$* FLAT_DEF=$(B)/$*/5_dplace.def FLAT_SPEF=$@ $(call KIT_ENV,$*) \
-	  $(call PNR_RUN,4) scripts/flat_estimate.tcl > $(FLAT_DIR)/$*.estimate.log 2>&1 \
-	  || { tail -20 $(FLAT_DIR)/$*.estimate.log; exit 1; }
-	@tail -1 $(FLAT_DIR)/$*.estimate.log
+$(foreach l,$(FLAT_LEVELS),$(eval FLAT_NETLIST_$(l) ?= $(B)/$(l)/final.v))
+$(foreach l,$(FLAT_LEVELS),$(eval FLAT_SPEF_$(l) ?= $(B)/$(l)/final.spef))
 
-flat_env = FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_PARASITICS="$(FLAT_PARASITICS)" \
-    FLAT_PROPAGATED=$(FLAT_PROPAGATED) FLAT_SPEF_asd_top=$(FLAT_SPEF_asd_top) \
-    FLAT_SPEF_asd_bank=$(FLAT_SPEF_asd_bank) FLAT_SPEF_asd_factor=$(FLAT_SPEF_asd_factor) \
+FLAT_INPUTS := $(foreach l,$(FLAT_LEVELS),$(FLAT_NETLIST_$(l)) $(FLAT_SPEF_$(l)))
+FLAT_SOURCES := scripts/flat_timing.tcl constraints/asd_top.sdc constraints/asd_top.func.sdc \
+    constraints/asd_top.shift.sdc
+
+flat_env = FLAT_NETLISTS="$(foreach l,$(FLAT_LEVELS),$(FLAT_NETLIST_$(l)))" \
+    $(foreach l,$(FLAT_LEVELS),FLAT_SPEF_$(l)=$(FLAT_SPEF_$(l))) FLAT_PARASITICS="$(FLAT_PARASITICS)" \
     $(call KIT_ENV,asd_top)
 
-flat-timing: $(FLAT_SPEF_asd_top) $(FLAT_SPEF_asd_bank) $(FLAT_SPEF_asd_factor)
-	@FLAT_DIR=$(FLAT_DIR) $(flat_env) $(call PNR_RUN,4) scripts/flat_timing.tcl \
-	  > $(FLAT_DIR)/flat_timing.log 2>&1; status=$$?; \
-	  grep -E "^(flat timing|PASS|FAIL)" $(FLAT_DIR)/flat_timing.log; \
-	  grep -qE "^(PASS|FAIL)  flat timing" $(FLAT_DIR)/flat_timing.log || echo "FAIL  flat timing: no verdict"; \
-	  grep -qE "^PASS  flat timing" $(FLAT_DIR)/flat_timing.log && exit $$status; exit 1
+# $(1) output folder, $(2) session as MODE.CORNER. A session that ends
+# without its verdict has crashed and fails here.
+define flat_session
+@mkdir -p $(1)
+@rm -f $(1)/$(2).summary.csv
+@FLAT_DIR=$(1) FLAT_MODE=$(basename $(2)) FLAT_CORNER=$(subst .,,$(suffix $(2))) $(flat_env) \
+  $(call PNR_RUN,4) scripts/flat_timing.tcl > $(1)/$(2).log 2>&1; status=$$?; \
+  grep -E "^(PASS|FAIL)  flat session" $(1)/$(2).log \
+  || { tail -20 $(1)/$(2).log; echo "FAIL  flat session $(2): no verdict, exit $$status"; exit 1; }; \
+  test -s $(1)/$(2).summary.csv || { echo "FAIL  flat session $(2): no summary"; exit 1; }
+endef
+
+$(FLAT_DIR)/%.summary.csv: $(FLAT_INPUTS) $(FLAT_SOURCES)
+	$(call flat_session,$(FLAT_DIR),$*)
+
+flat-sessions: $(FLAT_SESSIONS:%=$(FLAT_DIR)/%.summary.csv)
+
+flat-timing: $(FLAT_INPUTS)
+	@$(MAKE) --no-print-directory -k -j$(FLAT_JOBS) flat-sessions; status=$$?; \
+	  python3 scripts/flat_summary.py $(FLAT_DIR) $(FLAT_SESSIONS) | tee $(FLAT_DIR)/flat_timing.log; \
+	  grep -qE "^PASS  flat timing" $(FLAT_DIR)/flat_timing.log && exit $$status; \
+	  grep -qE "^FAIL  flat timing" $(FLAT_DIR)/flat_timing.log || echo "FAIL  flat timing: no verdict"; exit 1
+
+# Parasitics of a placed level from its DEF, to time the design before the
+# top is routed: FLAT_NETLIST_asd_top=$(B)/asd_top/5_dplace.v and
+# FLAT_SPEF_asd_top=$(CHECKS_DIR)/flat_placed/asd_top.spef on the command line
+$(CHECKS_DIR)/flat_placed/%.spef: $(B)/%/5_dplace.def
+	@mkdir -p $(@D)
+	@LEVEL=$* FLAT_DEF=$< FLAT_SPEF=$@ $(call KIT_ENV,$*) \
+	  $(call PNR_RUN,4) scripts/flat_estimate.tcl > $(@D)/$*.estimate.log 2>&1 \
+	  || { tail -20 $(@D)/$*.estimate.log; exit 1; }
+	@tail -1 $(@D)/$*.estimate.log
 
 # ============================================================================
 # Failing cases
@@ -109,8 +135,51 @@ check-bad-scan: $(B)/asd_bank/5_dplace.odb
 check-bad-reset-x:
 	! $(RESET_XCHECK) $(CHECKS_DIR)/reset_x_bad tests/cases/reset_x_bad/asd_top.sv
 
-# The placed design against a clock of a quarter of the period
-check-bad-flat-timing: $(FLAT_SPEF_asd_top) $(FLAT_SPEF_asd_bank) $(FLAT_SPEF_asd_factor)
-	! FLAT_DIR=$(CHECKS_DIR)/flat_bad FLAT_SDC=tests/cases/flat_timing_bad/asd_top.func.sdc $(flat_env) \
-	  $(call PNR_RUN,4) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_timing_bad.log 2>&1
-	grep -E "^FAIL  flat timing" $(CHECKS_DIR)/flat_timing_bad.log
+# The design against a setup uncertainty of 1,000 ps must fail on slack,
+# and the free shift mode with one clock gate of u_bank1 held closed must
+# fail on its registers without a clock.
+FLAT_BAD_DIR := $(CHECKS_DIR)/flat_bad
+
+check-bad-flat-timing: check-bad-flat-timing-slack check-bad-flat-timing-clock
+	@echo "flat timing: both failing cases failed"
+
+check-bad-flat-timing-slack: $(FLAT_INPUTS) $(FLAT_SOURCES)
+	@mkdir -p $(FLAT_BAD_DIR)
+	! FLAT_DIR=$(FLAT_BAD_DIR) FLAT_MODE=func FLAT_CORNER=ss \
+	  FLAT_SDC=tests/cases/flat_timing_bad/asd_top.func.sdc $(flat_env) \
+	  $(call PNR_RUN,4) scripts/flat_timing.tcl > $(FLAT_BAD_DIR)/slack.log 2>&1
+	grep -E "^FAIL  flat session func.ss: worst setup -[0-9.]+ ps.*negative setup slack" $(FLAT_BAD_DIR)/slack.log
+
+check-bad-flat-timing-clock: $(FLAT_INPUTS) $(FLAT_SOURCES)
+	@mkdir -p $(FLAT_BAD_DIR)
+	! FLAT_DIR=$(FLAT_BAD_DIR) FLAT_MODE=shift_free FLAT_CORNER=ss \
+	  FLAT_SDC_EXTRA=tests/cases/flat_timing_bad/gate_closed.sdc $(flat_env) \
+	  $(call PNR_RUN,4) scripts/flat_timing.tcl > $(FLAT_BAD_DIR)/clock.log 2>&1
+	grep -E "^FAIL  flat session shift_free.ss: .*[1-9][0-9]* register clock pins without a clock" \
+	  $(FLAT_BAD_DIR)/clock.log
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+# Every partition port's slack alone against its budget, beside the flat
+# slack of the same port in each placement
+BUDGET_DIR    := $(CHECKS_DIR)/budget
+BUDGET_TABLES := $(foreach l,asd_bank asd_factor,$(foreach c,ss ff,$(BUDGET_DIR)/$(l)_$(c).csv))
+
+define budget_rule
+$(BUDGET_DIR)/$(1)_$(2).csv: scripts/port_slack.tcl $(B)/$(1)/final.odb $(B)/$(1)/final.spef \
+    constraints/$(1).sdc constraints/$(1).func.sdc
+	@mkdir -p $(BUDGET_DIR)
+	@LEVEL=$(1) BUILD_DIR=$(B)/$(1) PORT_CORNER=$(2) PORT_CSV=$$@ $$(call KIT_ENV,$(1)) \
+	  $$(call PNR_RUN,4) scripts/port_slack.tcl > $(BUDGET_DIR)/$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(BUDGET_DIR)/$(1)_$(2).log; rm -f $$@; exit 1; }
+	@tail -1 $(BUDGET_DIR)/$(1)_$(2).log
+
+endef
+$(foreach l,asd_bank asd_factor,$(foreach c,ss ff,$(eval $(call budget_rule,$(l),$(c)))))
+
+port-budget: $(BUDGET_TABLES) flat-timing
+	python3 scripts/port_budget.py --sdc-dir constraints --alone $(BUDGET_DIR) --flat $(FLAT_DIR) \
+	  --output $(BUDGET_DIR)/port_budget.csv
+
+.PHONY: port-budget
