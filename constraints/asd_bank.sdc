@@ -10,9 +10,11 @@ if {![info exists asd_mode]} {
 # Port budgets, as shares of the clock period
 # ============================================================================
 # The exchange holds 130% of the period outside the bank, split between the
-# two directions. Only the split may move at the rebudget.
-set exchange_out_share  0.65
-set exchange_in_share   0.65
+# two directions. The split was moved once from 65% and 65%, after the first
+# flat timing of the routed design used 732 ps outside on the way out and
+# 658 ps on the way in, to leave each direction about 88 ps beyond that.
+set exchange_out_share  0.68
+set exchange_in_share   0.62
 set reset_share         0.50
 set scan_share          0.40
 set test_share          0.25

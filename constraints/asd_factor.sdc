@@ -9,12 +9,12 @@ if {![info exists asd_mode]} {
 # ============================================================================
 # Port budgets, as shares of the clock period
 # ============================================================================
-# Starting budget, rebudgeted once from the first flat run. poly_ comes from
-# spine registers at the spine's east end, beside the partition. cand_ runs
-# to the scorer's registers in the west region, about 200 um away, so it
-# gets the larger share outside.
-set poly_share          0.40
-set cand_share          0.60
+# Rebudgeted once from 40% and 60%, after the first flat timing of the
+# routed design. Outside the partition poly_ready used 574 ps on its way to
+# the readout on the spine, and cand_valid 484 ps on its way to the scorer,
+# so each interface now leaves about 75 ps beyond that.
+set poly_share          0.54
+set cand_share          0.46
 set reset_share         0.50
 set scan_share          0.40
 set test_share          0.25

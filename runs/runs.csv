@@ -48,3 +48,9 @@ bank_signoff_third,asd_bank,final,167.1,0,10.4,0,0,2213.4
 factor_signoff_second,asd_factor,final,37.4,0,12.0,41,0,4557.6
 top_signoff_try,asd_top,final,118.0,0,9.0,164,0,6330.1
 top_eco_first,asd_top,final,108.1,0,9.2,164,0,6330.3
+pass_first,asd_bank,final,138.5,0,10.7,0,0,2213.4
+pass_first,asd_factor,final,30.1,0,12.4,41,0,4557.6
+pass_first,asd_top,final,108.1,0,9.2,164,0,6330.3
+pass_rebudget,asd_bank,final,135.5,0,10.0,0,0,2193.1
+pass_rebudget,asd_factor,final,25.5,0,14.4,4285,0,4662.7
+pass_rebudget,asd_top,final,33.8,0,3.7,23,0,6252.8

@@ -48,11 +48,11 @@ sdc  = ["constraints/asd_bank.shift.sdc"]
 # The split between xo_ and xi_ is the one in constraints/asd_bank.sdc.
 [[timing.port]]
 name       = ["xo_*"]
-output_pct = [0, 65]
+output_pct = [0, 68]
 
 [[timing.port]]
 name      = ["xi_*"]
-input_pct = [0, 65]
+input_pct = [0, 62]
 
 [[timing.port]]
 name      = ["rst_n"]

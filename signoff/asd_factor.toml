@@ -47,19 +47,19 @@ sdc  = ["constraints/asd_factor.shift.sdc"]
 # Starting budget, before the rebudget from the first flat run
 [[timing.port]]
 name      = ["poly_valid", "poly_last", "poly_kind*", "poly_zdeg*", "poly_row*", "poly_data*"]
-input_pct = [0, 40]
+input_pct = [0, 54]
 
 [[timing.port]]
 name       = ["poly_ready"]
-output_pct = [0, 40]
+output_pct = [0, 54]
 
 [[timing.port]]
 name       = ["cand_valid", "cand_kind*", "cand_index*", "cand_position*", "cand_value*"]
-output_pct = [0, 60]
+output_pct = [0, 46]
 
 [[timing.port]]
 name      = ["cand_ready"]
-input_pct = [0, 60]
+input_pct = [0, 46]
 
 [[timing.port]]
 name      = ["rst_n"]
