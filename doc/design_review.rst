@@ -145,7 +145,9 @@ marked *planned* names a test or run that does not exist yet.
      - serious
      - Flat shift timing on the final parasitics at both corners with ``scan_en`` left free,
        failing on any register without a clock.
-     - Flat timing script (planned with the first routed pass).
+     - ``make flat-timing``, sessions ``shift_free.ss`` and ``shift_free.ff``: no register
+       without a clock, paths from ``scan_en`` meet by 297.0 ps (setup) and 25.4 ps (hold)
+       (runs/flat_timing_rebudget.rst).
    * - R3
      - An asynchronously asserted reset moves ``sym_ready``, ``cw_valid`` and ``pready`` at any
        point of a running neighbour's cycle.

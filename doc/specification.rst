@@ -922,6 +922,26 @@ than the planned 20 um. It holds the pivot selection, the interpolation controll
 ``poly_`` path, so it is not a plain channel. With 20 um, 157 gcell edges at its centre
 overflowed at global route (runs/top_spine_congestion.rst).
 
+The outlines that follow from the utilization targets at RTL freeze are given in the following
+table, from the floorplans of the frozen RTL (``make floorplan-LEVEL``). The top's height is set
+by its two bank rows and the spine, and its width by the 2:1 shape.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Area (um2)
+   * - ``asd_bank``
+     - 78.03 x 58.59
+     - 4,572
+   * - ``asd_factor``
+     - 69.98 x 147.42
+     - 10,317
+   * - ``asd_top`` (die)
+     - 319.68 x 159.84
+     - 51,098
+
 11 Power grid
 =============
 
@@ -957,7 +977,7 @@ synchronizer's first stage. Every clock gate is an ICGx1 behind ``asd_clock_gate
 enable on ``scan_en``.
 
 The sign-off mode ``shift`` holds ``scan_en`` at 1, where an integrated clock gate passes no edge
-in the timer, so the scan paths between gated registers get no hold check there. They must be
-timed flat on the final parasitics at both corners with ``scan_en`` and ``test_mode`` left free,
-and that run fails on any register without a clock. This run is part of the flat timing of the
-first routed pass and has not been made yet.
+in the timer, so the scan paths between gated registers get no hold check there. They are timed
+flat on the final parasitics at both corners with ``scan_en`` left free and ``test_mode`` at 1,
+its value through shift and capture, and that run fails on any register without a clock
+(``make flat-timing``, sessions ``shift_free``).
