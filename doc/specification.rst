@@ -923,7 +923,7 @@ than the planned 20 um. It holds the pivot selection, the interpolation controll
 overflowed at global route (runs/top_spine_congestion.rst).
 
 The outlines that follow from the utilization targets at RTL freeze are given in the following
-table, from the floorplans of the frozen RTL (``make floorplan-LEVEL``). The top's height is set
+table, from the floorplans of the frozen RTL with the rebudgeted constraints (``make floorplan-LEVEL``). The top's height is set
 by its two bank rows and the spine, and its width by the 2:1 shape.
 
 .. list-table::
@@ -933,11 +933,11 @@ by its two bank rows and the spine, and its width by the 2:1 shape.
      - Outline (um)
      - Area (um2)
    * - ``asd_bank``
-     - 78.03 x 58.59
-     - 4,572
+     - 78.08 x 58.59
+     - 4,575
    * - ``asd_factor``
-     - 69.98 x 147.42
-     - 10,317
+     - 70.04 x 147.42
+     - 10,325
    * - ``asd_top`` (die)
      - 319.68 x 159.84
      - 51,098
