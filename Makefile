@@ -5,6 +5,7 @@
 include tools/tools.mk
 include flow/lib/kit.mk
 include mk/checks.mk
+include mk/clocks.mk
 
 SHELL   := /bin/bash
 B       := build
@@ -111,6 +112,31 @@ test:
 	$(MAKE) synth-asd_factor synth-asd_top
 	signoff run signoff/asd_factor.toml --early $(B)/asd_factor/synth/synth.v
 	signoff run signoff/asd_top.toml --early $(B)/asd_top/synth/synth.v
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Every level from the checkout to GDS, ECO rounds included, then the
+# sign-off command at each level, one at a time, and the project's own
+# checks. SIGNOFF_RECORD=--record renews runs/signoff.csv.
+SIGNOFF_RECORD ?=
+
+signoff: $(foreach l,$(LEVELS),gds-$(l)) $(foreach p,$(PARTITIONS),abstract-$(p))
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
+	    > $(B)/signoff_$$level.log 2>&1 || status=1; \
+	  tail -1 $(B)/signoff_$$level.log; \
+	done; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+
+# IR source points of the top, where its M9 straps cross the bumps, written
+# into its sign-off configuration
+bump-sources: $(B)/asd_top/final.odb
+	python3 scripts/bump_sources.py $(B)/asd_top/final.def signoff/asd_top.toml
+
+.PHONY: signoff bump-sources
 
 # ============================================================================
 # Stages of one level

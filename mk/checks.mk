@@ -11,7 +11,8 @@ RESET_XCHECK ?= tools/reset_xcheck.sh
         check-bad-reset-x check-bad-flat-timing check-bad-flat-timing-slack \
         check-bad-flat-timing-clock flat-sessions
 
-checks: check-slvt check-utilization check-channels check-scan check-reset-x flat-timing
+checks: check-slvt check-utilization check-channels check-scan check-reset-x flat-timing clock-report \
+        check-ir-split
 
 # ============================================================================
 # Placed layouts
@@ -111,6 +112,7 @@ $(CHECKS_DIR)/flat_placed/%.spef: $(B)/%/5_dplace.def
 # ============================================================================
 # Each check runs on an input that must make it fail.
 check-bad-own: check-bad-slvt check-bad-utilization check-bad-channels check-bad-scan check-bad-reset-x \
+               check-bad-clock-report check-bad-ir-split \
                check-bad-flat-timing
 	@echo "own checks: every failing case failed"
 
