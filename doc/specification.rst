@@ -923,8 +923,9 @@ than the planned 20 um. It holds the pivot selection, the interpolation controll
 overflowed at global route (runs/top_spine_congestion.rst).
 
 The outlines that follow from the utilization targets at RTL freeze are given in the following
-table, from the floorplans of the frozen RTL with the rebudgeted constraints (``make floorplan-LEVEL``). The top's height is set
-by its two bank rows and the spine, and its width by the 2:1 shape.
+table, from the floorplans of the frozen RTL with the rebudgeted port constraints
+(``make floorplan-LEVEL``). The top's height is set by its two bank rows and the spine, and its
+width by the 2:1 shape.
 
 .. list-table::
    :header-rows: 1
