@@ -639,27 +639,31 @@ table, with the figures printed by the generator at 16 lanes.
      - 50 to 54
      - 16 to 21 errors, one or two of them at reliable positions
    * - failures
-     - 2
-     - 2
-     - 160
+     - 3
+     - 3
+     - 158 to 160
      - 12
-     - 2,452
+     - 2,412 to 2,452
      - 41
-     - beyond reach
+     - beyond reach, the third with the final polynomial from bank 0
    * - budget
-     - 10
+     - 13
      - 1
      - 30 to 160
      - 6 to 14
      - 379 to 2,457
      - 17 to 49
      - one CONFIG per frame (32'h0000_1264, the default, 32'h0000_1264, 32'h0000_01A0,
-       32'h0000_133E, 32'h0000_1228 twice, 32'h0000_03A0 three times). The first two frames
+       32'h0000_133E, 32'h0000_1228 twice, 32'h0000_03A0 three times, 32'h0000_11A0 twice,
+       32'h0000_1278). The first two frames
        decode differently under each other's value, and frame 4 decodes at budget 62 but not at
        126. Frame 5 is accepted on the second of three series, which is reached by backtracking to
        a branch at level 2 while a root at level 1 is still pending. Frame 6 has a rejected series
        whose locator has a repeated root. Frames 7 to 9 carry 10 to 12 errors at reliable
-       positions and are decoded with second choices disabled
+       positions and are decoded with second choices disabled. Frames 10 to 12 have their
+       points placed on chosen curves: the top x-degree of Q in its z coefficient alone, a
+       series whose only error position is an LRP (rejected), and 15 errors at reliable
+       positions, one in every residue mod 8, with two accepted candidates
    * - reset
      - 2
      - 0
@@ -669,8 +673,8 @@ table, with the figures printed by the generator at 16 lanes.
      - 39 to 41
      - CONFIG 32'h0000_1264 for both frames, used by the core reset run
 
-No case has two or three accepted candidates, so the status values [3:2] = 2 and 3 are not
-exercised by the cases.
+Budget frame 12 has two accepted candidates. No case has three, so the status value [3:2] = 3
+is not exercised by the cases.
 
 ``python3 model/compare.py tests/cases/NAME`` decodes a case again and compares the result with
 NAME_out.hex beat by beat. All eight cases passed, and a case with one changed output digit was

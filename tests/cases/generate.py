@@ -23,6 +23,9 @@ SINGLE_CONFIG = 160 | (1 << 8)
 LOW_CONFIG = 62 | (3 << 8) | (1 << 12)
 SMALL_CONFIG = 40 | (2 << 8) | (1 << 12)
 HARD_ONLY_CONFIG = 160 | (3 << 8)
+SIMPLE_CONFIG = 160 | (1 << 8) | (1 << 12)
+BANK0_CONFIG = 158 | (3 << 8) | (1 << 12)
+DOUBLE_CONFIG = 120 | (2 << 8) | (1 << 12)
 COMMAND = "python3 tests/cases/generate.py"
 
 
@@ -102,6 +105,137 @@ def seeded_word(seed, config, accept, reliable_errors):
 
 
 # ----------------------------------------------------------------------------
+# words built around a chosen Q
+# ----------------------------------------------------------------------------
+
+# At each LRP the hard symbol sets z_hard and the second choice sets z_second
+# (section 3.3), so the points can be put on chosen curves. With enough points
+# on few curves, Q is the product of those curves and nothing of lower order.
+
+def other_symbol(rng, *avoid):
+    while True:
+        value = rng.randrange(1024)
+        if value not in avoid:
+            return value
+
+
+def open_word(rng, error_count, lrp_reliability, error_reliability):
+    """A codeword with errors at reliable positions, two in each residue of the
+    position mod 8, and the LRP records of the word. place_points sets the LRP symbols."""
+    codeword = channel.random_codeword(rng)
+    positions = list(range(rs.N))
+    rng.shuffle(positions)
+    lrp = positions[:asd.LRP_COUNT]
+    reliable = positions[asd.LRP_COUNT:]
+
+    reliability = [rng.randrange(40, 64) for _ in range(rs.N)]
+    for i in lrp:
+        reliability[i] = rng.randrange(*lrp_reliability)
+    errors = []
+    for residue in range(8):
+        errors += rng.sample([i for i in reliable if i % 8 == residue], 2)
+    errors = errors[:error_count]
+
+    hard = list(codeword)
+    second = [other_symbol(rng, value) for value in codeword]
+    for i in errors:
+        hard[i] = other_symbol(rng, codeword[i])
+        second[i] = codeword[i]
+        reliability[i] = rng.randrange(*error_reliability)
+
+    word = {"codeword": codeword, "hard": hard, "second": second, "reliability": reliability,
+            "reliable_errors": sorted(errors)}
+    records, _ = asd.reencode(hard, second, asd.select_lrp(reliability))
+    return word, records
+
+
+def psi_value(record):
+    return record["hard"] ^ gf.mul(record["z_hard"], record["inv_p"])
+
+
+def sent_z(word, records):
+    """z of the sent codeword at each LRP, on the curve w / Lambda of its errors."""
+    return [gf.mul(word["codeword"][r["position"]] ^ psi_value(r), r["p_prime"]) for r in records]
+
+
+def place_points(word, records, hard_z, second_z):
+    """Sets the LRP symbols so that the points have these z. None leaves no second point."""
+    for record, z_hard, z_second in zip(records, hard_z, second_z):
+        i = record["position"]
+        word["hard"][i] = psi_value(record) ^ gf.mul(z_hard, record["inv_p"])
+        if z_second is None:
+            word["second"][i] = word["hard"][i]
+        else:
+            word["second"][i] = word["hard"][i] ^ gf.mul(z_hard ^ z_second, record["inv_p"])
+    return word
+
+
+def q_degrees(result):
+    return [len(component) - 1 for component in result["q"]]
+
+
+def locator_roots(series):
+    connection, _ = rs.berlekamp_massey(series)
+    return [i for i in range(rs.N) if gf.poly_eval(connection, asd.locator_inverse(i)) == 0]
+
+
+def checked(word, config, accept, what):
+    if not accept(word, decode_word(word, config)):
+        raise RuntimeError("the word with %s no longer has it" % what)
+    return word
+
+
+def linear_top_word(rng):
+    # Hard points on the sent codeword's curve, second points on the lines
+    # z = A(x) and z = B(x). Q = (L z + W)(z + A)(z + B) has its top x-degree
+    # in the z coefficient alone, so zero is a simple root of Qt(0, z).
+    word, records = open_word(rng, 1, (1, 21), (24, 40))
+    lines = [(rng.randrange(1, 1024), rng.randrange(1024)) for _ in range(2)]
+    second_z = []
+    for rank, record in enumerate(records):
+        slope, offset = lines[rank % 2]
+        second_z.append(gf.mul(slope, record["locator"]) ^ offset)
+    place_points(word, records, sent_z(word, records), second_z)
+
+    def accept(w, r):
+        degrees = q_degrees(r)
+        return decodes(w, r) and degrees[1] > max(degrees[0], degrees[2], degrees[3])
+    return checked(word, SIMPLE_CONFIG, accept, "the top x-degree in q_1 alone")
+
+
+def lrp_root_word(rng):
+    # Hard points on z = v / (x + X_j) for the LRP j of rank 7 and at z = 0 at
+    # j itself, second points at z = 0. Q = z^2 ((x + X_j) z + v), whose series
+    # with the locator 1 + X_j t passes the root count and must be rejected.
+    word, records = open_word(rng, 0, (1, 21), (24, 40))
+    pole = records[7]["locator"]
+    value = rng.randrange(1, 1024)
+    hard_z = [0 if r["locator"] == pole else gf.div(value, r["locator"] ^ pole) for r in records]
+    second_z = [None if r["locator"] == pole else 0 for r in records]
+    place_points(word, records, hard_z, second_z)
+    lrp = {r["position"] for r in records}
+
+    def accept(w, r):
+        rejected = [s for s in r["series"] if any(i in lrp for i in locator_roots(s))]
+        return decodes(w, r) and len(rejected) == 1
+    return checked(word, SIMPLE_CONFIG, accept, "a locator root at an LRP")
+
+
+def fifteen_errors_word(rng):
+    # 15 reliable errors, in every residue mod 8 so that each lane of the
+    # eight-wide zero scan meets a root. Hard points at multiplicity 2 on the
+    # sent codeword's curve and second points at z = 0 give Q = z (L z + W)^2,
+    # so psi and the sent codeword are both candidates and the cheaper sent
+    # codeword goes out.
+    word, records = open_word(rng, 15, (15, 21), (21, 24))
+    place_points(word, records, sent_z(word, records), [0] * asd.LRP_COUNT)
+
+    def accept(w, r):
+        return decodes(w, r) and r["corrected_reliable"] == 15 and r["stats"]["candidates"] == 2
+    return checked(word, DOUBLE_CONFIG, accept, "15 reliable errors")
+
+
+# ----------------------------------------------------------------------------
 # cases
 # ----------------------------------------------------------------------------
 
@@ -168,7 +302,17 @@ def failures():
         pick(rng, DEFAULT, beyond_reach, 1, lrp_errors=26, lrp_second_wrong=6, reliable_errors=3),
         pick(rng, DEFAULT, beyond_reach, 1, lrp_errors=18, reliable_errors=6),
     ]
-    return words, DEFAULT, "beyond reach, answered by failure records"
+
+    # With every discrepancy nonzero the four weighted degrees end equal when
+    # the cost is 2 mod 4, so Q is bank 0. Its top monomial then has no z, and
+    # no series exists (the x-degree of Q(x, z) is that of q_0 for any z of
+    # negative degree).
+    in_bank0 = lambda w, r: (r["failure"] and r["stats"]["q_bank"] == 0
+                             and r["stats"]["series"] == 0)
+    words.append(pick(rng, BANK0_CONFIG, in_bank0, 1,
+                      lrp_errors=26, lrp_second_wrong=6, reliable_errors=3))
+    return words, [DEFAULT, DEFAULT, BANK0_CONFIG], ("beyond reach, answered by failure records, "
+                                                     "the third at budget 158 with Q in bank 0")
 
 
 def budget():
@@ -202,10 +346,17 @@ def budget():
         words.append(pick(rng, HARD_ONLY_CONFIG, hard_only, 1,
                           lrp_errors=lrp_errors, reliable_errors=reliable_errors))
         configs.append(HARD_ONLY_CONFIG)
+
+    # points placed on chosen curves
+    shapes = random.Random(6106)
+    words += [linear_top_word(shapes), lrp_root_word(shapes), fifteen_errors_word(shapes)]
+    configs += [SIMPLE_CONFIG, SIMPLE_CONFIG, DOUBLE_CONFIG]
     return words, configs, ("one CONFIG line per frame: budget 100 with multiplicity 2, the default, "
                             "multiplicity 1 without second choices, budget 62, two words at budget 40 "
-                            "(nested branch, repeated locator root), then 10 to 12 reliable errors "
-                            "without second choices")
+                            "(nested branch, repeated locator root), 10 to 12 reliable errors "
+                            "without second choices, then three words with points placed on chosen "
+                            "curves (top x-degree of Q in q_1 alone, a locator root at an LRP, "
+                            "15 reliable errors)")
 
 
 def reset():
