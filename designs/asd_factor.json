@@ -51,6 +51,7 @@
       "rtl/asd_sram_sp_256x128.sv",
       "rtl/asd_sync.sv",
       "rtl/asd_syndrome.sv",
+      "rtl/asd_test_mux.sv",
       "rtl/asd_top.sv",
       "rtl/asd_tx.sv",
       "tb/asd_tb_checks.sv",

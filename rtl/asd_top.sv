@@ -71,7 +71,12 @@ module asd_top #(
     .data_out (core_reset_sync_n)
   );
 
-  assign core_reset_n = test_mode ? rst_n : core_reset_sync_n;
+  asd_test_mux u_core_reset_bypass (
+    .test_mode  (test_mode),
+    .test_value (rst_n),
+    .func_value (core_reset_sync_n),
+    .value      (core_reset_n)
+  );
 
   // reset pipeline, one end flop per partition
   always_ff @(posedge clk) begin
@@ -88,7 +93,12 @@ module asd_top #(
     .data_out (apb_reset_sync_n)
   );
 
-  assign apb_reset_n = test_mode ? presetn : apb_reset_sync_n;
+  asd_test_mux u_apb_reset_bypass (
+    .test_mode  (test_mode),
+    .test_value (presetn),
+    .func_value (apb_reset_sync_n),
+    .value      (apb_reset_n)
+  );
 
   // ==========================================================================
   // APB side and crossings
