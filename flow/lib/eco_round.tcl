@@ -47,6 +47,29 @@ if {$eco_needed} {
     lassign [split $signal_layers -] bottom top
     detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
         -output_drc $build_dir/11_eco.drc.rpt
+
+    # Rerouted nets can end in shorts with their untouched neighbours, which
+    # the incremental route leaves in place. The nets of each marker lose
+    # their wires and are routed again, for at most three rounds.
+    for {set round 1} {$round <= 3} {incr round} {
+        set channel [open $build_dir/11_eco.drc.rpt]
+        set marked [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
+        close $channel
+        if {[llength $marked] == 0} {
+            break
+        }
+        puts "eco      round $round: [llength $marked] nets in route markers ripped up"
+        global_route -start_incremental
+        foreach name $marked {
+            set net [$block findNet [string range $name 4 end]]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+            -output_drc $build_dir/11_eco.drc.rpt
+    }
     filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
     global_connect
 }
