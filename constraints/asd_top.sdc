@@ -71,6 +71,17 @@ if {![info exists asd_views]} {
 set_load 5 [all_outputs]
 
 # ============================================================================
+# Design rules
+# ============================================================================
+# The flow repairs slew to 280 ps against the library's 320 ps. The detailed
+# router's detours in the west region add slew that global routing does not
+# foresee, and an ECO round that repaired 46 misses there could not route
+# its changes cleanly. Sign-off's modes keep the library's limit.
+if {$asd_mode eq "flow"} {
+    set_max_transition 280 [current_design]
+}
+
+# ============================================================================
 # Clock domain crossings
 # ============================================================================
 # Configuration (pclk to clk) and the counter snapshot (clk to pclk) cross as
