@@ -849,7 +849,9 @@ at 1 passes no clock edge in the timer and its registers would get no shift hold
 
 ``rst_n`` and ``presetn`` are asynchronous at the ports. Each is synchronized in its own domain
 by ``asd_sync`` (two flops, both edges synchronous, kept out of the scan chains and bypassed by
-the port in ``test_mode``). The synchronized core reset is pipelined to the partitions, whose
+the port in ``test_mode``). The bypass is ``asd_test_mux``, an inverter and an AND-OR cell of the
+kit instantiated in the RTL, so that with ``test_mode`` low no logic that synthesis adds lets the
+raw reset past the synchronizer. The synchronized core reset is pipelined to the partitions, whose
 ``rst_n`` is synchronous. No ASAP7 scan flop has an asynchronous reset, so every functional flop
 resets synchronously. The synchronized reset forces ``sym_ready``, ``cw_valid`` and ``pready``
 low in the cycle in which the logic behind them enters reset, so that these outputs move only

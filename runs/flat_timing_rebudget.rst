@@ -68,22 +68,27 @@ passed again::
         extracted parasitics, memories by typical view
 
 The following table gives the worst flat slack of each group in mode func,
-setup at SS and hold at FF (ps), before and after.
+setup at SS and hold at FF (ps): before the rebudget (B), after it on the
+top of commit 612fb4a (A), and on the final top of commit 0c92dfc (F),
+built after the changes of signoff_whole.rst.
 
-==========  =====  ===============  ===============  ===============  ===============
-Placement   Group  Setup before     Setup after      Hold before      Hold after
-==========  =====  ===============  ===============  ===============  ===============
-u_bank0     xo_    +209.8           +122.6           +42.3            +67.5
-u_bank0     xi_    +348.2           +350.2           +121.8           +107.4
-u_bank1     xo_    +307.4           +218.2           +53.5            +56.6
-u_bank1     xi_    +487.3           +484.4           +110.0           +84.7
-u_bank2     xo_    +247.6           +109.1           +32.2            +66.1
-u_bank2     xi_    +398.4           +353.3           +131.8           +109.2
-u_bank3     xo_    +323.2           +126.2           +38.8            +42.1
-u_bank3     xi_    +535.1           +505.2           +110.7           +94.2
-u_factor    poly_  +314.4           +373.7           +83.4            +84.1
-u_factor    cand_  +368.2           +254.2           +75.8            +112.5
-==========  =====  ===============  ===============  ===============  ===============
+==========  =====  =======  =======  =======  =======  =======  =======
+Placement   Group  Setup B  Setup A  Setup F  Hold B   Hold A   Hold F
+==========  =====  =======  =======  =======  =======  =======  =======
+u_bank0     xo_    +209.8   +122.6   +196.0   +42.3    +67.5    +72.6
+u_bank0     xi_    +348.2   +350.2   +356.4   +121.8   +107.4   +138.5
+u_bank1     xo_    +307.4   +218.2   +307.6   +53.5    +56.6    +63.5
+u_bank1     xi_    +487.3   +484.4   +510.6   +110.0   +84.7    +97.8
+u_bank2     xo_    +247.6   +109.1   +195.6   +32.2    +66.1    +68.4
+u_bank2     xi_    +398.4   +353.3   +348.5   +131.8   +109.2   +139.5
+u_bank3     xo_    +323.2   +126.2   +264.3   +38.8    +42.1    +31.0
+u_bank3     xi_    +535.1   +505.2   +481.4   +110.7   +94.2    +121.0
+u_factor    poly_  +314.4   +373.7   +138.3   +83.4    +84.1    +66.6
+u_factor    cand_  +368.2   +254.2   +170.6   +75.8    +112.5   +102.9
+==========  =====  =======  =======  =======  =======  =======  =======
+
+On the final top the whole design meets by +25.5 ps of setup and +7.0 ps
+of hold flat, and runs/port_budget_after.csv is taken from it.
 
 In the bank alone the worst ``xi_`` port gained 62 ps (+228.0) and the
 worst ``xo_`` port lost 18 ps (+138.0), less than the 36 ps that its
@@ -92,8 +97,10 @@ ports lost about 100 ps in every placement. The top's new layout spends
 it between the bank pins and the pivot registers (the time used outside
 rose from 732 to 872 ps). The top's own repair stops once its paths meet
 the partitions' views, so it leaves slack that the views show it as
-room. Every port still meets with at least 109 ps of setup and 42 ps of
-hold slack flat.
+room. Every port still met with at least 109 ps of setup and 42 ps of
+hold slack flat. On the final top every bank port meets by at least
+195.6 ps of setup and 31.0 ps of hold, and the factorization ports by
+138.3 ps and 66.6 ps.
 
 The factorization partition's global route now ends with 4,078 gcell
 edges over the capacity that it leaves to the detailed router (4,466
@@ -103,7 +110,9 @@ tightest area lies 14 um inside the west edge at y = 41 um, where the
 near their pins. The detailed router closed it with no violation. The
 table of runs gives both passes (``pass_first`` and ``pass_rebudget``).
 
-The bank's port registers are still clocked about 60 ps before the spine
-registers at SS (442 against 502 ps, mean) and 23 ps before at FF. The
-worst hold of the whole design is now +5.7 ps (``scan_in[2]`` to a spine
-scan input), below the 10 ps margin that each level repairs hold to.
+On the top of 612fb4a the bank's port registers were still clocked about
+60 ps before the spine registers at SS (442 against 502 ps, mean) and 23 ps
+before at FF, and on the final top 68 to 75 ps before at SS (439 to 446
+against 514 ps). The worst hold of the whole design was +5.7 ps
+(``scan_in[2]`` to a spine scan input) and is +7.0 ps on the final top,
+below the 10 ps margin that each level repairs hold to.

@@ -54,3 +54,4 @@ pass_first,asd_top,final,108.1,0,9.2,164,0,6330.3
 pass_rebudget,asd_bank,final,135.5,0,10.0,0,0,2193.1
 pass_rebudget,asd_factor,final,25.5,0,14.4,4285,0,4662.7
 pass_rebudget,asd_top,final,33.8,0,3.7,23,0,6252.8
+pass_final,asd_top,final,60.5,0,7.0,51,0,6198.6

@@ -1,0 +1,143 @@
+..
+   ----------------------------------------------------------------------------
+   signoff_whole.rst -- whole sign-off runs of every level
+   ----------------------------------------------------------------------------
+
+==========================
+Whole sign-off runs
+==========================
+
+Each level was run whole through ``signoff run signoff/LEVEL.toml --record
+-j 6``, one run at a time, on the layouts of the rebudget pass
+(flat_timing_rebudget.rst), from a clean checkout of the commit named in
+the table below. runs/signoff.csv holds the figures that each recorded.
+
+Partitions
+==========
+
+Both partitions gave SIGNOFF PASS. The first lines below are the bank's,
+the second the factorization partition's::
+
+  figures: ... setup_slack_ns=0.14979 hold_slack_ns=0.00988 timed_endpoints=7856 ...
+  SIGNOFF PASS asd_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  figures: ... setup_slack_ns=0.040078 hold_slack_ns=0.013883 timed_endpoints=18930 ...
+  SIGNOFF PASS asd_factor: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The following table gives the main figures of both runs.
+
+=======================  =============  =============
+Figure                   asd_bank       asd_factor
+=======================  =============  =============
+Commit                   612fb4a        a36b4ae
+Setup slack, SS          +149.8 ps      +40.1 ps
+Hold slack, FF           +9.9 ps        +13.9 ps
+Port skew, SS            34.8 ps        25.5 ps
+IR drop, VDD / VSS       0.43% / 0.46%  0.27% / 0.25%
+Power (workload, TT)     28.1 mW        24.6 mW
+Placed cells             16,039         31,906
+Lines / branches         99.5% / 98.8%  98.5% / 96.2%
+Mutants, all / control   27/30, 18/20   26/30, 18/20
+DRC violations           0              0
+=======================  =============  =============
+
+Both runs used the test cases from before commit 2172835, which added four
+words to the budget and failures cases. With those, the factorization
+partition's mutants check caught 28 of 30 and 20 of 20
+(tests/cases/mutants.rst). The gate-level simulations of the partitions
+were not run again with the added words.
+
+Top, first run
+==============
+
+The first whole run of the top (commit 2172835, layout of the rebudget
+pass) was stopped after gatesim, once the failures below were known and
+fixed. slack, electrical, clocks, routing, lvs, grid, power, bench,
+coverage and gatesim had passed::
+
+  FAIL  structure    5 of 6 items passed, 71 s
+          fail unread_input: 21 unread inputs not listed under [[allow]] ...: pwdata[10], pwdata[11], ...
+  FAIL  crossings    4 of 6 items passed, 168 s
+          fail unlisted/func: 1 crossings with no [[crossing]] entry: u_config_cdc.config_valid (clk) to ...
+          fail synchroniser/rst_n: rst_n to core_reset_stage_n: stage 1 of 2 (core_reset_stage_n) must
+               feed one flip-flop of its own clock and nothing else, ...
+  FAIL  equiv        5 of 6 items passed, 964 s
+          fail macros: 20 of 1380 macro inputs differ from the synthesised netlist: u_factor/scan_in[0], ...
+  FAIL  rtl          4 of 6 items passed, 1508 s
+          error registers: 303 of 7132 registers' next states are undecided, with differences elsewhere ...
+  FAIL  ir           1 of 2 items passed, 1752 s
+          fail drop/VDD: 1.9444 % (at most 1.5), 13.6 mV at u_bank3 (196.614, 33.639)
+
+Synthesis had built the test-mode reset bypass (``test_mode ? rst_n :
+synchronized``) as an OA222 cell with a consensus term (``rst_n |
+synchronized``), so with ``test_mode`` held at 0 the raw reset still
+reached the first flop of the reset pipeline. The bypass of both domains is
+now ``asd_test_mux``, an inverter and an AO22 cell instantiated in the RTL,
+through which ``test_mode`` at 0 blocks the bypassed input (commit 265c5ad).
+The same commit lists the crossing of ``u_config_cdc.config_valid``, whose
+synchronizer was in place but had no entry, and allows the 21 write data
+bits that CONFIG ignores.
+
+The 20 macro inputs were the partitions' ``scan_in`` pins, which scan
+stitching rewires. They reach only scan inputs that ``scan_en`` at 0
+deselects, and the comparison now holds them at 0 with ``scan_en`` and
+``test_mode``. equiv then passed on the same layout
+(``--only equiv``). The undecided registers of rtl were reported "with
+differences elsewhere", the same pins, and were not run again separately.
+
+With one source point where each M9 strap crosses a pad, the top's VDD drop
+was 1.94% at the bank pins of ``u_bank3``, between two VDD pads. A pad
+contacts the strap along its whole 16 um overlap, and with the sources
+given every 2 um along it ``--only ir`` on the same layout gave 0.78%
+(VDD) and 0.71% (VSS), within the top's 1.5% share.
+
+The reset bypass change moved the top's placement, and its ECO round on the
+extracted wires then repaired 46 slew and load misses. Its incremental
+detailed route left 31 markers, 29 of them shorts on M6 between rerouted
+nets and their neighbours, and extraction refused the layout (RCX-0577).
+The ECO round now rips up the nets of each marker and routes them again.
+
+Top, second run
+===============
+
+The top was built again from commit 0c92dfc, with the reset bypass of
+kit cells, the flow repairing slew to 280 ps (the first build after the
+bypass change left 46 slew and load misses that its ECO round could not
+route cleanly), and the sources along the straps under each bump. Its ECO
+round then found no limit miss. The whole run passed every check but
+``levels``::
+
+  FAIL  levels       0 of 2 items passed, 0 s
+          fail asd_bank: no run of its own has judged this GDS; see 'signoff help levels'
+          fail asd_factor: no run of its own has judged this GDS; see 'signoff help levels'
+  SIGNOFF FAIL asd_top (not signed off): 28 passed; failed: levels; ...
+
+The partitions' GDS had been streamed again in the top's build folder. With
+the GDS that their own runs judged in its place, ``--only levels`` still
+failed::
+
+  fail asd_bank: build/signoff/asd_bank/report.json says PASS, but changed since: rtl/asd_top.sv
+
+The partitions are tested where they stand in the top's bench, so the
+change of ``asd_top.sv`` calls for their whole runs again, then the
+top's. That item stands in signoff/pending. The main figures of the run
+are given in the following table.
+
+=======================  ======================
+Figure                   asd_top
+=======================  ======================
+Commit                   0c92dfc
+Setup slack, SS          +52.0 ps
+Hold slack, FF           +7.8 ps
+Port skew, SS            13.7 ps
+IR drop, VDD / VSS       0.27% / 0.40%
+Power (workload, TT)     21.3 mW, top alone  
+Placed cells             43,643
+Lines / branches         99.4% / 97.2%
+Mutants, all / control   28/30, 17/20
+DRC violations           0
+=======================  ======================
+
+``make check-ir-split`` on the three runs' reports passed::
+
+  PASS  ir split: VDD 0.267 + 0.430 (asd_bank) = 0.697 %; VSS 0.395 + 0.462 (asd_bank) = 0.857 %,
+        at most 2.0 %, each level within its share
