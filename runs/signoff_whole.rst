@@ -130,7 +130,7 @@ Setup slack, SS          +52.0 ps
 Hold slack, FF           +7.8 ps
 Port skew, SS            13.7 ps
 IR drop, VDD / VSS       0.27% / 0.40%
-Power (workload, TT)     21.3 mW, top alone  
+Power (workload, TT)     21.3 mW, top alone
 Placed cells             43,643
 Lines / branches         99.4% / 97.2%
 Mutants, all / control   28/30, 17/20
