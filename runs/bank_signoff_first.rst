@@ -21,14 +21,14 @@ The misses had three causes, listed in the table below.
 ==========================  ===============================================  ==================================
 Check, item                 Report line                                      Cause and fix
 ==========================  ===============================================  ==================================
-rtl, structure, crossings,  ``Cannot add cell \clock_leaf_u_mem0_u_macro      The memory leaf buffer and its net
+rtl, structure, crossings,  ``Cannot add cell \clock_leaf_u_mem0_u_macro``   The memory leaf buffer and its net
 equiv, gatesim final,       because a signal with the same name was          had one name. Now
-power, ir                   already created``                                ``clkbuf_memory_*`` and
+power, ir                   already created                                  ``clkbuf_memory_*`` and
                                                                              ``clknet_memory_*``
 parasitics SS, TT, FF       4 of 16907 loaded nets have no or partial        Same name clash, in the SPEF's
                             parasitics: ``clock_leaf_u_mem0_u_macro`` ...    name map
-bench, coverage, mutants,   ``Cannot find file containing module:            The top's testbench needs every
-gatesim synth               'fakeram_256x64'``                               memory's model. The configuration
+bench, coverage, mutants,   ``Cannot find file containing module:``          The top's testbench needs every
+gatesim synth               ``'fakeram_256x64'``                             memory's model. The configuration
                                                                              now lists the other levels'
                                                                              memories by name and model
 record                      ``runs/signoff.csv has no row for asd_bank``     A run with ``--record`` is needed

@@ -32,7 +32,7 @@ Checks passed          25              26
 
 The global route of the rebuilt partition again ended with 41 overflowed
 gcell edges, one to three tracks over, in a cluster 15 to 18 um inside the
-west edge at y = 62 to 71 um, where the poly_ and cand_ pins meet the
+west edge at y = 62 to 71 um, where the ``poly_`` and ``cand_`` pins meet the
 logic. The detailed router closed them with no violation. Setup slack fell
 by 14 ps with the new placement and stays positive.
 

@@ -72,20 +72,20 @@ setup at SS and hold at FF (ps): before the rebudget (B), after it on the
 top of commit 612fb4a (A), and on the final top of commit 0c92dfc (F),
 built after the changes of signoff_whole.rst.
 
-==========  =====  =======  =======  =======  =======  =======  =======
-Placement   Group  Setup B  Setup A  Setup F  Hold B   Hold A   Hold F
-==========  =====  =======  =======  =======  =======  =======  =======
-u_bank0     xo_    +209.8   +122.6   +196.0   +42.3    +67.5    +72.6
-u_bank0     xi_    +348.2   +350.2   +356.4   +121.8   +107.4   +138.5
-u_bank1     xo_    +307.4   +218.2   +307.6   +53.5    +56.6    +63.5
-u_bank1     xi_    +487.3   +484.4   +510.6   +110.0   +84.7    +97.8
-u_bank2     xo_    +247.6   +109.1   +195.6   +32.2    +66.1    +68.4
-u_bank2     xi_    +398.4   +353.3   +348.5   +131.8   +109.2   +139.5
-u_bank3     xo_    +323.2   +126.2   +264.3   +38.8    +42.1    +31.0
-u_bank3     xi_    +535.1   +505.2   +481.4   +110.7   +94.2    +121.0
-u_factor    poly_  +314.4   +373.7   +138.3   +83.4    +84.1    +66.6
-u_factor    cand_  +368.2   +254.2   +170.6   +75.8    +112.5   +102.9
-==========  =====  =======  =======  =======  =======  =======  =======
+==========  =========  =======  =======  =======  =======  =======  =======
+Placement   Group      Setup B  Setup A  Setup F  Hold B   Hold A   Hold F
+==========  =========  =======  =======  =======  =======  =======  =======
+u_bank0     ``xo_``    +209.8   +122.6   +196.0   +42.3    +67.5    +72.6
+u_bank0     ``xi_``    +348.2   +350.2   +356.4   +121.8   +107.4   +138.5
+u_bank1     ``xo_``    +307.4   +218.2   +307.6   +53.5    +56.6    +63.5
+u_bank1     ``xi_``    +487.3   +484.4   +510.6   +110.0   +84.7    +97.8
+u_bank2     ``xo_``    +247.6   +109.1   +195.6   +32.2    +66.1    +68.4
+u_bank2     ``xi_``    +398.4   +353.3   +348.5   +131.8   +109.2   +139.5
+u_bank3     ``xo_``    +323.2   +126.2   +264.3   +38.8    +42.1    +31.0
+u_bank3     ``xi_``    +535.1   +505.2   +481.4   +110.7   +94.2    +121.0
+u_factor    ``poly_``  +314.4   +373.7   +138.3   +83.4    +84.1    +66.6
+u_factor    ``cand_``  +368.2   +254.2   +170.6   +75.8    +112.5   +102.9
+==========  =========  =======  =======  =======  =======  =======  =======
 
 On the final top the whole design meets by +25.5 ps of setup and +7.0 ps
 of hold flat, and runs/port_budget_after.csv is taken from it.

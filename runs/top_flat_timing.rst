@@ -39,10 +39,10 @@ Figure                          SS                FF
 ==============================  ================  ================
 Worst setup, whole design       +37.0 ps          not read
 Worst hold, whole design        +17.3 ps          not read
-xi_ setup, worst bank           +348.2 (u_bank0)  +782.2 (u_bank0)
-xi_ hold, worst bank            +232.4 (u_bank3)  +110.0 (u_bank1)
-xo_ setup, worst bank           +209.8 (u_bank0)  +703.0 (u_bank0)
-xo_ hold, worst bank            +97.2 (u_bank0)   +32.2 (u_bank2)
+``xi_`` setup, worst bank       +348.2 (u_bank0)  +782.2 (u_bank0)
+``xi_`` hold, worst bank        +232.4 (u_bank3)  +110.0 (u_bank1)
+``xo_`` setup, worst bank       +209.8 (u_bank0)  +703.0 (u_bank0)
+``xo_`` hold, worst bank        +97.2 (u_bank0)   +32.2 (u_bank2)
 Spine registers, mean clock     536.7 ps          287.4 ps
 Bank port registers, mean       457.7 to 464.8    242.7 to 251.1
 ==============================  ================  ================
