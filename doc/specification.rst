@@ -494,7 +494,7 @@ in the following table.
    * - File
      - Content
    * - model/gf.py
-     - GF(2^10) tables and polynomial helpers
+     - GF(2^10) tables and polynomial routines
    * - model/rs.py
      - generator, systematic encoder, syndromes, Berlekamp-Massey and a hard-decision decoder
    * - model/asd.py

@@ -26,7 +26,7 @@ def report(name, failures, count):
 
 
 # ----------------------------------------------------------------------------
-# independent helpers
+# independent routines
 # ----------------------------------------------------------------------------
 
 def solve(matrix, vector):
