@@ -146,8 +146,8 @@ marked *planned* names a test or run that does not exist yet.
      - Flat shift timing on the final parasitics at both corners with ``scan_en`` left free,
        failing on any register without a clock.
      - ``make flat-timing``, sessions ``shift_free.ss`` and ``shift_free.ff``: no register
-       without a clock, paths from ``scan_en`` meet by 297.0 ps (setup) and 25.4 ps (hold)
-       (runs/flat_timing_rebudget.rst).
+       without a clock, paths from ``scan_en`` meet by 258.8 ps (setup) and 51.2 ps (hold) on
+       the final top (runs/flat_timing_rebudget.rst).
    * - R3
      - An asynchronously asserted reset moves ``sym_ready``, ``cw_valid`` and ``pready`` at any
        point of a running neighbour's cycle.

@@ -88,7 +88,9 @@ u_factor    ``cand_``  +368.2   +254.2   +170.6   +75.8    +112.5   +102.9
 ==========  =========  =======  =======  =======  =======  =======  =======
 
 On the final top the whole design meets by +25.5 ps of setup and +7.0 ps
-of hold flat, and runs/port_budget_after.csv is taken from it.
+of hold flat, and runs/port_budget_after.csv is taken from it. In the shift
+mode with ``scan_en`` free no register is without a clock, and the paths
+from ``scan_en`` meet by 258.8 ps of setup and 51.2 ps of hold.
 
 In the bank alone the worst ``xi_`` port gained 62 ps (+228.0) and the
 worst ``xo_`` port lost 18 ps (+138.0), less than the 36 ps that its
