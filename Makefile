@@ -77,10 +77,14 @@ STAGE_INPUTS_8_droute = $(ROUTE_COMMON)
 STAGE_INPUTS_9_antenna = $(ROUTE_COMMON)
 STAGE_INPUTS_10_fill = $(ROUTE_COMMON)
 STAGE_INPUTS_11_eco  = flow/$(1)/eco.tcl $(ROUTE_COMMON)
-STAGE_INPUTS_final   = $(ROUTE_COMMON)
+STAGE_INPUTS_final   = $(ROUTE_COMMON) flow/lib/extract_def.tcl
+
+# The final stage's extraction runs in the open OpenROAD, which sign-off
+# uses too
+EXTRACTOR ?= openroad
 
 # Views of a level, handed to the layout stages
-KIT_ENV = KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+KIT_ENV = EXTRACTOR=$(EXTRACTOR) KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
     LIBS_SS="$(LIBS_SS)" LIBS_TT="$(LIBS_TT)" LIBS_FF="$(LIBS_FF)" DONT_USE="$(DONT_USE)" \
     MACRO_LEFS="$(call macro_lefs,$(1))" MACRO_LIBS="$(call macro_libs,$(1))" \
     PARTITION_LEFS="$(PARTITION_LEFS_$(1))" PARTITION_LIBS="$(PARTITION_LIBS_$(1))" \

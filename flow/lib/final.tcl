@@ -16,9 +16,24 @@ write_verilog -remove_cells {TAPCELL_* FILLER*} $build_dir/final.v
 # ============================================================================
 # Parasitics
 # ============================================================================
-# The kit has one rule set, so one SPEF serves every corner
-extract_parasitics -ext_model_file $rc_rules
-write_spef $build_dir/final.spef
+# The kit has one rule set, so one SPEF serves every corner. The open
+# OpenROAD extracts the DEF just written, as sign-off does: the router's own
+# extraction of the same DEF with the same rules gave 7.7 to 9% more
+# capacitance, and final setup slack 5.5 to 13.9 ps below sign-off's
+# (runs/extraction.rst).
+set ::env(EXC_ACTION) extract
+set ::env(EXC_LEFS)   [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(PARTITION_LEFS)]
+set ::env(EXC_DEF)    $build_dir/final.def
+set ::env(EXC_RULES)  $rc_rules
+set ::env(EXC_VIA_RC) $kit_dir/setRC.tcl
+set ::env(EXC_SPEF)   $build_dir/final.spef
+file delete -force $build_dir/final.spef
+if {[catch {exec $::env(EXTRACTOR) -no_init -no_splash -exit -threads 1 \
+        [file join [file dirname [info script]] extract_def.tcl] > $build_dir/final_extract.log 2>@1} error]
+    || ![file exists $build_dir/final.spef]} {
+    puts "ERROR: extraction failed, see $build_dir/final_extract.log: $error"
+    exit 1
+}
 foreach corner {ss tt ff} {
     read_spef -corner $corner $build_dir/final.spef
 }
