@@ -381,3 +381,6 @@ clean-flowdev:
 	rm -rf $(B)/flowdev
 
 FORCE:
+
+# The router's and the open OpenROAD's extraction compared
+include mk/extraction.mk
