@@ -16,3 +16,13 @@ DOC_BUILD_LABEL ?= top's layout built from commit $(shell git describe --always 
 pin-table: $(B)/asd_top/final.odb
 	python3 scripts/pin_table.py $(B)/asd_top/final.def --chains $(B)/asd_top/scan_chains.txt \
 	  --build "$(DOC_BUILD_LABEL)" --output doc/generated/asd_top_pins.rst
+
+# ============================================================================
+# Partition pins against the floorplan
+# ============================================================================
+# Each partition pin's die side and span in every placement, read by the
+# release notes against the floorplan picture
+.PHONY: pin-map
+pin-map: $(B)/asd_top/final.odb
+	@mkdir -p $(B)/docs
+	python3 scripts/pin_map.py $(B)/asd_top/final.def $(PARTITION_LEFS_asd_top) | tee $(B)/docs/pin_map.txt
