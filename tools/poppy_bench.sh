@@ -34,16 +34,16 @@ else
   mapfile -t RUNS < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 fi
 
-# Record times come from Verilator, the sign-off's bench simulator. Poppy
-# ends some records up to 13 cycles apart from it (budget, record 7), so its
-# runs leave the times out.
+# Record times come from Verilator, the sign-off's bench simulator, and Poppy
+# is held to them too: both end every record on the same cycle (README.rst,
+# section 7).
 status=0
 for run in "${RUNS[@]}"; do
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
   log="$OUT/$name.log"
   # shellcheck disable=SC2086
   poppy sim -f "$OUT/files.f" -v "$KIT_CELLS" --top asd_tb --timescale 1ns/1ps \
-        --threads "$THREADS" --seed "$SEED" +no_times $run "+period_ns=$PERIOD" > "$log" 2>&1
+        --threads "$THREADS" --seed "$SEED" $run "+period_ns=$PERIOD" > "$log" 2>&1
   code=$?
   last=$(grep -v '^- ' "$log" | grep -v 'warning:' | tail -1)
   if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q '^ERROR' "$log"; then
