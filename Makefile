@@ -370,6 +370,15 @@ picture-%: $(B)/%/5_dplace.odb
 # and macros alone, in which the floorplan reads at a small size
 images: $(foreach l,$(LEVELS),doc/images/$(l).png) doc/images/asd_top_floorplan.png
 
+$(foreach l,$(LEVELS),doc/images/$(l).png): doc/images/%.png: $(B)/%/final.odb flow/lib/picture.tcl
+	@mkdir -p doc/images
+	@QT_QPA_PLATFORM=offscreen $(call KIT_ENV,$*) PICTURE_DEF=$(B)/$*/final.def \
+	  PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" PICTURE_PNG=$@ \
+	  $(VIEWER) -no_init -exit flow/lib/picture.tcl > $(B)/$*/image.log 2>&1 \
+	  || { tail -20 $(B)/$*/image.log; exit 1; }
+	@convert $@ -colors 16 PNG8:$@
+	@echo "image    $@ $$(du -k $@ | cut -f1) kB"
+
 doc/images/asd_top_floorplan.png: $(B)/asd_top/final.odb scripts/floorplan_picture.py
 	@mkdir -p doc/images
 	@$(PYTHON_EXE) scripts/floorplan_picture.py $(B)/asd_top/final.def \
