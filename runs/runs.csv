@@ -67,3 +67,6 @@ closure_eco_hold,asd_top,final,58.2,0,15.6,11,0,6247.5
 closure_pass_clean,asd_bank,final,129.4,0,12.2,0,0,2211.5
 closure_pass_clean,asd_factor,final,63.7,0,12.4,20,0,4565.8
 closure_pass_clean,asd_top,final,119.4,0,12.7,29,0,6240.4
+whole_pass_6fdf7ef,asd_bank,final,134.2,0,12.1,0,0,2211.5
+whole_pass_6fdf7ef,asd_factor,final,73.4,0,11.3,20,0,4565.8
+whole_pass_6fdf7ef,asd_top,final,95.7,0,14.9,20,0,6345.7

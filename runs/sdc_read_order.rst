@@ -181,8 +181,9 @@ asd_top     +119.4        +133.3           +12.7       +12.6
 ==========  ============  ===============  ==========  ==============
 
 Hold agrees within 1.1 ps at every level. Setup agrees within 5 ps at none: the flow reads
-5.5 to 13.9 ps less, the same side and size as the extraction difference of section 4. A stage
-of the flow cannot change the router's extraction, so this stays open.
+5.5 to 13.9 ps less, the same side and size as the extraction difference of section 4. The
+final stage now takes its SPEF from the open OpenROAD, which extracts as sign-off does;
+extraction.rst gives the cause, the change and the figures of the next whole pass.
 
 7. Not checked
 ==============
