@@ -413,10 +413,11 @@ must merge the memory layouts before its own checks.
 9.4 Limits of the views
 -----------------------
 
-The view script reads the partitions' SS views at every corner (flow/lib/common.tcl,
-``read_views``), so the TT and FF views of the top time the paths inside the partitions at SS. The
-parent must not close hold on the top's FF view until that is mended. The block's own sign-off
-used the partitions' FF views for hold and is not affected.
+Each of the top's views is written in a session of its own, with the partitions' views of the same
+corner (flow/lib/abstract.tcl reads ``PARTITION_LIBS_SS``, ``_TT`` or ``_FF``), so the FF view times
+the paths inside the partitions at FF. The log of the FF view reads the partitions' FF Liberty only
+(build/asd_top/abstract_ff.log). The views leave out the exceptions named in section 9.1, and the
+SRAM arcs inside them rest on typical views (section 9.3).
 
 10 Rebuilding the views
 =======================
