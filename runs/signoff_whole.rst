@@ -7,8 +7,90 @@
 Whole sign-off runs
 ==========================
 
-Closure pass
+Whole pass of commit 6fdf7ef
+============================
+
+Commit 6fdf7ef takes each level's final SPEF from the extractor that sign-off uses
+(extraction.rst). The partitions' layouts stay as in the closure pass below, and their views, the
+top's layout from its clock tree on and the top's views change with it. ``make signoff
+SIGNOFF_RECORD=--record`` ran on a clean checkout of that commit, with build/ a link to an empty
+folder under /var/cache, started once at 00:03 and ended with exit 0 at 01:18 UTC. It built every
+level to GDS with its ECO round and every level's views in 11 minutes, ran ``signoff run
+signoff/LEVEL.toml -j 8 --record`` whole at ``asd_bank``, ``asd_factor`` and then ``asd_top``, one
+at a time, and then ``make -k checks``. runs/signoff.csv holds the figures that it recorded
+(commit 35516ef).
+
+Every level gave SIGNOFF PASS::
+
+  figures: ... power_mw=28.18 setup_slack_ns=0.13487 hold_slack_ns=0.012052 timed_endpoints=7856
+  SIGNOFF PASS asd_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  figures: ... power_mw=24.597 setup_slack_ns=0.07347 hold_slack_ns=0.011292 timed_endpoints=18930
+  SIGNOFF PASS asd_factor: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  figures: ... die_area_um2=52488 power_mw=158.59 setup_slack_ns=0.096034 hold_slack_ns=0.01495 ...
+  SIGNOFF PASS asd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+A few report lines of the top::
+
+  setup/func/SS 0.096034 ns (at least 0), u_reencode.u_inverse.power[3][6]$_DFF_P_/QN to
+      u_reencode.u_inverse.power[4][9]$_DFF_P_/D
+  hold/func/FF 0.01495 ns (at least 0), paddr[2] to u_apb_regs.counter_select_q[0]$_SDFFE_PP0P_/D
+  port_skew/func/SS/clk 0.013493 ns (at most 0.06024), u_score.p1_value_q[2]$_DFF_P_/CLK at
+      0.4728, mean 0.4593; 0 of 209 port registers over
+  drop/VDD 0.87986 % (at most 1.5), 6.16 mV at u_bank3 (200.373, 33.921)
+  drop/VSS 0.54671 % (at most 1.5), 3.83 mV at u_bank1 (200.373, 127.767)
+  PASS  drc          3 of 3 items passed, 2166 s
+
+The project's own checks that followed all passed::
+
+  PASS  flat timing: 6 of 6 sessions, worst setup +78.2 ps, worst hold +11.3 ps, extracted parasitics
+  PASS  port budget: 3888 margins, least +113.4 ps (xo_discrepancy[5])
+  PASS  clock report asd_top SS: every bank placement within 25 ps of its spine registers
+  PASS  clock report asd_top FF: every bank placement within 25 ps of its spine registers
+  PASS  ir split: VDD 0.880 + 0.437 (asd_bank) = 1.317 %; VSS 0.547 + 0.446 (asd_bank) = 0.993 %
+  PASS  utilization asd_bank 54.0% (target 54% within 1 point)
+  PASS  utilization asd_factor 51.4% (target 52% within 1 point)
+  PASS  channels: widest plain channel 10.01 um (limit 12 um), 6 gaps between 5 partitions
+  PASS  scan asd_top: 9 chains, 300 bits through each with the traced delay and polarity
+  PASS  reset_x: no X or Z on sym_ready, cw_valid, cw_last, pready, pslverr or prdata
+
+The following table gives the main figures of the three runs.
+
+=======================  =============  =============  =============
+Figure                   asd_bank       asd_factor     asd_top
+=======================  =============  =============  =============
+Setup slack, SS          +134.9 ps      +73.5 ps       +96.0 ps
+Hold slack, FF           +12.1 ps       +11.3 ps       +15.0 ps
+IR drop, VDD / VSS       0.44% / 0.45%  0.24% / 0.26%  0.88% / 0.55%
+Power (workload, TT)     28.2 mW        24.6 mW        158.6 mW
+Placed cells             16,254         30,638         45,065
+Lines / branches         99.5% / 98.8%  99.1% / 96.8%  99.4% / 97.2%
+Mutants, all / control   27/30, 18/20   29/30, 20/20   28/30, 17/20
+DRC violations           0              0              0
+=======================  =============  =============  =============
+
+The runs used the testbench of commit 6fdf7ef, with the record times. The APB master of the
+testbench changed after them (2329897), with the record times of seven runs.
+
+Release runs
 ============
+
+``signoff run signoff/LEVEL.toml --release -j 8`` then ran whole at ``asd_bank``, ``asd_factor``
+and ``asd_top``, one at a time, on a clean checkout of commit 35516ef (the record of the pass
+above, and the testbench of 2329897) with the same build, from 01:20 to 02:24 UTC. Each gave
+SIGNOFF PASS under the release bars::
+
+  SIGNOFF PASS asd_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS asd_factor: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS asd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Their ``record`` checks found every recorded figure measured again within its bar, and the
+mutants checks with the new testbench caught the same mutants as the recorded runs (27/30 and
+18/20, 29/30 and 20/20, 28/30 and 17/20). Before the change of the final extraction, a release
+run of the bank on the closure build of commit e152feb had passed, and the factorization
+partition's release run on that build was stopped when the change was made; neither counts.
+
+Closure pass, commit e152feb
+============================
 
 ``make signoff SIGNOFF_RECORD=--record`` ran on a clean checkout of commit e152feb, with build/ a
 link to an empty folder under /var/cache. It built every level to GDS with its ECO round and the

@@ -1,0 +1,187 @@
+.. ----------------------------------------------------------------------------
+.. release_notes.rst -- release 1.0 of the decoder as a hardened block
+.. ----------------------------------------------------------------------------
+
+===============================
+Bafoussam-ASD release 1.0
+===============================
+
+1 Release
+=========
+
+Release 1.0 is ``asd_top`` as a hardened block for the 800G DSP, with its partitions ``asd_bank``
+and ``asd_factor``, at the commit that adds these notes. Its RTL, constraints, layout scripts and
+sign-off configuration are those of commit 6fdf7ef, from which the layouts were built. Its
+testbench and record times are those of commit 2329897, and every file that the sign-off command
+reads is that of commit 35516ef, on which the release runs were made. The commits after 35516ef
+add documents, run records and the make rule of the level pictures. Every level is signed off:
+each gave SIGNOFF PASS in a whole recorded run and again under the release bars.
+
+The block is built in ASAP7 for a core clock of 830 MHz. Its datasheet is doc/integration.rst, its
+function and interfaces are given in doc/specification.rst and doc/interface.rst, and ``make
+handoff`` collects its views (section 3).
+
+2 Runs of the release
+=====================
+
+The release rests on three sets of runs, in this order, all on one build folder under /var/cache
+that started empty.
+
+1. ``make signoff SIGNOFF_RECORD=--record`` on a clean checkout of commit 6fdf7ef, from 00:03 to
+   01:18 UTC on 22 December 2026: every level built to GDS with its ECO round and its views, the
+   whole ``signoff run`` of each level with ``--record``, one at a time, and ``make -k checks``.
+   It ended with exit 0, and its record was committed as runs/signoff.csv (runs/signoff_whole.rst).
+2. ``signoff run signoff/LEVEL.toml --release -j 8`` at ``asd_bank``, ``asd_factor`` and then
+   ``asd_top`` on a checkout of commit 35516ef, on the same build. These are whole runs with the
+   release bars, which include the comparison of every recorded figure with runs/signoff.csv.
+   They ran from 01:20 to 02:24 UTC, took 12, 16 and 36 minutes, and each ended with SIGNOFF
+   PASS. They used the testbench of commit 2329897, so the bench, gate simulation, coverage and
+   mutants checks ran again with the new record times.
+3. ``make handoff``, ``make extraction-compare``, ``make pin-map`` and ``make pin-table`` on the
+   same build and checkout, and the pictures of doc/images from the same build. The pictures of
+   the three levels were drawn with the commands of the rule of ``make images`` that commit
+   879fbbc restored, from a checkout of that commit.
+
+The verdicts of the release runs are given in the following table.
+
+==========  ===============  ==============  =======================================================
+Level       Whole run         Release run     Release run's checks
+==========  ===============  ==============  =======================================================
+asd_bank    SIGNOFF PASS     SIGNOFF PASS    28 passed, record among them; mutants 27/30, 18/20
+asd_factor  SIGNOFF PASS     SIGNOFF PASS    28 passed, record among them; mutants 29/30, 20/20
+asd_top     SIGNOFF PASS     SIGNOFF PASS    30 passed, record and levels among them; mutants 28/30,
+                                             17/20
+==========  ===============  ==============  =======================================================
+
+Each release run's ``record`` check found every figure of runs/signoff.csv measured again within
+its bar (for example ``2584, recorded as 2584 (within 51.7)``), and its timing figures equal to
+the recorded ones. signoff/pending is empty.
+
+3 Hand-off views
+================
+
+``make handoff`` wrote 100 files into build/handoff, with MANIFEST.csv naming each file's level,
+content, corner, mode, stage, commit (35516ef) and SHA-256, and marking as estimates the views
+that rest on the SRAMs' typical-only timing. It holds, for ``asd_bank`` and ``asd_factor``, the LEF
+abstract, Liberty at SS, TT and FF (each written in a session of its own, from constraints without
+``set_driving_cell``), the routed netlist, SPEF, GDS and the constraint set of each mode; for
+``asd_top``, the assembled GDS with both partitions merged in, every level's routed netlist and
+SPEF, the SDC of each mode, and its own LEF abstract and Liberty at SS, TT and FF; and the flat
+timing reports and the rebudget record. Nothing under build/ is committed. ``make handoff`` stops
+on a missing view or one older than its layout.
+
+4 Figures
+=========
+
+The figures of the release are given in the following table, each with the run that made it. The
+whole runs are those of step 1 of section 2, whose figures the release runs of step 2 repeated
+within the record's bar.
+
+================================  ==================  ============================================  ==============================
+Figure                            Specification       Measured                                      Run
+================================  ==================  ============================================  ==============================
+Throughput                        at most 4,096       2,584 cycles per codeword                     whole runs, bench
+Setup slack at SS                 0 ps or more        bank +134.9, factor +73.5, top +96.0 ps       whole runs
+Hold slack at FF                  0 ps or more        bank +12.1, factor +11.3, top +15.0 ps        whole runs
+Flat timing, four placements      every path met      setup +78.2 ps, hold +11.3 ps                 ``make flat-timing``, step 1
+Partition port margins            none negative       least +113.4 ps of 3,888                      ``make port-budget``, step 1
+Bank against spine registers      within 25 ps        -6.5 to +12.5 ps SS, -17.0 to -10.7 ps FF     ``make clock-report``, step 1
+Utilization, bank and factor      54% and 52%, 1 pt   54.0% and 51.4%                               ``make check-utilization``
+Die area                          at most 53,500 um2  52,488 um2 (324 x 162 um)                     whole run of the top
+Static IR drop, summed            2%                  1.317% VDD, 0.993% VSS                        ``make check-ir-split``
+Power at TT, workload             estimate            158.6 mW                                      whole run of the top
+Placed cells, all copies          about 120,000       140,719                                       whole runs
+================================  ==================  ============================================  ==============================
+
+5 What was run and what was not
+===============================
+
+Run, besides the steps of section 2: the sign-off command's bench, gate simulation, coverage,
+mutants, equivalence, crossings, DRC, LVS, IR, power and timing checks at every level, within the
+whole runs; the project's own checks of ``make checks``; the extraction comparison
+(runs/extraction.rst); and the testbench in the project's simulator with the record times
+(tools/README.rst, section 7).
+
+Not run, or not judged:
+
+* No silicon exists, and no figure here comes from one.
+* The SRAMs have typical-only views, no GDS and no layout-versus-schematic check of their own
+  (section 6).
+* At-speed capture with ``test_mode`` high was not timed; capture was timed at the shift clock.
+* The top's timing views leave out the block's exceptions given with ``-to`` (crossing and reset
+  bounds). No parent has read the views.
+* The IR figures hold for the bump pattern of doc/integration.rst, section 6.3, in orientation R0
+  only.
+* Eleven mutants survive and are argued from the RTL, not proved (tests/cases/mutants.rst).
+* The factorization partition's and the top's global routes each end with 20 gcell edges over the
+  planned reserve, by one track each; detailed routing is clean (runs/closure_factor_route.rst).
+
+6 Estimates
+===========
+
+Every figure that includes an SRAM rests on its one typical Liberty view under a 10% derate at
+every corner, and is an estimate: the setup and hold margins at the pins of the 21 SRAMs, the
+partitions' and the top's timing views where a path passes a memory, the power of 158.6 mW (of
+which the memories take about 152 mW), and the IR drops in so far as they include the memories.
+MANIFEST.csv marks the views that rest on them.
+
+7 Reading of the released layouts
+=================================
+
+The released layouts were read once more as an integration engineer would. What was read, and
+what was found, is given below.
+
+7.1 Top picture
+---------------
+
+doc/images/asd_top_floorplan.png and doc/images/asd_top.png, drawn from the top's final DEF,
+were read against the floorplan of doc/specification.rst, section 10. The west region holds the
+two 256x128 buffers and many of the top's own cells, the four banks stand in two rows around
+the spine with their pin edges facing it, and the factorization partition fills the east end.
+The top's own cells lie in the west region and along the spine, and none stand in the partitions.
+``make check-channels`` measured the widest plain channel at 10.0 um. Nothing was found against the
+floorplan.
+
+7.2 Worst paths
+---------------
+
+The worst setup path at SS and hold path at FF of each whole run, as its ``slack`` check names
+them, and of the flat timing are given in the following table (slack in ps).
+
+==========  =====  =======  =================================================================
+Level       Check  Slack    Path
+==========  =====  =======  =================================================================
+asd_bank    setup  +134.9   ``rst_n`` to the enable of the clock gate ``u_gate_weighted``
+asd_bank    hold   +12.1    ``xo_coef[131]`` to the scan input of ``xo_coef[85]``
+asd_factor  setup  +73.5    ``rst_n`` to ``u_chien.hold_mask[0]``
+asd_factor  hold   +11.3    ``u_inverse.base[3][8]`` to the scan input of
+                            ``u_candidate.sequence_term[16][8]``
+asd_top     setup  +96.0    ``u_reencode.u_inverse.power[3][6]`` to ``power[4][9]``
+asd_top     hold   +15.0    ``paddr[2]`` to ``u_apb_regs.counter_select_q[0]``
+Flat        setup  +78.2    ``u_factor/u_candidate.state[1]`` to ``product[12][6]``
+Flat        hold   +11.3    the factorization partition's path of its own run
+==========  =====  =======  =================================================================
+
+Three things were found. In both partitions the worst setup path starts at ``rst_n``, whose
+budget leaves half the period outside the partition, so the reset input and not the exchange sets
+the partitions' margin. The top drives ``rst_n`` from its own reset pipeline, and the port budget
+table gives its flat margins. The top's worst setup path is a register path inside the
+re-encoder whose launching register is clocked 65 ps after the capturing one. It meets with 96 ps
+to spare, so no change was made. The top's worst hold is an APB input timed with a minimum input
+delay of 0 ps, so the parent's APB must not change ``paddr`` before the ``pclk`` edge at the
+block's port registers, as doc/integration.rst, section 5 says. The flat setup path lies inside
+the factorization partition and reads 4.7 ps better than the partition's own worst.
+
+7.3 Pin map against the floorplan
+---------------------------------
+
+``make pin-map`` turned each partition pin by its placement's orientation. Every pin of the four
+banks lies on the edge that faces the spine, on M5: the south edge of ``u_bank0`` (N) and
+``u_bank1`` (FN), and the north edge of ``u_bank2`` (FS) and ``u_bank3`` (S). The exchange pins
+of the western banks take 0.40 to 0.96 of that edge and those of the eastern banks 0.04 to 0.60,
+so the two columns' exchange pins face each other across the middle of the spine. The
+factorization partition's pins all lie on its west edge, on M4, with the ``poly_`` and ``cand_``
+pins between 0.20 and 0.67 of its height, around the band where the spine meets it (0.39 to
+0.61). The top's own pins
+lie on its west edge (M4, 15 to 70% of it) and on the west part of its south edge (M5, 1 to 21%),
+beside the west region (doc/generated/asd_top_pins.rst). Nothing was found against the floorplan.
