@@ -107,9 +107,11 @@ failed in each sign-off run because this checkout's ``signoff/asd_top.limits.tom
 the locked copy. The longest lane was the factorization lane, whose mutants check took
 1,299 s at one job.
 
-3 Not run
-=========
+3 Whole runs
+============
 
-``.ci/run`` was not run whole with the lanes at 12 threads, so the 10-minute figure is an
-estimate, not a measurement. It does not count the time that other jobs on the machine take
-from the lanes.
+``.ci/run`` ran whole on a clean clone of commit 8b9ecee, with an empty HOME and a build folder of
+its own, from 02:32 to 02:43 UTC on 22 December 2026: 11 min 10 s, exit 0, with no other job on the
+machine. The lanes ran at their pinned thread counts, about 12 in all. An earlier whole run, on a
+clean clone of commit 35587e3, took 16 min 48 s. How much other jobs on the machine would take
+from the lanes was not measured.
