@@ -60,3 +60,18 @@ placement was tried as a third change and did not engage at this density (the
 placement was the same), so it was dropped too. The global route therefore
 still ends with 20 edges over the planned reserve, which stays open in the
 README. Detailed routing is clean.
+
+Whole pass of commit 6fdf7ef
+============================
+
+The partition's layout in the whole pass of commit 6fdf7ef (signoff_whole.rst) is the same as
+above. Its first global route stopped its extra rounds at the sixth of 50 with the same 20 edges,
+and the incremental route after the repairs of that stage ended with 4::
+
+  [INFO GRT-9038] Overflow: 20 tracks on 20 gcell edges, 0 edges short of tracks.
+  [INFO GRT-9010] 20 gcell edges exceed the adjusted capacity by 20 tracks; all have free tracks.
+  [INFO GRT-9011] Tightest area (18.2, 33.1) (20.5, 35.3) um: 106% of what detailed routing can fill; 1.4% of the die is above 100%.
+  [INFO GRT-9010] 4 gcell edges exceed the adjusted capacity by 4 tracks; all have free tracks.
+
+No fourth change was tried. The top's first global route in that pass also ended with 20 edges
+over the reserve.
