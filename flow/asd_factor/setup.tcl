@@ -43,6 +43,11 @@ set pin_layer_h      M4
 set pin_layer_v      M5
 set tap_distance     25
 
+# Nets weighted by their slack held the last gcell edges over the reserve,
+# because the router kept them on their shortest paths. Routed without
+# weights, the route after the repairs ends with none.
+set routing_critical_nets 0
+
 # ============================================================================
 # Scan
 # ============================================================================

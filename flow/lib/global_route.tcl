@@ -12,7 +12,13 @@ if {![info exists routing_reserve]} {
     set routing_reserve 0.25
 }
 set_global_routing_layer_adjustment $signal_layers $routing_reserve
-global_route -congestion_iterations 50 -verbose \
+
+# Share of nets that the router weights by their slack, unless the level's
+# setup gives its own
+if {![info exists routing_critical_nets]} {
+    set routing_critical_nets 10
+}
+global_route -congestion_iterations 50 -critical_nets_percentage $routing_critical_nets -verbose \
     -congestion_report_file $build_dir/7_groute.congestion.rpt
 
 # ============================================================================
