@@ -7,35 +7,35 @@ asd_bank,excepted_endpoints,0
 asd_bank,exceptions,2
 asd_bank,hold_slack_ns,0.012052
 asd_bank,period_ns,1.2048
-asd_bank,power_mw,28.1805
+asd_bank,power_mw,28.1819
 asd_bank,setup_slack_ns,0.134872
 asd_bank,synth_cells,13441
 asd_bank,timed_endpoints,7856
 asd_bank,wire_length_um,96494.1
 asd_factor,bench_cycles_per_codeword,2584
-asd_factor,cell_area_um2,4565.79
+asd_factor,cell_area_um2,4585.96
 asd_factor,core_area_um2,10271.3
 asd_factor,die_area_um2,10749.3
 asd_factor,excepted_endpoints,0
 asd_factor,exceptions,2
-asd_factor,hold_slack_ns,0.011292
+asd_factor,hold_slack_ns,0.010697
 asd_factor,period_ns,1.2048
-asd_factor,power_mw,24.5974
-asd_factor,setup_slack_ns,0.07347
+asd_factor,power_mw,24.5936
+asd_factor,setup_slack_ns,0.076694
 asd_factor,synth_cells,27727
 asd_factor,timed_endpoints,18930
-asd_factor,wire_length_um,259015
+asd_factor,wire_length_um,258618
 asd_top,bench_cycles_per_codeword,2584
-asd_top,cell_area_um2,6345.73
+asd_top,cell_area_um2,6340.03
 asd_top,core_area_um2,51442.9
 asd_top,die_area_um2,52488
 asd_top,excepted_endpoints,314
 asd_top,exceptions,8
-asd_top,hold_slack_ns,0.01495
+asd_top,hold_slack_ns,0.015912
 asd_top,max_delays_ns,1.2048
 asd_top,period_ns,1.2048
-asd_top,power_mw,158.591
-asd_top,setup_slack_ns,0.096034
+asd_top,power_mw,158.641
+asd_top,setup_slack_ns,0.093171
 asd_top,synth_cells,32396
 asd_top,timed_endpoints,31400
-asd_top,wire_length_um,435919
+asd_top,wire_length_um,435474
