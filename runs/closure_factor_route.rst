@@ -75,3 +75,96 @@ and the incremental route after the repairs of that stage ended with 4::
 
 No fourth change was tried. The top's first global route in that pass also ended with 20 edges
 over the reserve.
+
+Placement against the reserve and routes without slack weights
+================================================================
+
+Cause
+-----
+
+The router's log shows where the last edges came from. Its extra rounds took
+the overflow from 626 tracks to 20 in five rounds and then stopped, with every
+one of the 20 edges a single track over the reserve and free tracks below it.
+The tightest 8 x 8 um holds 258 cells, among them 34 scan registers of the
+candidate unit and 59 AO32 and OA22 cells, and the router weights every net
+by its slack. A weighted net keeps its shortest path, so the rounds end
+where the remaining overflow can only be removed by detours.
+
+Two changes to the placement were tried first, on the idea that the placer
+judged congestion without the reserve, because the layer adjustments are set
+only in the global route stage. With the 25% reserve set before global
+placement, and once with routability-driven placement as well, the global
+route ended worse in both runs, so the placement was kept.
+
+Fix
+---
+
+The partition's global route runs with ``critical_nets_percentage`` 0
+(``routing_critical_nets`` in ``flow/asd_factor/setup.tcl``), so that no net
+is held to its path by its slack. The other levels keep the router's default
+of 10. The setup slack of the stage is as good as before, because the
+repairs that follow the global route time the routed wires in either case.
+
+Results
+-------
+
+The following table gives the gcell edges over the reserve at the end of the
+first route and at the end of the incremental route after the repairs, with
+the setup slack at SS after the repairs of the stage. Each run went from the
+stage that it changed to the global route, on the layout of the whole pass
+of commit 6fdf7ef.
+
+=============================================  =====  ======  ========
+Run                                            First  Repair  Setup
+=============================================  =====  ======  ========
+Whole pass of 6fdf7ef                          20     4       +33.2
+Reserve set before placement                   42     36      +31.1
+The same, routability-driven placement         39     30      +18.9
+Nets without slack weights                     8      0       +36.1
+The same, a second incremental route at once   8      0       +36.1
+=============================================  =====  ======  ========
+
+An incremental route started at once after the first route, with no edits,
+left the 8 edges as they were, so it was dropped. The route after the repairs
+ends clean because the nets that the repairs touch are routed again with
+the nets around the congestion::
+
+  [INFO GRT-9010] 8 gcell edges exceed the adjusted capacity by 8 tracks; all have free tracks.
+  [INFO GRT-0752] Incremental routing of 0 nets left an overflow of 72. Rerouting them with the nets around the congestion, in up to 3 passes.
+  [WARNING GRT-1279] This global route stored no congestion markers. ...
+
+The same setting at the top, in a layout of every level from the global
+route on, ended the top's first route with 8 edges over its 10% reserve and
+the route after the repairs with 9 (20 and 20 in the whole pass of 6fdf7ef),
+with 69.7 ps of setup slack at global route against 81.3. That run was
+stopped before detailed routing, and the top keeps the default.
+
+Whole pass of commit 880f727
+----------------------------
+
+The whole pass of commit 880f727 (signoff_whole.rst) built the partition with the route without
+weights. Its first route ended with the same 8 edges over the reserve, and the incremental route
+after the repairs with none, so the guides that detailed routing takes have no edge over the
+reserve. The stage's congestion report file (7_groute.congestion.rpt) still lists the first
+route's 8 edges, as the router says::
+
+  [INFO GRT-9010] 8 gcell edges exceed the adjusted capacity by 8 tracks; all have free tracks.
+  [WARNING GRT-1279] This global route stored no congestion markers. The 8 markers in category
+      "Global route" are from an earlier global route; ...
+
+Detailed routing ended with no violation, and the partition's figures moved as in the following
+table.
+
+===========================  ============  ============
+Figure                       6fdf7ef       880f727
+===========================  ============  ============
+Edges over, first route      20            8
+Edges over, after repairs    4             0
+DRC after detailed routing   0             0
+Setup slack, SS, sign-off    +73.5 ps      +76.7 ps
+Hold slack, FF, sign-off     +11.3 ps      +10.7 ps
+Cell area                    4,565.8 um2   4,586.0 um2
+===========================  ============  ============
+
+The top's global route in the same pass ended with 15 edges over its reserve after the first
+route and 14 after the repairs, against 20 and 20 before, with the router's default weights.

@@ -70,3 +70,10 @@ closure_pass_clean,asd_top,final,119.4,0,12.7,29,0,6240.4
 whole_pass_6fdf7ef,asd_bank,final,134.2,0,12.1,0,0,2211.5
 whole_pass_6fdf7ef,asd_factor,final,73.4,0,11.3,20,0,4565.8
 whole_pass_6fdf7ef,asd_top,final,95.7,0,14.9,20,0,6345.7
+closure_factor_reserve_placed,asd_factor,7_groute,31.1,0,13.8,36,not routed,4619.9
+closure_factor_reserve_routability,asd_factor,7_groute,18.9,0,12.7,30,not routed,4603.0
+closure_factor_unweighted,asd_factor,7_groute,36.1,0,13.4,0,not routed,4586.0
+closure_top_unweighted,asd_top,7_groute,69.7,0,10.3,9,not routed,6386.0
+whole_pass_880f727,asd_bank,final,134.2,0,12.1,0,0,2211.5
+whole_pass_880f727,asd_factor,final,72.9,0,10.7,0,0,4586.0
+whole_pass_880f727,asd_top,final,93.0,0,15.8,14,0,6340.0

@@ -7,6 +7,76 @@
 Whole sign-off runs
 ==========================
 
+Whole pass of commit 880f727
+============================
+
+Commit 880f727 routes the factorization partition's global route without slack weights on its
+nets (closure_factor_route.rst). The bank's layout is the same as in the pass of 6fdf7ef below,
+and the factorization partition's layout, both partitions' views and the top's layout follow
+from the change. ``make signoff SIGNOFF_RECORD=--record`` ran on a clean checkout of that commit,
+with build/ a link to an empty folder under /var/cache, started once at 05:08 and ended with exit
+0 at 06:28 UTC. It built every level to GDS with its ECO round and every level's views in 14
+minutes, ran ``signoff run signoff/LEVEL.toml -j 8 --record`` whole at ``asd_bank``,
+``asd_factor`` and then ``asd_top``, one at a time, and then ``make -k checks``. runs/signoff.csv
+holds the figures that it recorded (commit 86b8bc8).
+
+Every level gave SIGNOFF PASS::
+
+  figures: ... power_mw=28.182 setup_slack_ns=0.13487 hold_slack_ns=0.012052 timed_endpoints=7856
+  SIGNOFF PASS asd_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  figures: ... power_mw=24.594 setup_slack_ns=0.076694 hold_slack_ns=0.010697 timed_endpoints=18930
+  SIGNOFF PASS asd_factor: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  figures: ... die_area_um2=52488 power_mw=158.64 setup_slack_ns=0.093171 hold_slack_ns=0.015912 ...
+  SIGNOFF PASS asd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+A few report lines of the partitions and the top::
+
+  asd_factor setup/func/SS 0.076694 ns (at least 0), u_expand.root_poly[36]$_DFFE_PP_/QN to
+      u_expand.chosen_root[6]$_DFFE_PP_/D
+  asd_factor hold/func/FF 0.010697 ns (at least 0), u_inverse.power[3][2]$_DFF_P_/QN to
+      u_candidate.sequence_term[16][4]$_DFFE_PP_/SI
+  asd_top setup/func/SS 0.093171 ns (at least 0), cw_ready to u_tx.count_q[2]$_SDFF_PP0_/D
+  asd_top hold/func/FF 0.015912 ns (at least 0), paddr[2] to u_apb_regs.counter_select_q[0]$_SDFFE_PP0P_/D
+  asd_top port_skew/func/SS/clk 0.0089101 ns (at most 0.06024), u_reencode.ring[21][2]$_DFF_P_/CLK
+      at 0.4999, mean 0.5088; 0 of 209 port registers over
+  asd_top drop/VDD 0.87986 % (at most 1.5), 6.16 mV at u_bank3 (200.373, 33.921)
+  asd_top drop/VSS 0.54671 % (at most 1.5), 3.83 mV at u_bank1 (200.373, 127.767)
+
+The project's own checks that followed all passed::
+
+  PASS  flat timing: 6 of 6 sessions, worst setup +72.9 ps, worst hold +10.7 ps, extracted parasitics
+  PASS  port budget: 3888 margins, least +95.2 ps (scan_in[2])
+  PASS  clock report asd_top SS: every bank placement within 25 ps of its spine registers
+  PASS  clock report asd_top FF: every bank placement within 25 ps of its spine registers
+  PASS  ir split: VDD 0.880 + 0.437 (asd_bank) = 1.317 %; VSS 0.547 + 0.446 (asd_bank) = 0.993 %
+  PASS  utilization asd_bank 54.0% (target 54% within 1 point)
+  PASS  utilization asd_factor 51.4% (target 52% within 1 point)
+  PASS  channels: widest plain channel 10.01 um (limit 12 um), 6 gaps between 5 partitions
+  PASS  scan asd_top: 9 chains, 300 bits through each with the traced delay and polarity
+  PASS  reset_x: no X or Z on sym_ready, cw_valid, cw_last, pready, pslverr or prdata
+
+The clock report put the mean arrival at the bank's exchange registers -3.8 to -0.4 ps from
+that at the spine registers at SS and -17.5 to -15.0 ps at FF. The worst flat hold, +10.7 ps,
+is the factorization partition's own worst path, read the same flat as alone. The following
+table gives the main figures of the three runs.
+
+=======================  =============  =============  =============
+Figure                   asd_bank       asd_factor     asd_top
+=======================  =============  =============  =============
+Setup slack, SS          +134.9 ps      +76.7 ps       +93.2 ps
+Hold slack, FF           +12.1 ps       +10.7 ps       +15.9 ps
+IR drop, VDD / VSS       0.44% / 0.45%  0.24% / 0.26%  0.88% / 0.55%
+Power (workload, TT)     28.2 mW        24.6 mW        158.6 mW
+Placed cells             16,254         30,826         45,010
+Lines / branches         99.5% / 98.8%  99.1% / 96.8%  99.4% / 97.2%
+Mutants, all / control   27/30, 18/20   29/30, 20/20   28/30, 17/20
+DRC violations           0              0              0
+=======================  =============  =============  =============
+
+The placed cells of all levels and copies number 140,852. The runs used the testbench of commit
+2329897, and their mutants checks left the same survivors as the runs of 6fdf7ef
+(tests/cases/mutants.rst).
+
 Whole pass of commit 6fdf7ef
 ============================
 
