@@ -9,6 +9,7 @@ include mk/clocks.mk
 include mk/docs.mk
 include mk/handoff.mk
 include mk/mutants.mk
+include mk/formal.mk
 
 SHELL   := /bin/bash
 B       := build

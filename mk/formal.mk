@@ -1,0 +1,67 @@
+# ----------------------------------------------------------------------------
+# formal.mk -- model-checked proofs of surviving sign-off mutants
+# ----------------------------------------------------------------------------
+
+# make mutant-proof-LEVEL.NUMBER proves one survivor of a sign-off mutants
+# check equal to the design at the level's ports, from the run under
+# MUTANT_RUNS/LEVEL, with the proof tests/formal/LEVEL.NUMBER.sby. Only a
+# PASS of the model checker passes. make mutant-control-LEVEL.NUMBER runs
+# the same setup on a mutant that the check kills, FORMAL_CONTROL_LEVEL.NUMBER,
+# and passes only on a counterexample.
+B              ?= build
+FORMAL_DIR     := $(B)/mutant_proof
+FORMAL_TIMEOUT ?= 1200
+
+# Scan is held off as in the testbench. The top's memories stay boxes,
+# compared at their pins, and pclk ticks on chosen clk edges. The top's reset
+# pipeline starts asserted, because from a free start its logic runs for four
+# cycles before the reset arrives.
+FORMAL_COMMON          := --cells tests/formal/cells.v --low scan_en --low test_mode --low scan_in
+FORMAL_ARGS_asd_bank   := --clock clk --reset rst_n --reset-cycles 2 \
+                          $(foreach m,$(MACROS_asd_bank),--model models/$(m).v)
+FORMAL_ARGS_asd_top    := --clock clk --clock pclk --reset rst_n --reset presetn --reset-start \
+                          --model models/AO22x1_ASAP7_75t_R.v --model models/INVx1_ASAP7_75t_R.v \
+                          $(foreach m,$(MACROS_asd_top),--box models/$(m).v --box-kind $(m))
+
+# ============================================================================
+# Proofs
+# ============================================================================
+# Registers that a mutant reaches first are kept apart in the two copies,
+# all others are proved equal by induction. A proof may set more of them
+# apart, by register name or by the gating cell in front of them.
+FORMAL_ARGS_asd_bank.12    := --loose-gate u_gate_weighted
+FORMAL_CONTROL_asd_bank.12 := 3
+
+FORMAL_CONTROL_asd_top.24  := 3
+FORMAL_CONTROL_asd_top.90  := 3
+FORMAL_CONTROL_asd_top.97  := 3
+FORMAL_CONTROL_asd_top.100 := 3
+
+formal_level  = $(basename $(1))
+formal_number = $(subst .,,$(suffix $(1)))
+
+# $(1) proof name, $(2) mutant number, $(3) work folder
+define FORMAL_RUN
+	@mkdir -p $(3)
+	@echo "proof    $(1) on mutant $(2)"
+	@python3 scripts/mutant_select.py $(MUTANT_RUNS)/$(call formal_level,$(1))/mutants/mutated.v none $(3)/golden.v
+	@python3 scripts/mutant_select.py $(MUTANT_RUNS)/$(call formal_level,$(1))/mutants/mutated.v $(2) $(3)/mutant.v
+	@python3 tests/formal/prepare.py --top $(call formal_level,$(1)) --number $(2) \
+	    --golden $(3)/golden.v --mutant $(3)/mutant.v --output $(3) \
+	    $(FORMAL_COMMON) $(FORMAL_ARGS_$(call formal_level,$(1))) $(FORMAL_ARGS_$(1))
+	@cp tests/formal/$(1).sby $(3)/proof.sby
+	@rm -rf $(3)/proof
+	@cd $(3) && /usr/bin/time -f "%e s" -o time.txt timeout $(FORMAL_TIMEOUT) sby -f proof.sby > proof.log 2>&1; \
+	    tail -1 proof.log; cat time.txt
+endef
+
+mutant-proof-%: FORCE
+	$(call FORMAL_RUN,$*,$(call formal_number,$*),$(FORMAL_DIR)/$*)
+	@grep -q "DONE (PASS" $(FORMAL_DIR)/$*/proof.log || \
+	    { echo "FAIL  mutant proof $*: no PASS, see $(FORMAL_DIR)/$*/proof.log"; exit 1; }
+
+mutant-control-%: FORCE
+	@test -n "$(FORMAL_CONTROL_$*)" || { echo "FAIL  mutant control $*: no control mutant"; exit 1; }
+	$(call FORMAL_RUN,$*,$(FORMAL_CONTROL_$*),$(FORMAL_DIR)/$*.control)
+	@grep -q "DONE (FAIL" $(FORMAL_DIR)/$*.control/proof.log || \
+	    { echo "FAIL  mutant control $*: no counterexample, see $(FORMAL_DIR)/$*.control/proof.log"; exit 1; }
