@@ -1,21 +1,27 @@
 .. ----------------------------------------------------------------------------
-.. release_notes.rst -- release 1.0 of the decoder as a hardened block
+.. release_notes.rst -- release 1.1 of the decoder as a hardened block
 .. ----------------------------------------------------------------------------
 
 ===============================
-Bafoussam-ASD release 1.0
+Bafoussam-ASD release 1.1
 ===============================
 
 1 Release
 =========
 
-Release 1.0 is ``asd_top`` as a hardened block for the 800G DSP, with its partitions ``asd_bank``
+Release 1.1 is ``asd_top`` as a hardened block for the 800G DSP, with its partitions ``asd_bank``
 and ``asd_factor``, at the commit that adds these notes. Its RTL, constraints, layout scripts and
-sign-off configuration are those of commit 6fdf7ef, from which the layouts were built. Its
+sign-off configuration are those of commit 880f727, from which the layouts were built. Its
 testbench and record times are those of commit 2329897, and every file that the sign-off command
-reads is that of commit 35516ef, on which the release runs were made. The commits after 35516ef
-add documents, run records and the make rule of the level pictures. Every level is signed off:
-each gave SIGNOFF PASS in a whole recorded run and again under the release bars.
+reads is that of commit 86b8bc8, on which the release runs were made. The commits after 86b8bc8
+add documents, run records and pictures. Every level is signed off: each gave SIGNOFF PASS in a
+whole recorded run and again under the release bars.
+
+Release 1.1 differs from release 1.0 (layouts of commit 6fdf7ef) in one layout setting. The
+factorization partition's global route runs without slack weights on its nets, so that it ends
+without an edge over the planned reserve (runs/closure_factor_route.rst). The bank's layout is
+the same as in release 1.0. The factorization partition's layout and views, and with them the
+top's layout, are new. The RTL and the testbench did not change.
 
 The block is built in ASAP7 for a core clock of 830 MHz. Its datasheet is doc/integration.rst, its
 function and interfaces are given in doc/specification.rst and doc/interface.rst, and ``make
@@ -27,20 +33,19 @@ handoff`` collects its views (section 3).
 The release rests on three sets of runs, in this order, all on one build folder under /var/cache
 that started empty.
 
-1. ``make signoff SIGNOFF_RECORD=--record`` on a clean checkout of commit 6fdf7ef, from 00:03 to
-   01:18 UTC on 22 December 2026: every level built to GDS with its ECO round and its views, the
+1. ``make signoff SIGNOFF_RECORD=--record`` on a clean checkout of commit 880f727, from 05:08 to
+   06:28 UTC on 22 December 2026: every level built to GDS with its ECO round and its views, the
    whole ``signoff run`` of each level with ``--record``, one at a time, and ``make -k checks``.
-   It ended with exit 0, and its record was committed as runs/signoff.csv (runs/signoff_whole.rst).
+   It ended with exit 0, and its record was committed as runs/signoff.csv in commit 86b8bc8
+   (runs/signoff_whole.rst).
 2. ``signoff run signoff/LEVEL.toml --release -j 8`` at ``asd_bank``, ``asd_factor`` and then
-   ``asd_top`` on a checkout of commit 35516ef, on the same build. These are whole runs with the
-   release bars, which include the comparison of every recorded figure with runs/signoff.csv.
-   They ran from 01:20 to 02:24 UTC, took 12, 16 and 36 minutes, and each ended with SIGNOFF
-   PASS. They used the testbench of commit 2329897, so the bench, gate simulation, coverage and
-   mutants checks ran again with the new record times.
-3. ``make handoff``, ``make extraction-compare``, ``make pin-map`` and ``make pin-table`` on the
-   same build and checkout, and the pictures of doc/images from the same build. The pictures of
-   the three levels were drawn with the commands of the rule of ``make images`` that commit
-   879fbbc restored, from a checkout of that commit.
+   ``asd_top`` on a clean checkout of commit 86b8bc8, on the same build. These are whole runs with
+   the release bars, which include the comparison of every recorded figure with
+   runs/signoff.csv. They ran from 06:28 to 07:38 UTC, took 13, 20 and 36 minutes, and each
+   ended with SIGNOFF PASS.
+3. ``make handoff``, ``make pin-map`` and ``make images`` on the same build and checkout. The
+   bank's picture was kept from release 1.0, since the bank's layout and its picture are the
+   same.
 
 The verdicts of the release runs are given in the following table.
 
@@ -55,13 +60,13 @@ asd_top     SIGNOFF PASS     SIGNOFF PASS    30 passed, record and levels among 
 
 Each release run's ``record`` check found every figure of runs/signoff.csv measured again within
 its bar (for example ``2584, recorded as 2584 (within 51.7)``), and its timing figures equal to
-the recorded ones. signoff/pending is empty.
+the recorded ones. No pending row stands (there is no signoff/pending file).
 
 3 Hand-off views
 ================
 
 ``make handoff`` wrote 100 files into build/handoff, with MANIFEST.csv naming each file's level,
-content, corner, mode, stage, commit (35516ef) and SHA-256, and marking as estimates the views
+content, corner, mode, stage, commit (86b8bc8) and SHA-256, and marking as estimates the views
 that rest on the SRAMs' typical-only timing. It holds, for ``asd_bank`` and ``asd_factor``, the LEF
 abstract, Liberty at SS, TT and FF (each written in a session of its own, from constraints without
 ``set_driving_cell``), the routed netlist, SPEF, GDS and the constraint set of each mode; for
@@ -81,16 +86,16 @@ within the record's bar.
 Figure                            Specification       Measured                                      Run
 ================================  ==================  ============================================  ==============================
 Throughput                        at most 4,096       2,584 cycles per codeword                     whole runs, bench
-Setup slack at SS                 0 ps or more        bank +134.9, factor +73.5, top +96.0 ps       whole runs
-Hold slack at FF                  0 ps or more        bank +12.1, factor +11.3, top +15.0 ps        whole runs
-Flat timing, four placements      every path met      setup +78.2 ps, hold +11.3 ps                 ``make flat-timing``, step 1
-Partition port margins            none negative       least +113.4 ps of 3,888                      ``make port-budget``, step 1
-Bank against spine registers      within 25 ps        -6.5 to +12.5 ps SS, -17.0 to -10.7 ps FF     ``make clock-report``, step 1
+Setup slack at SS                 0 ps or more        bank +134.9, factor +76.7, top +93.2 ps       whole runs
+Hold slack at FF                  0 ps or more        bank +12.1, factor +10.7, top +15.9 ps        whole runs
+Flat timing, four placements      every path met      setup +72.9 ps, hold +10.7 ps                 ``make flat-timing``, step 1
+Partition port margins            none negative       least +95.2 ps of 3,888                       ``make port-budget``, step 1
+Bank against spine registers      within 25 ps        -3.8 to -0.4 ps SS, -17.5 to -15.0 ps FF      ``make clock-report``, step 1
 Utilization, bank and factor      54% and 52%, 1 pt   54.0% and 51.4%                               ``make check-utilization``
 Die area                          at most 53,500 um2  52,488 um2 (324 x 162 um)                     whole run of the top
 Static IR drop, summed            2%                  1.317% VDD, 0.993% VSS                        ``make check-ir-split``
 Power at TT, workload             estimate            158.6 mW                                      whole run of the top
-Placed cells, all copies          about 120,000       140,719                                       whole runs
+Placed cells, all copies          about 120,000       140,852                                       whole runs
 ================================  ==================  ============================================  ==============================
 
 5 What was run and what was not
@@ -112,9 +117,12 @@ Not run, or not judged:
   bounds). No parent has read the views.
 * The IR figures hold for the bump pattern of doc/integration.rst, section 6.3, in orientation R0
   only.
-* Eleven mutants survive and are argued from the RTL, not proved (tests/cases/mutants.rst).
-* The factorization partition's and the top's global routes each end with 20 gcell edges over the
-  planned reserve, by one track each; detailed routing is clean (runs/closure_factor_route.rst).
+* Ten mutants survive and are argued from the RTL, not proved, and the arguments for two of them
+  (``asd_bank`` 18 and 90) have a gap after a reset in operation. ``asd_bank`` 12 is proved by
+  the model checker (tests/cases/mutants.rst).
+* The top's global route ends with 14 gcell edges over its planned reserve, by one track each;
+  detailed routing is clean (runs/closure_factor_route.rst). The factorization partition's ends
+  with none.
 
 6 Estimates
 ===========
@@ -153,24 +161,27 @@ Level       Check  Slack    Path
 ==========  =====  =======  =================================================================
 asd_bank    setup  +134.9   ``rst_n`` to the enable of the clock gate ``u_gate_weighted``
 asd_bank    hold   +12.1    ``xo_coef[131]`` to the scan input of ``xo_coef[85]``
-asd_factor  setup  +73.5    ``rst_n`` to ``u_chien.hold_mask[0]``
-asd_factor  hold   +11.3    ``u_inverse.base[3][8]`` to the scan input of
-                            ``u_candidate.sequence_term[16][8]``
-asd_top     setup  +96.0    ``u_reencode.u_inverse.power[3][6]`` to ``power[4][9]``
-asd_top     hold   +15.0    ``paddr[2]`` to ``u_apb_regs.counter_select_q[0]``
-Flat        setup  +78.2    ``u_factor/u_candidate.state[1]`` to ``product[12][6]``
-Flat        hold   +11.3    the factorization partition's path of its own run
+asd_factor  setup  +76.7    ``u_expand.root_poly[36]`` to ``u_expand.chosen_root[6]``
+asd_factor  hold   +10.7    ``u_inverse.power[3][2]`` to the scan input of
+                            ``u_candidate.sequence_term[16][4]``
+asd_top     setup  +93.2    ``cw_ready`` to ``u_tx.count_q[2]``
+asd_top     hold   +15.9    ``paddr[2]`` to ``u_apb_regs.counter_select_q[0]``
+Flat        setup  +72.9    ``u_factor/u_expand.degree[1][7]`` to ``u_expand.pass_rows[5]``
+Flat        hold   +10.7    the factorization partition's path of its own run
 ==========  =====  =======  =================================================================
 
-Three things were found. In both partitions the worst setup path starts at ``rst_n``, whose
-budget leaves half the period outside the partition, so the reset input and not the exchange sets
-the partitions' margin. The top drives ``rst_n`` from its own reset pipeline, and the port budget
-table gives its flat margins. The top's worst setup path is a register path inside the
-re-encoder whose launching register is clocked 65 ps after the capturing one. It meets with 96 ps
-to spare, so no change was made. The top's worst hold is an APB input timed with a minimum input
-delay of 0 ps, so the parent's APB must not change ``paddr`` before the ``pclk`` edge at the
-block's port registers, as doc/integration.rst, section 5 says. The flat setup path lies inside
-the factorization partition and reads 4.7 ps better than the partition's own worst.
+Four things were found. In the bank the worst setup path starts at ``rst_n``, whose budget
+leaves half the period outside the partition, so the reset input and not the exchange sets the
+bank's margin. The top drives ``rst_n`` from its own reset pipeline, and the port budget table
+gives its flat margins. The factorization partition's worst setup path is now a register path in
+the expansion unit, and its reset path (``rst_n`` to ``u_chien.hold_mask[0]``) is the worst at TT
+only. The top's worst setup path starts at ``cw_ready``, whose input delay takes 40% of the
+period, so the parent must meet that budget from its own register. The top's worst hold is an
+APB input timed with a minimum input delay of 0 ps, so the parent's APB must not change ``paddr``
+before the ``pclk`` edge at the block's port registers, as doc/integration.rst, section 5 says.
+The flat setup path lies inside the factorization partition and reads 3.8 ps worse than the
+partition's own worst, and the flat hold path is the partition's own worst hold path, read the
+same flat as alone.
 
 7.3 Pin map against the floorplan
 ---------------------------------

@@ -77,6 +77,22 @@ The placed cells of all levels and copies number 140,852. The runs used the test
 2329897, and their mutants checks left the same survivors as the runs of 6fdf7ef
 (tests/cases/mutants.rst).
 
+Release runs of 1.1
+===================
+
+``signoff run signoff/LEVEL.toml --release -j 8`` then ran whole at ``asd_bank``, ``asd_factor``
+and ``asd_top``, one at a time, on a clean checkout of commit 86b8bc8 (the record of the pass
+above) with the same build, from 06:28 to 07:38 UTC. Each gave SIGNOFF PASS under the release
+bars::
+
+  SIGNOFF PASS asd_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS asd_factor: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS asd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Their ``record`` checks found every recorded figure measured again within its bar, and the
+mutants checks caught 27/30 and 18/20, 29/30 and 20/20, and 28/30 and 17/20, as the recorded
+runs did.
+
 Whole pass of commit 6fdf7ef
 ============================
 
