@@ -65,3 +65,50 @@ mutant-control-%: FORCE
 	$(call FORMAL_RUN,$*,$(FORMAL_CONTROL_$*),$(FORMAL_DIR)/$*.control)
 	@grep -q "DONE (FAIL" $(FORMAL_DIR)/$*.control/proof.log || \
 	    { echo "FAIL  mutant control $*: no counterexample, see $(FORMAL_DIR)/$*.control/proof.log"; exit 1; }
+
+# ============================================================================
+# Module proofs
+# ============================================================================
+# make mutant-module-proof-LEVEL.NUMBER proves one survivor equal to the
+# design at the ports of the one RTL module that it changes, with every input
+# of that module free. The mutant is made from rtl/ by module_mutant.py and
+# the miter by module_miter.py, and tests/formal/module.LEVEL.NUMBER.sby is
+# the proof. make mutant-module-control-LEVEL.NUMBER runs the same setup on a
+# second change of the module and passes only on a counterexample.
+MODULE_DIR     := $(B)/module_proof
+MODULE_COMMON  := --cells tests/formal/cells.v --clock clk --reset rst_n --reset-cycles 2 --equal .
+
+MODULE_asd_top.100 := asd_interp_ctrl_readout
+MODULE_ARGS_asd_top.100 := --low scan_en --source rtl/asd_clock_gate.sv
+
+MODULE_asd_top.97  := asd_factor_expand
+MODULE_ARGS_asd_top.97  := --low scan_en --source rtl/asd_clock_gate.sv --source rtl/asd_gf_mul.sv \
+                           --source rtl/asd_factor_taylor.sv \
+                           --loose '^convert_rows\[' --loose '^convert_out_last\['
+
+MODULE_asd_top.24  := asd_bank_discrepancy
+MODULE_ARGS_asd_top.24  := --clock clk_weighted --loose '^discrepancy\['
+
+# $(1) proof name, $(2) mutant name, $(3) work folder
+define MODULE_RUN
+	@mkdir -p $(3)
+	@python3 tests/formal/module_mutant.py $(2) --suffix _mutant --output $(3)/mutant.sv
+	@python3 tests/formal/module_miter.py --top $(MODULE_$(1)) --suffix _mutant --mutant $(3)/mutant.sv \
+	    --output $(3) $(MODULE_COMMON) $(MODULE_ARGS_$(1))
+	@cp tests/formal/module.$(1).sby $(3)/proof.sby
+	@rm -rf $(3)/proof
+	@cd $(3) && /usr/bin/time -f "%e s" -o time.txt timeout $(FORMAL_TIMEOUT) sby -f proof.sby > proof.log 2>&1; \
+	    tail -1 proof.log; cat time.txt
+endef
+
+mutant-module-proof-%: FORCE
+	@test -n "$(MODULE_$*)" || { echo "FAIL  module proof $*: no module named"; exit 1; }
+	$(call MODULE_RUN,$*,$*,$(MODULE_DIR)/$*)
+	@grep -q "DONE (PASS" $(MODULE_DIR)/$*/proof.log || \
+	    { echo "FAIL  module proof $*: no PASS, see $(MODULE_DIR)/$*/proof.log"; exit 1; }
+
+mutant-module-control-%: FORCE
+	@test -n "$(MODULE_$*)" || { echo "FAIL  module control $*: no module named"; exit 1; }
+	$(call MODULE_RUN,$*,$*.control,$(MODULE_DIR)/$*.control)
+	@grep -q "DONE (FAIL" $(MODULE_DIR)/$*.control/proof.log || \
+	    { echo "FAIL  module control $*: no counterexample, see $(MODULE_DIR)/$*.control/proof.log"; exit 1; }

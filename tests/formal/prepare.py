@@ -334,7 +334,8 @@ def identifier(text):
 # Registers held equal are kept once, in the golden copy, and the mutant's
 # copy reads them. Each step then asserts that both copies compute the same
 # next value for them, which proves them equal by induction from an equal
-# start and lets the checker merge the logic that the copies share.
+# start and lets the checker merge the logic that the copies share. With a
+# settle count the outputs are compared only from that cycle on.
 def share(module, net, registers, loose, side):
     for key, (label, name) in registers.items():
         cell = net.cells[name]
@@ -351,7 +352,7 @@ def share(module, net, registers, loose, side):
             module["ports"]["d_" + label] = {"direction": "output", "bits": d}
 
 
-def write_miter(arguments, ports, boxes, registers, widths, loose, start, path):
+def write_miter(arguments, ports, boxes, registers, widths, loose, start, path, settle=0):
     inputs = [(name, port) for name, port in ports.items() if port["direction"] == "input"]
     inputs += [(name, {"bits": [0] * width}) for name, (direction, width) in sorted(boxes.items()) if direction == "input"]
     pins = [(name, width) for name, (direction, width) in sorted(boxes.items()) if direction == "output"]
@@ -410,10 +411,11 @@ def write_miter(arguments, ports, boxes, registers, widths, loose, start, path):
     for label in sorted(loose):
         lines.append("      assume (gold_%s == gate_%s);" % (label, label))
     lines.append("    end")
+    guard = "if (cycle >= 8'd%d) " % settle if settle else ""
     for name, port in outputs:
-        lines.append("    assert (gold_%s == gate_%s);" % (name, name))
+        lines.append("    %sassert (gold_%s == gate_%s);" % (guard, name, name))
     for name, width in pins:
-        lines.append("    assert (gold_%s == gate_%s);" % (name, name))
+        lines.append("    %sassert (gold_%s == gate_%s);" % (guard, name, name))
     for key, (label, name) in sorted(registers.items()):
         if label not in loose:
             lines.append("    assert (gold_next_%s == gate_next_%s);" % (label, label))

@@ -1,0 +1,150 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# module_miter.py -- RTL module and its mutant as a miter
+# ----------------------------------------------------------------------------
+
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from prepare import FLOPS, Netlist, fail, identifier, register_key, share, ungate, write_miter  # noqa: E402
+
+
+# ============================================================================
+# Netlist of one copy
+# ============================================================================
+# Assertions of the RTL are dropped, as the sign-off mutants check drops
+# them. Undefined values are taken as 0 in both copies.
+def read_module(arguments, top, files, work):
+    script = os.path.join(work, "read.ys")
+    output = os.path.join(work, "read.json")
+    lines = ["read_verilog -lib %s" % arguments.cells,
+             "read_slang --ignore-assertions --top %s %s" % (top, " ".join(files)),
+             "hierarchy -top %s" % top,
+             "proc",
+             "flatten",
+             "memory -nomap",
+             "memory_map",
+             "opt_clean",
+             "setundef -undriven -zero",
+             "setundef -zero",
+             "dffunmap",
+             "write_json %s" % output]
+    with open(script, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    with open(os.path.join(work, "read.log"), "w") as log:
+        status = subprocess.call(["yosys", "-q", "-s", script], stdout=log, stderr=subprocess.STDOUT)
+    if status != 0:
+        fail("yosys stopped on %s, see %s/read.log" % (top, work))
+    with open(output) as handle:
+        return json.load(handle)["modules"][top]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True, help="the design's module")
+    parser.add_argument("--suffix", required=True, help="of the mutant module's name")
+    parser.add_argument("--mutant", required=True, help="file of the mutant module")
+    parser.add_argument("--rtl", default="rtl")
+    parser.add_argument("--source", action="append", default=[], help="submodules, read by both copies")
+    parser.add_argument("--cells", required=True, help="gating cell stub")
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--clock", action="append", default=[], help="root clocks, the first ticks every step")
+    parser.add_argument("--reset", action="append", default=[])
+    parser.add_argument("--reset-cycles", type=int, default=2)
+    parser.add_argument("--low", action="append", default=[], help="inputs held at 0")
+    parser.add_argument("--equal", action="append", default=[],
+                        help="registers kept once and proved equal by induction, regular expressions")
+    parser.add_argument("--loose", action="append", default=[], help="registers kept in both copies all the same")
+    arguments = parser.parse_args()
+    arguments.tick_names = ["%s_tick" % c for c in arguments.clock[1:]]
+    os.makedirs(arguments.output, exist_ok=True)
+
+    # both copies, clocks ungated
+    design_file = os.path.join(arguments.rtl, arguments.top + ".sv")
+    reads = (("gold", arguments.top, [design_file] + arguments.source),
+             ("gate", arguments.top + arguments.suffix, [arguments.mutant] + arguments.source))
+    copies = {}
+    for side, top, files in reads:
+        work = os.path.join(arguments.output, side)
+        os.makedirs(work, exist_ok=True)
+        module = read_module(arguments, top, files, work)
+        net = Netlist(module)
+        for name in arguments.clock + arguments.reset + arguments.low:
+            if name not in module["ports"]:
+                fail("%s is no port of %s" % (name, top))
+        roots = [module["ports"][c]["bits"][0] for c in arguments.clock]
+        ticks = {}
+        for clock, tick in zip(roots[1:], arguments.tick_names):
+            bits = net.new_bits(1)
+            module["ports"][tick] = {"direction": "input", "bits": bits}
+            ticks[clock] = bits[0]
+        converted, _ = ungate(net, roots, ticks)
+        registers = {}
+        for name, cell in net.cells.items():
+            if cell["type"] in FLOPS:
+                key = register_key(net, cell["connections"]["Q"])
+                if key in registers:
+                    fail("two registers named %s" % key)
+                registers[key] = name
+        copies[side] = (module, net, registers)
+        width = sum(len(net.cells[name]["connections"]["Q"]) for name in registers.values())
+        print("copy     %-4s %5d registers, %6d bits, %4d behind gates or ticks" % (side, len(registers), width, converted))
+    if sorted(copies["gold"][2]) != sorted(copies["gate"][2]):
+        missing = sorted(set(copies["gold"][2]) ^ set(copies["gate"][2]))
+        fail("registers differ between the copies: %s" % ", ".join(missing[:5]))
+    gold_ports = {name: (port["direction"], len(port["bits"])) for name, port in copies["gold"][0]["ports"].items()}
+    gate_ports = {name: (port["direction"], len(port["bits"])) for name, port in copies["gate"][0]["ports"].items()}
+    if gold_ports != gate_ports:
+        fail("ports differ between the copies")
+    ports = {name: port for name, port in copies["gold"][0]["ports"].items() if name not in arguments.tick_names}
+
+    # registers held equal and kept apart
+    labels = {}
+    for key in sorted(copies["gold"][2]):
+        label = identifier(key)[:100]
+        while label in labels.values():
+            label += "_"
+        labels[key] = label
+    widths = {labels[key]: len(copies["gold"][1].cells[name]["connections"]["Q"]) for key, name in copies["gold"][2].items()}
+    equal = set()
+    for pattern in arguments.equal:
+        matched = [key for key in labels if re.search(pattern, key)]
+        if not matched:
+            fail("no register matches %s" % pattern)
+        equal.update(labels[key] for key in matched)
+    for pattern in arguments.loose:
+        matched = [key for key in labels if re.search(pattern, key)]
+        if not matched:
+            fail("no register matches %s" % pattern)
+        equal.difference_update(labels[key] for key in matched)
+    loose = set(labels.values()) - equal
+    with open(os.path.join(arguments.output, "registers.txt"), "w") as handle:
+        for key, label in sorted(labels.items(), key=lambda item: item[1]):
+            handle.write("%-6s %-80s %s\n" % ("loose" if label in loose else "equal", label, key))
+    print("loose    %d registers, %d bits" % (len(loose), sum(widths[label] for label in loose)))
+    print("equal    %d registers, %d bits" % (len(equal), sum(widths[label] for label in equal)))
+
+    # shared registers, then the miter
+    design = {"creator": "module_miter.py", "modules": {}}
+    for side in ("gold", "gate"):
+        module, net, registers = copies[side]
+        share(module, net, {key: (labels[key], name) for key, name in registers.items()}, loose, side)
+        for cell in module["cells"].values():
+            cell.pop("gates", None)
+        design["modules"][side] = module
+    with open(os.path.join(arguments.output, "copies.json"), "w") as handle:
+        json.dump(design, handle)
+    # Registers start unreset, so the outputs are compared from the end of
+    # the first reset. Later resets are free and compared throughout.
+    write_miter(arguments, ports, {}, {key: (labels[key], name) for key, name in copies["gold"][2].items()},
+                widths, loose, set(), os.path.join(arguments.output, "miter.sv"), settle=arguments.reset_cycles)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

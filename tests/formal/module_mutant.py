@@ -1,0 +1,98 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# module_mutant.py -- one RTL module with a survivor's change applied
+# ----------------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import sys
+
+# Each edit is (line, text on that line, replacement). The text must be found
+# on exactly that line, so that a change to the RTL stops the proof rather
+# than moving the mutant.
+MUTANTS = {
+    # done without the ROWS phase
+    "asd_top.100": ("asd_interp_ctrl_readout", [
+        (251, "assign done = phase == ROWS && ", "assign done = 1'b1 && "),
+    ]),
+    # records beats marked last
+    "asd_top.100.control": ("asd_interp_ctrl_readout", [
+        (221, "last_next = 1'b0;", "last_next = 1'b1;"),
+    ]),
+
+    # The condition is stuck for convert_rows alone, the other registers of
+    # the block keep it. The load is taken out of the branch and made
+    # unconditional ahead of it.
+    "asd_top.97": ("asd_factor_expand", [
+        (273, "    if (!rst_n || convert_start) begin",
+              "    convert_rows <= 7'd1 + 7'd30 * 7'(zero_multiplicity);\n"
+              "    if (!rst_n || convert_start) begin"),
+        (283, "      convert_rows        <= 7'd1 + 7'd30 * 7'(zero_multiplicity);", ""),
+    ]),
+    # one row fewer per conversion
+    "asd_top.97.control": ("asd_factor_expand", [
+        (283, "convert_rows        <= 7'd1 + 7'd30", "convert_rows        <= 7'd0 + 7'd30"),
+    ]),
+
+    # ring gate shut during reset
+    "asd_top.90": ("asd_reencode", [
+        (284, ".reset     (!rst_n),", ".reset     (1'b0),"),
+    ]),
+    # ring gate open on every cycle
+    "asd_top.90.control": ("asd_reencode", [
+        (283, ".enable    (ring_shift),", ".enable    (1'b1),"),
+    ]),
+
+    # discrepancy neither reset nor cleared
+    "asd_top.24": ("asd_bank_discrepancy", [
+        (104, "if (!rst_n || clear) begin", "if (1'b0) begin"),
+    ]),
+    # discrepancy cleared without the reset
+    "asd_top.24.control": ("asd_bank_discrepancy", [
+        (104, "if (!rst_n || clear) begin", "if (clear) begin"),
+    ]),
+}
+
+
+def fail(message):
+    print("FAIL  module mutant: %s" % message)
+    sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("name", choices=sorted(MUTANTS))
+    parser.add_argument("--rtl", default="rtl")
+    parser.add_argument("--suffix", required=True, help="added to the module's name")
+    parser.add_argument("--output", required=True)
+    arguments = parser.parse_args()
+
+    module, edits = MUTANTS[arguments.name]
+    source = os.path.join(arguments.rtl, module + ".sv")
+    with open(source) as handle:
+        lines = handle.read().split("\n")
+
+    # rename
+    header = re.compile(r"^module\s+%s\b" % re.escape(module))
+    found = [index for index, line in enumerate(lines) if header.match(line)]
+    if len(found) != 1:
+        fail("%d module headers for %s in %s" % (len(found), module, source))
+    lines[found[0]] = header.sub("module %s%s" % (module, arguments.suffix), lines[found[0]])
+
+    # change
+    for number, text, replacement in edits:
+        line = lines[number - 1]
+        if line.count(text) != 1:
+            fail("%s:%d does not hold '%s' once" % (source, number, text.strip()))
+        lines[number - 1] = line.replace(text, replacement)
+
+    os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)
+    with open(arguments.output, "w") as handle:
+        handle.write("\n".join(lines))
+    print("mutant   %s: %s%s, %d lines changed" % (arguments.name, module, arguments.suffix, len(edits)))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
