@@ -254,6 +254,11 @@ droute-$(1):    $(B)/$(1)/8_droute.odb
 route-$(1):     $(B)/$(1)/final.odb
 gds-$(1):       $(B)/$(1)/final.gds
 
+# The final stage writes the parasitics beside its database, so that a
+# parallel make waits for that stage rather than stop on a missing file
+$(B)/$(1)/final.spef: $(B)/$(1)/final.odb
+	@test -f $$@ || { echo "FAIL  $$@ was not written by the final stage"; exit 1; }
+
 # GDS of the routed level, with the cells' and partitions' own GDS. The
 # memories have no GDS of their own and stay empty cells.
 $(B)/$(1)/final.gds: $(B)/$(1)/final.odb flow/lib/merge_gds.py $(PARTITION_GDS_$(1))
