@@ -168,3 +168,21 @@ Cell area                    4,565.8 um2   4,586.0 um2
 
 The top's global route in the same pass ended with 15 edges over its reserve after the first
 route and 14 after the repairs, against 20 and 20 before, with the router's default weights.
+
+Where the top's edges lie
+-------------------------
+
+A layout of every level up to the top's global route, from an empty build folder on commit 5e9b28f
+(the layout files of 880f727), repeated the whole pass: 15 edges over the reserve after the first
+route and 14 after the repairs. The stage's congestion report places all of them on horizontal
+edges by one track each, in three groups::
+
+  bbox = (149.3400, 65.5500) - (149.9100, 66.1200)   capacity:31 usage:32 congestion:1
+  bbox = (133.3800, 69.5400) - (133.9500, 70.1100)   capacity:21 usage:22 congestion:1
+  bbox = (62.1300, 70.6800) - (62.7000, 71.2500)     capacity:8 usage:9 congestion:1
+
+Eight lie at x = 149.3 to 151.1 um and y = 63.8 to 73.5 um, where the spine's south half meets
+the column channel between ``u_bank2`` and ``u_bank3``, two at x = 133.4 um in the spine, and three
+at x = 62.1 um in the west region, on the edge of its cells next to the spine. Each edge's capacity
+is already reduced by the partitions' edges and the grid. No change was tried in this layout,
+so the 14 edges stand as listed in the README.
