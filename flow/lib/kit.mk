@@ -2,6 +2,11 @@
 # kit.mk -- ASAP7 views, corners and barred cells
 # ----------------------------------------------------------------------------
 
+# Installed flow and the Python with the layout module, where the
+# environment names none
+FLOW_HOME  ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
+
 KIT_DIR   := $(FLOW_HOME)/platforms/asap7
 KIT_LIB   := $(KIT_DIR)/lib/NLDM
 KIT_LEF   := $(KIT_DIR)/lef
