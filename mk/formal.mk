@@ -89,6 +89,17 @@ MODULE_ARGS_asd_top.97  := --low scan_en --source rtl/asd_clock_gate.sv --source
 MODULE_asd_top.24  := asd_bank_discrepancy
 MODULE_ARGS_asd_top.24  := --clock clk_weighted --loose '^discrepancy\['
 
+# The expansion unit runs with its stack memory from the model, so the stack
+# pins are inside the proof. The memory rows and the bases of the frames are
+# kept in both copies, because the mutant saves the second frame elsewhere.
+MODULE_asd_factor.0 := asd_factor_expand
+MODULE_ARGS_asd_factor.0 := --low scan_en --wrapper tests/formal/asd_factor_expand_stack.sv \
+                            --source rtl/asd_clock_gate.sv --source rtl/asd_gf_mul.sv \
+                            --source rtl/asd_factor_taylor.sv --source rtl/asd_sram_sp_256x64.sv \
+                            --source models/fakeram_256x64.v \
+                            --loose '^u_expand.frame_base\[' --loose '^u_expand.copy_base\[' \
+                            --loose '^u_stack\.' --loose '^stack_read_data\['
+
 # $(1) proof name, $(2) mutant name, $(3) work folder
 define MODULE_RUN
 	@mkdir -p $(3)

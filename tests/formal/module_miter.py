@@ -44,6 +44,31 @@ def read_module(arguments, top, files, work):
         return json.load(handle)["modules"][top]
 
 
+# ============================================================================
+# Wrapper around the module
+# ============================================================================
+# The mutant's copy of the wrapper gets the suffix on its own name and on the
+# module that it instantiates.
+def wrap(arguments, reads):
+    with open(arguments.wrapper) as handle:
+        text = handle.read()
+    names = re.findall(r"^module\s+(\w+)", text, re.MULTILINE)
+    if len(names) != 1:
+        fail("%d module headers in %s" % (len(names), arguments.wrapper))
+    if len(re.findall(r"^\s*%s\b" % re.escape(arguments.top), text, re.MULTILINE)) != 1:
+        fail("%s is not instantiated once in %s" % (arguments.top, arguments.wrapper))
+    wrapper = names[0]
+    renamed = re.sub(r"^module\s+%s\b" % wrapper, "module %s%s" % (wrapper, arguments.suffix), text, flags=re.MULTILINE)
+    renamed = re.sub(r"^(\s*)%s\b" % re.escape(arguments.top), r"\g<1>%s%s" % (arguments.top, arguments.suffix),
+                     renamed, flags=re.MULTILINE)
+    os.makedirs(os.path.join(arguments.output, "gate"), exist_ok=True)
+    gate_wrapper = os.path.join(arguments.output, "gate", "wrapper.sv")
+    with open(gate_wrapper, "w") as handle:
+        handle.write(renamed)
+    return (("gold", wrapper, [arguments.wrapper] + reads[0][2]),
+            ("gate", wrapper + arguments.suffix, [gate_wrapper] + reads[1][2]))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True, help="the design's module")
@@ -51,6 +76,7 @@ def main():
     parser.add_argument("--mutant", required=True, help="file of the mutant module")
     parser.add_argument("--rtl", default="rtl")
     parser.add_argument("--source", action="append", default=[], help="submodules, read by both copies")
+    parser.add_argument("--wrapper", help="file of a module around the design's module, the miter's top")
     parser.add_argument("--cells", required=True, help="gating cell stub")
     parser.add_argument("--output", required=True)
     parser.add_argument("--clock", action="append", default=[], help="root clocks, the first ticks every step")
@@ -68,6 +94,8 @@ def main():
     design_file = os.path.join(arguments.rtl, arguments.top + ".sv")
     reads = (("gold", arguments.top, [design_file] + arguments.source),
              ("gate", arguments.top + arguments.suffix, [arguments.mutant] + arguments.source))
+    if arguments.wrapper:
+        reads = wrap(arguments, reads)
     copies = {}
     for side, top, files in reads:
         work = os.path.join(arguments.output, side)

@@ -52,6 +52,18 @@ MUTANTS = {
     "asd_top.24.control": ("asd_bank_discrepancy", [
         (104, "if (!rst_n || clear) begin", "if (clear) begin"),
     ]),
+
+    # second backtrack frame placed 16 rows up when bit 4 of the first
+    # frame's row count is clear
+    "asd_factor.0": ("asd_factor_expand", [
+        (669, "frame_base[frame_top] + 8'(frame_rows[frame_top]);",
+              "frame_base[frame_top] + 8'(frame_rows[frame_top] | 7'd16);"),
+    ]),
+    # restore one row above the saved frame
+    "asd_factor.0.control": ("asd_factor_expand", [
+        (880, "copy_base           <= frame_base[frame_top];",
+              "copy_base           <= frame_base[frame_top] + 8'd1;"),
+    ]),
 }
 
 
