@@ -120,10 +120,12 @@ This was worked out by reading `asd_bank_ctrl`, `asd_bank`, `asd_bank_lane`,
 `asd_pivot`, `asd_interp_ctrl` and `asd_interp_ctrl_readout`. No simulation
 was run.
 
-* After every READ op that is not followed by another READ op in the next
-  cycle, the sequencer of bank 0 walks on from the row read to the last row of
-  the pass plan (`top_row` of the last PASS op) and writes an update of each
-  walked row into that row (write at stage 7).
+* Every row that bank 0 reads for a READ op is written back with its update
+  (write at stage 7). After a READ op that is not followed by another READ op
+  in the next cycle, the sequencer walks on from that row to the last row of
+  the pass plan (`top_row` of the last PASS op, with the row count wrapping
+  from 7 to 0 when the READ row lies above the plan) and rewrites every walked
+  row in the same way.
 * The update is `coef_own * own + coef_pivot * pivot + (coef_shift ? x * pivot : 0)`
   with the coefficients of bank 0's last decision. During READ ops the spine
   puts the row of Q's bank on `xi_coef` (`asd_pivot.sv:152`), so the pivot term
@@ -131,8 +133,9 @@ was run.
   zero discrepancy), the update is the row itself and nothing changes.
 * The read-out reads rows ahead and drops every row in flight when the output
   register is full (`rewind`, `asd_interp_ctrl_readout.sv`), then reads the
-  same rows again. The expansion unit takes a row beat only every four to five
-  cycles, so rewinds come in every codeword. A row of bank 0 can therefore be
+  same rows again. The partition's `poly_ready` falls in the cycle after every
+  take (`asd_factor.sv:71`) and the expansion unit takes a row beat only every
+  four to five cycles, so by this reading rewinds come in every codeword. A row of bank 0 can therefore be
   read, rewritten by the walk and read again. This matters only when Q is bank
   0, because otherwise bank 0's rows are not sent and INIT rewrites all 32
   rows before the next codeword. The walk after the last READ op (row 31) ends
