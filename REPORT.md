@@ -22,7 +22,9 @@ by
 so bit 4 of the operand is forced to 1 in that sum and nowhere else
 (`frame_rows` itself, the save count and the restore count are untouched). This
 was checked by a diff of the generated mutant against rtl/, which shows only
-the module name and line 669 changed. The mutated.v of the sign-off run was not
+the module name and line 669 changed, and by the netlist that the miter reads
+for the mutant, in which the only new adder has bit 4 of its operand tied to 1
+(`build/module_proof/asd_factor.0/gate/read.json`). The mutated.v of the sign-off run was not
 on this machine, so the rendering was compared with the description in
 mutants.rst and not with the sign-off netlist.
 
