@@ -84,7 +84,8 @@ MODULE_ARGS_asd_top.100 := --low scan_en --source rtl/asd_clock_gate.sv
 MODULE_asd_top.97  := asd_factor_expand
 MODULE_ARGS_asd_top.97  := --low scan_en --source rtl/asd_clock_gate.sv --source rtl/asd_gf_mul.sv \
                            --source rtl/asd_factor_taylor.sv \
-                           --loose '^convert_rows\[' --loose '^convert_out_last\['
+                           --loose '^convert_rows\[' --loose '^convert_out_last\[' --reset-hold 2 \
+                           --property tests/formal/expand_restart.svh
 
 MODULE_asd_top.24  := asd_bank_discrepancy
 MODULE_ARGS_asd_top.24  := --clock clk_weighted --loose '^discrepancy\['
@@ -112,3 +113,44 @@ mutant-module-control-%: FORCE
 	$(call MODULE_RUN,$*,$*.control,$(MODULE_DIR)/$*.control)
 	@grep -q "DONE (FAIL" $(MODULE_DIR)/$*.control/proof.log || \
 	    { echo "FAIL  module control $*: no counterexample, see $(MODULE_DIR)/$*.control/proof.log"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Properties of the driving modules
+# ----------------------------------------------------------------------------
+# make property-proof-NAME proves the assertions of tests/formal/NAME.sv on
+# one RTL module with its clocks ungated, every input free but for the
+# wrapper's own assumptions. make property-control-NAME runs the wrapper with
+# CONTROL defined, which drops a needed assumption or widens the assertion,
+# and passes only on a counterexample.
+PROPERTY_DIR := $(B)/property_proof
+
+PROPERTY_expand_finish     := asd_factor_expand
+PROPERTY_ARGS_expand_finish := --source rtl/asd_clock_gate.sv --source rtl/asd_gf_mul.sv \
+                               --source rtl/asd_factor_taylor.sv
+
+PROPERTY_candidate_release     := asd_factor_candidate
+PROPERTY_ARGS_candidate_release := --source rtl/asd_clock_gate.sv --source rtl/asd_gf_mul.sv
+
+# $(1) property name, $(2) proof or control, $(3) work folder
+define PROPERTY_RUN
+	@mkdir -p $(3)
+	@python3 tests/formal/module_property.py --top $(PROPERTY_$(1)) --cells tests/formal/cells.v --clock clk \
+	    --output $(3) $(PROPERTY_ARGS_$(1))
+	@cp tests/formal/$(1).sv $(3)/
+	@cp tests/formal/property.$(1).$(2).sby $(3)/proof.sby
+	@rm -rf $(3)/proof
+	@cd $(3) && /usr/bin/time -f "%e s" -o time.txt timeout $(FORMAL_TIMEOUT) sby -f proof.sby > proof.log 2>&1; \
+	    tail -1 proof.log; cat time.txt
+endef
+
+property-proof-%: FORCE
+	@test -n "$(PROPERTY_$*)" || { echo "FAIL  property proof $*: no module named"; exit 1; }
+	$(call PROPERTY_RUN,$*,proof,$(PROPERTY_DIR)/$*)
+	@grep -q "DONE (PASS" $(PROPERTY_DIR)/$*/proof.log || \
+	    { echo "FAIL  property proof $*: no PASS, see $(PROPERTY_DIR)/$*/proof.log"; exit 1; }
+
+property-control-%: FORCE
+	@test -n "$(PROPERTY_$*)" || { echo "FAIL  property control $*: no module named"; exit 1; }
+	$(call PROPERTY_RUN,$*,control,$(PROPERTY_DIR)/$*.control)
+	@grep -q "DONE (FAIL" $(PROPERTY_DIR)/$*.control/proof.log || \
+	    { echo "FAIL  property control $*: no counterexample, see $(PROPERTY_DIR)/$*.control/proof.log"; exit 1; }

@@ -44,6 +44,40 @@ def read_module(arguments, top, files, work):
         return json.load(handle)["modules"][top]
 
 
+# ============================================================================
+# Reset pulse length
+# ============================================================================
+# A reset that falls stays low for the next reset_hold - 1 cycles too. The
+# history starts low, because the first cycles are in reset.
+def add_property(path, name):
+    with open(name) as handle:
+        extra = handle.read()
+    with open(path) as handle:
+        text = handle.read()
+    end = text.rindex("endmodule")
+    with open(path, "w") as handle:
+        handle.write(text[:end] + extra + "\n" + text[end:])
+
+
+def hold_resets(arguments, path):
+    depth = arguments.reset_hold
+    lines = []
+    for name in arguments.reset:
+        history = "%s_history" % name
+        lines.append("  reg [%d:0] %s = '0;" % (depth - 1, history))
+        lines.append("  always @(posedge %s) %s <= {%s[%d:0], %s};" % (arguments.clock[0], history, history, depth - 2, name)
+                     if depth > 1 else "")
+        lines.append("  always @(*) begin")
+        for age in range(1, depth):
+            lines.append("    if (%s[%d] && !%s[%d]) assume (!%s);" % (history, age, history, age - 1, name))
+        lines.append("  end")
+    with open(path) as handle:
+        text = handle.read()
+    end = text.rindex("endmodule")
+    with open(path, "w") as handle:
+        handle.write(text[:end] + "\n".join(lines) + "\n\n" + text[end:])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True, help="the design's module")
@@ -56,6 +90,10 @@ def main():
     parser.add_argument("--clock", action="append", default=[], help="root clocks, the first ticks every step")
     parser.add_argument("--reset", action="append", default=[])
     parser.add_argument("--reset-cycles", type=int, default=2)
+    parser.add_argument("--reset-hold", type=int, default=1,
+                        help="every later reset pulse stays low for at least this many cycles")
+    parser.add_argument("--property", action="append", default=[],
+                        help="text added to the miter, over its inputs and the gold_ outputs")
     parser.add_argument("--low", action="append", default=[], help="inputs held at 0")
     parser.add_argument("--equal", action="append", default=[],
                         help="registers kept once and proved equal by induction, regular expressions")
@@ -143,6 +181,10 @@ def main():
     # the first reset. Later resets are free and compared throughout.
     write_miter(arguments, ports, {}, {key: (labels[key], name) for key, name in copies["gold"][2].items()},
                 widths, loose, set(), os.path.join(arguments.output, "miter.sv"), settle=arguments.reset_cycles)
+    if arguments.reset_hold > 1:
+        hold_resets(arguments, os.path.join(arguments.output, "miter.sv"))
+    for name in arguments.property:
+        add_property(os.path.join(arguments.output, "miter.sv"), name)
     return 0
 
 
