@@ -154,3 +154,36 @@ property-control-%: FORCE
 	$(call PROPERTY_RUN,$*,control,$(PROPERTY_DIR)/$*.control)
 	@grep -q "DONE (FAIL" $(PROPERTY_DIR)/$*.control/proof.log || \
 	    { echo "FAIL  property control $*: no counterexample, see $(PROPERTY_DIR)/$*.control/proof.log"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Reset path of the top
+# ----------------------------------------------------------------------------
+# make reset-path-proof proves, with test_mode low, that reset_top_n and
+# reset_factor_n follow the rst_n port four cycles late, so a port pulse that
+# keeps the rule of two low edges reaches the partitions as two low cycles.
+# make reset-path-control drops that rule and passes only on a
+# counterexample. The units of the top are boxes and are removed.
+RESET_PATH_DIR := $(B)/reset_path
+
+# $(1) proof or control
+define RESET_PATH_RUN
+	@mkdir -p $(RESET_PATH_DIR)/$(1)
+	@cat rtl/*.sv models/*.v > $(RESET_PATH_DIR)/$(1)/sources.sv
+	@cp tests/formal/reset_path.ys tests/formal/reset_path.sv $(RESET_PATH_DIR)/$(1)/
+	@cp tests/formal/reset_path.$(1).sby $(RESET_PATH_DIR)/$(1)/proof.sby
+	@rm -rf $(RESET_PATH_DIR)/$(1)/proof
+	@cd $(RESET_PATH_DIR)/$(1) && yosys -q -s reset_path.ys > read.log 2>&1 || \
+	    { echo "FAIL  reset path $(1): read stopped, see $(RESET_PATH_DIR)/$(1)/read.log"; exit 1; }
+	@cd $(RESET_PATH_DIR)/$(1) && /usr/bin/time -f "%e s" -o time.txt timeout $(FORMAL_TIMEOUT) sby -f proof.sby > proof.log 2>&1; \
+	    tail -1 proof.log; cat time.txt
+endef
+
+reset-path-proof: FORCE
+	$(call RESET_PATH_RUN,proof)
+	@grep -q "DONE (PASS" $(RESET_PATH_DIR)/proof/proof.log || \
+	    { echo "FAIL  reset path proof: no PASS, see $(RESET_PATH_DIR)/proof/proof.log"; exit 1; }
+
+reset-path-control: FORCE
+	$(call RESET_PATH_RUN,control)
+	@grep -q "DONE (FAIL" $(RESET_PATH_DIR)/control/proof.log || \
+	    { echo "FAIL  reset path control: no counterexample, see $(RESET_PATH_DIR)/control/proof.log"; exit 1; }
