@@ -81,11 +81,21 @@ MODULE_COMMON  := --cells tests/formal/cells.v --clock clk --reset rst_n --reset
 MODULE_asd_top.100 := asd_interp_ctrl_readout
 MODULE_ARGS_asd_top.100 := --low scan_en --source rtl/asd_clock_gate.sv
 
+# The control of 97 starts the store reads one group low, which changes
+# every decoded word with a conversion. Its earlier control, one row fewer
+# (asd_top.97.control), runs with MODULE_CONTROL_asd_top.97=asd_top.97.control.
 MODULE_asd_top.97  := asd_factor_expand
+MODULE_CONTROL_asd_top.97 := asd_top.97.group
 MODULE_ARGS_asd_top.97  := --low scan_en --source rtl/asd_clock_gate.sv --source rtl/asd_gf_mul.sv \
                            --source rtl/asd_factor_taylor.sv \
                            --loose '^convert_rows\[' --loose '^convert_out_last\[' --reset-hold 2 \
-                           --property tests/formal/expand_restart.svh
+                           --property tests/formal/expand_restart.svh --property tests/formal/expand_convert.svh
+
+MODULE_asd_top.90  := asd_reencode
+MODULE_ARGS_asd_top.90  := --low scan_en --source rtl/asd_clock_gate.sv --source rtl/asd_gf_inv.sv \
+                           --source rtl/asd_gf_mul.sv --source rtl/asd_mult_assign.sv \
+                           --source rtl/asd_reencode_locator.sv --source rtl/asd_reencode_lane.sv \
+                           --loose '^ring\['
 
 MODULE_asd_top.24  := asd_bank_discrepancy
 MODULE_ARGS_asd_top.24  := --clock clk_weighted --loose '^discrepancy\['
@@ -110,7 +120,7 @@ mutant-module-proof-%: FORCE
 
 mutant-module-control-%: FORCE
 	@test -n "$(MODULE_$*)" || { echo "FAIL  module control $*: no module named"; exit 1; }
-	$(call MODULE_RUN,$*,$*.control,$(MODULE_DIR)/$*.control)
+	$(call MODULE_RUN,$*,$(or $(MODULE_CONTROL_$*),$*.control),$(MODULE_DIR)/$*.control)
 	@grep -q "DONE (FAIL" $(MODULE_DIR)/$*.control/proof.log || \
 	    { echo "FAIL  module control $*: no counterexample, see $(MODULE_DIR)/$*.control/proof.log"; exit 1; }
 
