@@ -88,7 +88,7 @@ proved with the rest.
 |---|---|---|
 | `make mutant-module-proof-asd_top.97 FORMAL_TIMEOUT=600`, both assumptions, no helpers | no verdict, stopped | 600 |
 | the same with the helper assertions | no verdict, stopped | 600 |
-| the same with the helper assertions, `FORMAL_TIMEOUT=1200` | see section 4 | |
+| the same with the helper assertions, `FORMAL_TIMEOUT=1200` | no verdict, stopped | 1,200 |
 
 An undecided proof is no verdict, so 97 stays argued.
 
@@ -155,7 +155,12 @@ every other register is held equal.
 | Command | Verdict | Time (s) |
 |---|---|---|
 | `make mutant-module-proof-asd_top.90 FORMAL_TIMEOUT=300` | no verdict, stopped | 300 |
-| `make mutant-module-control-asd_top.90 FORMAL_TIMEOUT=300`, ring gate open on every cycle | see section 4 | |
+| `make mutant-module-control-asd_top.90 FORMAL_TIMEOUT=300`, ring gate open on every cycle | no counterexample, stopped | 300 |
+
+The control is a listed miss: the setup of 90 was not seen to fail within 300 s, so it does not
+yet show that it can find a difference. A ring that shifts on every cycle shows only once a later
+pass or the evaluation reads `ring[0]`, at least 70 cycles into the factoring, which is deeper than
+the other counterexamples here. That control was kept as it is.
 
 The argument of mutants.rst needs the invariant that pass 0 rewrites all 60 slots before pass 1
 reads `ring[0]`. It was not written as a helper assertion, and no longer run was made, for lack of
@@ -163,5 +168,15 @@ time. The registers file reports the loose ring as one register `ring[0][639:0]`
 where the RTL has 60. The reading of the array appears to round it up to 64 words. This was not
 looked into further, and it does not change which bits are loose.
 
-## 4 Runs still open at the cut-off
+## 4 Summary
 
+| Target | Verdict | Control |
+|---|---|---|
+| asd_top 97 | no verdict in 1,200 s under proved assumptions; counterexamples at the module's ports need a one-cycle reset or a restart during a conversion, which the top does not send (both proved) | `asd_top.97.group`, counterexample in 13.7 s; `asd_top.97.control` (one row fewer), no verdict in 900 s |
+| asd_top 90 | no verdict in 300 s with free inputs | `asd_top.90.control`, no counterexample in 300 s, listed miss |
+| reset path | PASS in 0.6 s | counterexample in 1.0 s |
+| restart of the expansion | PASS in 14.8 s and 7.4 s | counterexamples in 17.9 s and 9.3 s |
+
+No model-checker job of this work is left running. The shared script `module_miter.py` has two new
+options (`--reset-hold`, `--property`) that are off by default. `make mutant-module-proof-asd_top.100`
+still gives PASS (3.7 s) and its control a counterexample (2.9 s) after the change.
