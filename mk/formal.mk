@@ -81,10 +81,21 @@ MODULE_COMMON  := --cells tests/formal/cells.v --clock clk --reset rst_n --reset
 MODULE_asd_top.100 := asd_interp_ctrl_readout
 MODULE_ARGS_asd_top.100 := --low scan_en --source rtl/asd_clock_gate.sv
 
+# The control of 97 starts the store reads one group low, which changes
+# every decoded word with a conversion. Its earlier control, one row fewer
+# (asd_top.97.control), runs with MODULE_CONTROL_asd_top.97=asd_top.97.control.
 MODULE_asd_top.97  := asd_factor_expand
+MODULE_CONTROL_asd_top.97 := asd_top.97.group
 MODULE_ARGS_asd_top.97  := --low scan_en --source rtl/asd_clock_gate.sv --source rtl/asd_gf_mul.sv \
                            --source rtl/asd_factor_taylor.sv \
-                           --loose '^convert_rows\[' --loose '^convert_out_last\['
+                           --loose '^convert_rows\[' --loose '^convert_out_last\[' --reset-hold 2 \
+                           --property tests/formal/expand_restart.svh --property tests/formal/expand_convert.svh
+
+MODULE_asd_top.90  := asd_reencode
+MODULE_ARGS_asd_top.90  := --low scan_en --source rtl/asd_clock_gate.sv --source rtl/asd_gf_inv.sv \
+                           --source rtl/asd_gf_mul.sv --source rtl/asd_mult_assign.sv \
+                           --source rtl/asd_reencode_locator.sv --source rtl/asd_reencode_lane.sv \
+                           --loose '^ring\['
 
 MODULE_asd_top.24  := asd_bank_discrepancy
 MODULE_ARGS_asd_top.24  := --clock clk_weighted --loose '^discrepancy\['
@@ -120,6 +131,80 @@ mutant-module-proof-%: FORCE
 
 mutant-module-control-%: FORCE
 	@test -n "$(MODULE_$*)" || { echo "FAIL  module control $*: no module named"; exit 1; }
-	$(call MODULE_RUN,$*,$*.control,$(MODULE_DIR)/$*.control)
+	$(call MODULE_RUN,$*,$(or $(MODULE_CONTROL_$*),$*.control),$(MODULE_DIR)/$*.control)
 	@grep -q "DONE (FAIL" $(MODULE_DIR)/$*.control/proof.log || \
 	    { echo "FAIL  module control $*: no counterexample, see $(MODULE_DIR)/$*.control/proof.log"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Properties of the driving modules
+# ----------------------------------------------------------------------------
+# make property-proof-NAME proves the assertions of tests/formal/NAME.sv on
+# one RTL module with its clocks ungated, every input free but for the
+# wrapper's own assumptions. make property-control-NAME runs the wrapper with
+# CONTROL defined, which drops a needed assumption or widens the assertion,
+# and passes only on a counterexample.
+PROPERTY_DIR := $(B)/property_proof
+
+PROPERTY_expand_finish     := asd_factor_expand
+PROPERTY_ARGS_expand_finish := --source rtl/asd_clock_gate.sv --source rtl/asd_gf_mul.sv \
+                               --source rtl/asd_factor_taylor.sv
+
+PROPERTY_candidate_release     := asd_factor_candidate
+PROPERTY_ARGS_candidate_release := --source rtl/asd_clock_gate.sv --source rtl/asd_gf_mul.sv
+
+# $(1) property name, $(2) proof or control, $(3) work folder
+define PROPERTY_RUN
+	@mkdir -p $(3)
+	@python3 tests/formal/module_property.py --top $(PROPERTY_$(1)) --cells tests/formal/cells.v --clock clk \
+	    --output $(3) $(PROPERTY_ARGS_$(1))
+	@cp tests/formal/$(1).sv $(3)/
+	@cp tests/formal/property.$(1).$(2).sby $(3)/proof.sby
+	@rm -rf $(3)/proof
+	@cd $(3) && /usr/bin/time -f "%e s" -o time.txt timeout $(FORMAL_TIMEOUT) sby -f proof.sby > proof.log 2>&1; \
+	    tail -1 proof.log; cat time.txt
+endef
+
+property-proof-%: FORCE
+	@test -n "$(PROPERTY_$*)" || { echo "FAIL  property proof $*: no module named"; exit 1; }
+	$(call PROPERTY_RUN,$*,proof,$(PROPERTY_DIR)/$*)
+	@grep -q "DONE (PASS" $(PROPERTY_DIR)/$*/proof.log || \
+	    { echo "FAIL  property proof $*: no PASS, see $(PROPERTY_DIR)/$*/proof.log"; exit 1; }
+
+property-control-%: FORCE
+	@test -n "$(PROPERTY_$*)" || { echo "FAIL  property control $*: no module named"; exit 1; }
+	$(call PROPERTY_RUN,$*,control,$(PROPERTY_DIR)/$*.control)
+	@grep -q "DONE (FAIL" $(PROPERTY_DIR)/$*.control/proof.log || \
+	    { echo "FAIL  property control $*: no counterexample, see $(PROPERTY_DIR)/$*.control/proof.log"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Reset path of the top
+# ----------------------------------------------------------------------------
+# make reset-path-proof proves, with test_mode low, that reset_top_n and
+# reset_factor_n follow the rst_n port four cycles late, so a port pulse that
+# keeps the rule of two low edges reaches the partitions as two low cycles.
+# make reset-path-control drops that rule and passes only on a
+# counterexample. The units of the top are boxes and are removed.
+RESET_PATH_DIR := $(B)/reset_path
+
+# $(1) proof or control
+define RESET_PATH_RUN
+	@mkdir -p $(RESET_PATH_DIR)/$(1)
+	@cat rtl/*.sv models/*.v > $(RESET_PATH_DIR)/$(1)/sources.sv
+	@cp tests/formal/reset_path.ys tests/formal/reset_path.sv $(RESET_PATH_DIR)/$(1)/
+	@cp tests/formal/reset_path.$(1).sby $(RESET_PATH_DIR)/$(1)/proof.sby
+	@rm -rf $(RESET_PATH_DIR)/$(1)/proof
+	@cd $(RESET_PATH_DIR)/$(1) && yosys -q -s reset_path.ys > read.log 2>&1 || \
+	    { echo "FAIL  reset path $(1): read stopped, see $(RESET_PATH_DIR)/$(1)/read.log"; exit 1; }
+	@cd $(RESET_PATH_DIR)/$(1) && /usr/bin/time -f "%e s" -o time.txt timeout $(FORMAL_TIMEOUT) sby -f proof.sby > proof.log 2>&1; \
+	    tail -1 proof.log; cat time.txt
+endef
+
+reset-path-proof: FORCE
+	$(call RESET_PATH_RUN,proof)
+	@grep -q "DONE (PASS" $(RESET_PATH_DIR)/proof/proof.log || \
+	    { echo "FAIL  reset path proof: no PASS, see $(RESET_PATH_DIR)/proof/proof.log"; exit 1; }
+
+reset-path-control: FORCE
+	$(call RESET_PATH_RUN,control)
+	@grep -q "DONE (FAIL" $(RESET_PATH_DIR)/control/proof.log || \
+	    { echo "FAIL  reset path control: no counterexample, see $(RESET_PATH_DIR)/control/proof.log"; exit 1; }
