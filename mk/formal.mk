@@ -87,15 +87,26 @@ MODULE_ARGS_asd_top.97  := --low scan_en --source rtl/asd_clock_gate.sv --source
                            --loose '^convert_rows\[' --loose '^convert_out_last\['
 
 MODULE_asd_top.24  := asd_bank_discrepancy
-MODULE_ARGS_asd_top.24  := --clock clk_weighted --loose '^discrepancy\['
+MODULE_ARGS_asd_top.24  := --clock clk_weighted --loose '^discrepancy\[' --source rtl/asd_gf_mul.sv \
+                           --property tests/formal/module.asd_top.24.miter.sv --guard 'discrepancy=fresh'
+MODULE_FILES_asd_top.24 := tests/formal/discrepancy_fresh.v
+
+MODULE_asd_top.24.restart := asd_top.24
+
+# A name whose MODULE_ names another proof reuses its setup with its own mutant.
+module_base = $(if $(MODULE_$(MODULE_$(1))),$(MODULE_$(1)),$(1))
+
+# Under a harness the mutant keeps the module's name.
+module_suffix = $(if $(filter --harness,$(MODULE_ARGS_$(1))),,_mutant)
 
 # $(1) proof name, $(2) mutant name, $(3) work folder
 define MODULE_RUN
 	@mkdir -p $(3)
-	@python3 tests/formal/module_mutant.py $(2) --suffix _mutant --output $(3)/mutant.sv
-	@python3 tests/formal/module_miter.py --top $(MODULE_$(1)) --suffix _mutant --mutant $(3)/mutant.sv \
+	@python3 tests/formal/module_mutant.py $(2) --suffix "$(call module_suffix,$(1))" --output $(3)/mutant.sv
+	@python3 tests/formal/module_miter.py --top $(MODULE_$(1)) --suffix "$(call module_suffix,$(1))" --mutant $(3)/mutant.sv \
 	    --output $(3) $(MODULE_COMMON) $(MODULE_ARGS_$(1))
-	@cp tests/formal/module.$(1).sby $(3)/proof.sby
+	@cp tests/formal/module.$(1).sby $(MODULE_FILES_$(1)) $(3)/
+	@mv $(3)/module.$(1).sby $(3)/proof.sby
 	@rm -rf $(3)/proof
 	@cd $(3) && /usr/bin/time -f "%e s" -o time.txt timeout $(FORMAL_TIMEOUT) sby -f proof.sby > proof.log 2>&1; \
 	    tail -1 proof.log; cat time.txt
@@ -103,12 +114,12 @@ endef
 
 mutant-module-proof-%: FORCE
 	@test -n "$(MODULE_$*)" || { echo "FAIL  module proof $*: no module named"; exit 1; }
-	$(call MODULE_RUN,$*,$*,$(MODULE_DIR)/$*)
+	$(call MODULE_RUN,$(call module_base,$*),$*,$(MODULE_DIR)/$*)
 	@grep -q "DONE (PASS" $(MODULE_DIR)/$*/proof.log || \
 	    { echo "FAIL  module proof $*: no PASS, see $(MODULE_DIR)/$*/proof.log"; exit 1; }
 
 mutant-module-control-%: FORCE
 	@test -n "$(MODULE_$*)" || { echo "FAIL  module control $*: no module named"; exit 1; }
-	$(call MODULE_RUN,$*,$*.control,$(MODULE_DIR)/$*.control)
+	$(call MODULE_RUN,$(call module_base,$*),$*.control,$(MODULE_DIR)/$*.control)
 	@grep -q "DONE (FAIL" $(MODULE_DIR)/$*.control/proof.log || \
 	    { echo "FAIL  module control $*: no counterexample, see $(MODULE_DIR)/$*.control/proof.log"; exit 1; }

@@ -14,6 +14,14 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from prepare import FLOPS, Netlist, fail, identifier, register_key, share, ungate, write_miter  # noqa: E402
 
 
+def expose(module, names):
+    for name in names:
+        net = module["netnames"].get(name)
+        if net is None:
+            fail("no net %s in %s" % (name, module.get("attributes", {}).get("top", "the copy")))
+        module["ports"]["x_" + identifier(name)] = {"direction": "output", "bits": net["bits"]}
+
+
 # ============================================================================
 # Netlist of one copy
 # ============================================================================
@@ -60,6 +68,12 @@ def main():
     parser.add_argument("--equal", action="append", default=[],
                         help="registers kept once and proved equal by induction, regular expressions")
     parser.add_argument("--loose", action="append", default=[], help="registers kept in both copies all the same")
+    parser.add_argument("--harness", help="file of a harness module named by --top that holds the mutated module")
+    parser.add_argument("--mutated", help="the mutated module below the harness")
+    parser.add_argument("--expose", action="append", default=[], help="internal nets as outputs, never compared")
+    parser.add_argument("--guard", action="append", default=[], help="PORT=EXPR, PORT compared only while EXPR")
+    parser.add_argument("--ignore", action="append", default=[], help="outputs not compared")
+    parser.add_argument("--property", help="monitors and assumptions added to the miter")
     arguments = parser.parse_args()
     arguments.tick_names = ["%s_tick" % c for c in arguments.clock[1:]]
     os.makedirs(arguments.output, exist_ok=True)
@@ -68,11 +82,19 @@ def main():
     design_file = os.path.join(arguments.rtl, arguments.top + ".sv")
     reads = (("gold", arguments.top, [design_file] + arguments.source),
              ("gate", arguments.top + arguments.suffix, [arguments.mutant] + arguments.source))
+    # A harness reads the mutated module under its own name in the mutant copy.
+    if arguments.harness:
+        if not arguments.mutated or arguments.suffix:
+            fail("a harness needs --mutated and an empty suffix")
+        design_file = os.path.join(arguments.rtl, arguments.mutated + ".sv")
+        reads = (("gold", arguments.top, [arguments.harness, design_file] + arguments.source),
+                 ("gate", arguments.top, [arguments.harness, arguments.mutant] + arguments.source))
     copies = {}
     for side, top, files in reads:
         work = os.path.join(arguments.output, side)
         os.makedirs(work, exist_ok=True)
         module = read_module(arguments, top, files, work)
+        expose(module, arguments.expose)
         net = Netlist(module)
         for name in arguments.clock + arguments.reset + arguments.low:
             if name not in module["ports"]:
@@ -141,8 +163,21 @@ def main():
         json.dump(design, handle)
     # Registers start unreset, so the outputs are compared from the end of
     # the first reset. Later resets are free and compared throughout.
+    guards = {"x_" + identifier(name): None for name in arguments.expose}
+    guards.update({name: None for name in arguments.ignore})
+    for item in arguments.guard:
+        name, _, condition = item.partition("=")
+        guards[name] = condition
+    for name in guards:
+        if name not in ports or ports[name]["direction"] != "output":
+            fail("%s is no output" % name)
+    text = ""
+    if arguments.property:
+        with open(arguments.property) as handle:
+            text = handle.read()
     write_miter(arguments, ports, {}, {key: (labels[key], name) for key, name in copies["gold"][2].items()},
-                widths, loose, set(), os.path.join(arguments.output, "miter.sv"), settle=arguments.reset_cycles)
+                widths, loose, set(), os.path.join(arguments.output, "miter.sv"), settle=arguments.reset_cycles,
+                guards=guards, text=text)
     return 0
 
 

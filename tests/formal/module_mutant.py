@@ -52,6 +52,10 @@ MUTANTS = {
     "asd_top.24.control": ("asd_bank_discrepancy", [
         (104, "if (!rst_n || clear) begin", "if (clear) begin"),
     ]),
+    # first row of a pass added to the old sum
+    "asd_top.24.restart.control": ("asd_bank_discrepancy", [
+        (107, "(accumulate_first ? 10'd0 : discrepancy)", "discrepancy"),
+    ]),
 }
 
 

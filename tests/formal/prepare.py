@@ -352,7 +352,8 @@ def share(module, net, registers, loose, side):
             module["ports"]["d_" + label] = {"direction": "output", "bits": d}
 
 
-def write_miter(arguments, ports, boxes, registers, widths, loose, start, path, settle=0):
+def write_miter(arguments, ports, boxes, registers, widths, loose, start, path, settle=0, guards=None, text=""):
+    guards = guards or {}
     inputs = [(name, port) for name, port in ports.items() if port["direction"] == "input"]
     inputs += [(name, {"bits": [0] * width}) for name, (direction, width) in sorted(boxes.items()) if direction == "input"]
     pins = [(name, width) for name, (direction, width) in sorted(boxes.items()) if direction == "output"]
@@ -392,6 +393,8 @@ def write_miter(arguments, ports, boxes, registers, widths, loose, start, path, 
         lines.append("  %s %s (\n    %s\n  );" % (side, side, ",\n    ".join(connections[side])))
         lines.append("")
 
+    if text:
+        lines.append(text)
     lines.append("  reg [7:0] cycle = 8'd0;")
     lines.append("  always @(posedge %s) if (cycle != 8'hff) cycle <= cycle + 8'd1;" % arguments.clock[0])
     lines.append("")
@@ -413,7 +416,11 @@ def write_miter(arguments, ports, boxes, registers, widths, loose, start, path, 
     lines.append("    end")
     guard = "if (cycle >= 8'd%d) " % settle if settle else ""
     for name, port in outputs:
-        lines.append("    %sassert (gold_%s == gate_%s);" % (guard, name, name))
+        if name not in guards:
+            lines.append("    %sassert (gold_%s == gate_%s);" % (guard, name, name))
+        elif guards[name] is not None:
+            terms = (["cycle >= 8'd%d" % settle] if settle else []) + ["(%s)" % guards[name]]
+            lines.append("    if (%s) assert (gold_%s == gate_%s);" % (" && ".join(terms), name, name))
     for name, width in pins:
         lines.append("    %sassert (gold_%s == gate_%s);" % (guard, name, name))
     for key, (label, name) in sorted(registers.items()):
