@@ -93,6 +93,17 @@ MODULE_FILES_asd_top.24 := tests/formal/discrepancy_fresh.v
 
 MODULE_asd_top.24.restart := asd_top.24
 
+# readers of the discrepancy and of xo_valid
+INTERP_SOURCES := $(foreach m,asd_interp_ctrl_points asd_interp_ctrl_readout asd_pivot asd_pivot_decide \
+                    asd_pivot_premux asd_clock_gate asd_gf_mul,--source rtl/$(m).sv)
+
+MODULE_asd_top.24.pivot      := asd_interp_ctrl
+MODULE_ARGS_asd_top.24.pivot := --low scan_en $(INTERP_SOURCES)
+MODULE_asd_top.24.bank       := asd_bank_ctrl
+MODULE_ARGS_asd_top.24.bank  :=
+MODULE_asd_bank.9.valid      := asd_interp_ctrl
+MODULE_ARGS_asd_bank.9.valid := --low scan_en $(INTERP_SOURCES)
+
 # A name whose MODULE_ names another proof reuses its setup with its own mutant.
 module_base = $(if $(MODULE_$(MODULE_$(1))),$(MODULE_$(1)),$(1))
 

@@ -56,6 +56,35 @@ MUTANTS = {
     "asd_top.24.restart.control": ("asd_bank_discrepancy", [
         (107, "(accumulate_first ? 10'd0 : discrepancy)", "discrepancy"),
     ]),
+
+    # Readers of the discrepancy: each copy reads it only in the named
+    # cycles, so the proof shows that no other cycle reaches the ports.
+    "asd_top.24.pivot": ("asd_interp_ctrl", [
+        (292, ".xo_discrepancy        (xo_discrepancy),",
+              ".xo_discrepancy        (decide ? xo_discrepancy : 40'd0),"),
+    ]),
+    # discrepancies never read
+    "asd_top.24.pivot.control": ("asd_interp_ctrl", [
+        (292, ".xo_discrepancy        (xo_discrepancy),", ".xo_discrepancy        (40'd0),"),
+    ]),
+    "asd_top.24.bank": ("asd_bank_ctrl", [
+        (142, "own_discrepancy", "(rst_n && op_decide ? own_discrepancy : 10'd0)"),
+        (144, "own_discrepancy", "(rst_n && op_decide ? own_discrepancy : 10'd0)"),
+    ]),
+    # own discrepancy never read
+    "asd_top.24.bank.control": ("asd_bank_ctrl", [
+        (142, "own_discrepancy", "10'd0"),
+        (144, "own_discrepancy", "10'd0"),
+    ]),
+
+    # xo_valid not read by the controller
+    "asd_bank.9.valid": ("asd_interp_ctrl", [
+        (291, ".xo_valid              (xo_valid),", ".xo_valid              (4'h0),"),
+    ]),
+    # degrees never read
+    "asd_bank.9.valid.control": ("asd_interp_ctrl", [
+        (293, ".xo_degree             (xo_degree),", ".xo_degree             (48'd0),"),
+    ]),
 }
 
 
