@@ -93,6 +93,19 @@ MODULE_FILES_asd_top.24 := tests/formal/discrepancy_fresh.v
 
 MODULE_asd_top.24.restart := asd_top.24
 
+MODULE_asd_bank.109      := asd_bank_discrepancy
+MODULE_ARGS_asd_bank.109 := --clock clk_weighted --loose '^row_step\[' --source rtl/asd_gf_mul.sv \
+                            --property tests/formal/module.asd_bank.109.miter.sv
+MODULE_FILES_asd_bank.109 := tests/formal/row_step_held.vh
+
+MODULE_asd_bank.9        := formal_bank_path
+MODULE_ARGS_asd_bank.9   := --harness tests/formal/bank_path.sv --mutated asd_bank_ctrl --low scan_en \
+                            --source rtl/asd_bank_discrepancy.sv --source rtl/asd_clock_gate.sv \
+                            --source rtl/asd_gf_mul.sv --expose u_ctrl.tag_valid --expose u_ctrl.tag_pass \
+                            --loose '^discrepancy\[' --ignore xo_valid \
+                            --property tests/formal/module.asd_bank.9.miter.sv --guard 'discrepancy=fresh'
+MODULE_FILES_asd_bank.9  := tests/formal/discrepancy_fresh.v
+
 # readers of the discrepancy and of xo_valid
 INTERP_SOURCES := $(foreach m,asd_interp_ctrl_points asd_interp_ctrl_readout asd_pivot asd_pivot_decide \
                     asd_pivot_premux asd_clock_gate asd_gf_mul,--source rtl/$(m).sv)
@@ -134,3 +147,53 @@ mutant-module-control-%: FORCE
 	$(call MODULE_RUN,$(call module_base,$*),$*.control,$(MODULE_DIR)/$*.control)
 	@grep -q "DONE (FAIL" $(MODULE_DIR)/$*.control/proof.log || \
 	    { echo "FAIL  module control $*: no counterexample, see $(MODULE_DIR)/$*.control/proof.log"; exit 1; }
+
+# ============================================================================
+# Guarantees on the controller and bank 1
+# ============================================================================
+# make mutant-module-guarantee-NAME proves the property that a module proof
+# assumes, on the controller driving bank 1 (tests/formal/interp_bank.sv),
+# with tests/formal/module.NAME.guarantee.sby. The control replaces one RTL
+# module by the change NAME.guarantee.control and passes only on a
+# counterexample.
+GUARANTEE_SOURCES := $(foreach m,asd_interp_ctrl asd_interp_ctrl_points asd_interp_ctrl_readout asd_pivot \
+                       asd_pivot_decide asd_pivot_premux asd_bank asd_bank_ctrl asd_bank_discrepancy \
+                       asd_bank_lane asd_sram_2p_32x46 asd_clock_gate asd_gf_mul,rtl/$(m).sv) \
+                     models/fakeregfile_32x46.v
+
+GUARANTEE_EXPOSE_asd_top.24  := u_interp_ctrl.decide u_bank1.u_ctrl.op_decide u_bank1.u_discrepancy.clear \
+                                u_bank1.u_discrepancy.accumulate_active u_bank1.u_discrepancy.accumulate_first
+GUARANTEE_FILES_asd_top.24   := tests/formal/discrepancy_fresh.v
+GUARANTEE_CONTROL_asd_top.24 := asd_interp_ctrl
+
+GUARANTEE_EXPOSE_asd_bank.109  := $(foreach n,pass_setup point_x weight_top row_active row_first,u_bank1.u_discrepancy.$(n))
+GUARANTEE_FILES_asd_bank.109   := tests/formal/row_step_held.vh
+GUARANTEE_CONTROL_asd_bank.109 := asd_interp_ctrl
+
+# $(1) name, $(2) RTL files, $(3) work folder
+define GUARANTEE_RUN
+	@mkdir -p $(3)
+	@python3 tests/formal/module_check.py --top formal_interp_bank --harness tests/formal/interp_bank.sv \
+	    $(foreach f,$(2),--source $(f)) --cells tests/formal/cells.v --clock clk --output $(3) \
+	    $(foreach n,$(GUARANTEE_EXPOSE_$(1)),--expose $(n))
+	@cp tests/formal/module.$(1).guarantee.sby $(3)/proof.sby
+	@cp tests/formal/module.$(1).guarantee.sv $(GUARANTEE_FILES_$(1)) $(3)/
+	@rm -rf $(3)/proof
+	@cd $(3) && /usr/bin/time -f "%e s" -o time.txt timeout $(FORMAL_TIMEOUT) sby -f proof.sby > proof.log 2>&1; \
+	    tail -1 proof.log; cat time.txt
+endef
+
+mutant-module-guarantee-%: FORCE
+	@test -n "$(GUARANTEE_EXPOSE_$*)" || { echo "FAIL  guarantee $*: no nets named"; exit 1; }
+	$(call GUARANTEE_RUN,$*,$(GUARANTEE_SOURCES),$(MODULE_DIR)/$*.guarantee)
+	@grep -q "DONE (PASS" $(MODULE_DIR)/$*.guarantee/proof.log || \
+	    { echo "FAIL  guarantee $*: no PASS, see $(MODULE_DIR)/$*.guarantee/proof.log"; exit 1; }
+
+mutant-module-guarantee-control-%: FORCE
+	@test -n "$(GUARANTEE_CONTROL_$*)" || { echo "FAIL  guarantee control $*: no module named"; exit 1; }
+	@mkdir -p $(MODULE_DIR)/$*.guarantee.control
+	@python3 tests/formal/module_mutant.py $*.guarantee.control --suffix "" \
+	    --output $(MODULE_DIR)/$*.guarantee.control/$(GUARANTEE_CONTROL_$*).sv
+	$(call GUARANTEE_RUN,$*,$(patsubst rtl/$(GUARANTEE_CONTROL_$*).sv,$(MODULE_DIR)/$*.guarantee.control/$(GUARANTEE_CONTROL_$*).sv,$(GUARANTEE_SOURCES)),$(MODULE_DIR)/$*.guarantee.control)
+	@grep -q "DONE (FAIL" $(MODULE_DIR)/$*.guarantee.control/proof.log || \
+	    { echo "FAIL  guarantee control $*: no counterexample, see $(MODULE_DIR)/$*.guarantee.control/proof.log"; exit 1; }

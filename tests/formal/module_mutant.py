@@ -57,6 +57,28 @@ MUTANTS = {
         (107, "(accumulate_first ? 10'd0 : discrepancy)", "discrepancy"),
     ]),
 
+    # The condition is inverted for row_step alone, the component weights
+    # keep it. The load is taken out of the branch.
+    "asd_bank.109": ("asd_bank_discrepancy", [
+        (66, "    if (pass_setup) begin",
+             "    if (!pass_setup) row_step <= row_step_next;\n    if (pass_setup) begin"),
+        (67, "      row_step <= row_step_next;", ""),
+    ]),
+    # row step of the previous point
+    "asd_bank.109.control": ("asd_bank_discrepancy", [
+        (61, ".b(point_x)", ".b(point_z)"),
+    ]),
+
+    # read rows accumulated
+    "asd_bank.9": ("asd_bank_ctrl", [
+        (247, "assign accumulate_active = tag_valid[9] && tag_pass[9];",
+              "assign accumulate_active = tag_valid[9] && 1'b1;"),
+    ]),
+    # first row of a component restarts the sum
+    "asd_bank.9.control": ("asd_bank_ctrl", [
+        (248, "tag_component[9] == 2'd0 && tag_row[9] == 3'd0", "tag_row[9] == 3'd0"),
+    ]),
+
     # Readers of the discrepancy: each copy reads it only in the named
     # cycles, so the proof shows that no other cycle reaches the ports.
     "asd_top.24.pivot": ("asd_interp_ctrl", [
@@ -75,6 +97,16 @@ MUTANTS = {
     "asd_top.24.bank.control": ("asd_bank_ctrl", [
         (142, "own_discrepancy", "10'd0"),
         (144, "own_discrepancy", "10'd0"),
+    ]),
+
+    # decision after every pass, also the first
+    "asd_top.24.guarantee.control": ("asd_interp_ctrl", [
+        (227, "pass_decide_real <= pass_pending;", "pass_decide_real <= 1'b1;"),
+    ]),
+
+    # passes two cycles closer
+    "asd_bank.109.guarantee.control": ("asd_interp_ctrl", [
+        (225, "pass_end         <= plan_rows + 6'd6;", "pass_end         <= plan_rows + 6'd4;"),
     ]),
 
     # xo_valid not read by the controller
