@@ -102,7 +102,7 @@ MODULE_asd_bank.9        := formal_bank_path
 MODULE_ARGS_asd_bank.9   := --harness tests/formal/bank_path.sv --mutated asd_bank_ctrl --low scan_en \
                             --source rtl/asd_bank_discrepancy.sv --source rtl/asd_clock_gate.sv \
                             --source rtl/asd_gf_mul.sv --expose u_ctrl.tag_valid --expose u_ctrl.tag_pass \
-                            --loose '^discrepancy\[' --ignore xo_valid \
+                            --loose '^discrepancy\[' --loose '^xo_valid' --ignore xo_valid \
                             --property tests/formal/module.asd_bank.9.miter.sv --guard 'discrepancy=fresh'
 MODULE_FILES_asd_bank.9  := tests/formal/discrepancy_fresh.v
 
