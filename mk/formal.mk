@@ -166,6 +166,10 @@ GUARANTEE_EXPOSE_asd_top.24  := u_interp_ctrl.decide u_bank1.u_ctrl.op_decide u_
 GUARANTEE_FILES_asd_top.24   := tests/formal/discrepancy_fresh.v
 GUARANTEE_CONTROL_asd_top.24 := asd_interp_ctrl
 
+GUARANTEE_EXPOSE_asd_bank.9    := $(GUARANTEE_EXPOSE_asd_top.24) u_bank1.u_ctrl.tag_valid u_bank1.u_ctrl.tag_pass
+GUARANTEE_FILES_asd_bank.9     := tests/formal/discrepancy_fresh.v
+GUARANTEE_CONTROL_asd_bank.9   := asd_interp_ctrl
+
 GUARANTEE_EXPOSE_asd_bank.109  := $(foreach n,pass_setup point_x weight_top row_active row_first,u_bank1.u_discrepancy.$(n))
 GUARANTEE_FILES_asd_bank.109   := tests/formal/row_step_held.vh
 GUARANTEE_CONTROL_asd_bank.109 := asd_interp_ctrl

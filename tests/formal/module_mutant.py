@@ -104,6 +104,11 @@ MUTANTS = {
         (227, "pass_decide_real <= pass_pending;", "pass_decide_real <= 1'b1;"),
     ]),
 
+    # decision after every pass, also the first
+    "asd_bank.9.guarantee.control": ("asd_interp_ctrl", [
+        (227, "pass_decide_real <= pass_pending;", "pass_decide_real <= 1'b1;"),
+    ]),
+
     # passes two cycles closer
     "asd_bank.109.guarantee.control": ("asd_interp_ctrl", [
         (225, "pass_end         <= plan_rows + 6'd6;", "pass_end         <= plan_rows + 6'd4;"),
