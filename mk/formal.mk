@@ -166,6 +166,13 @@ GUARANTEE_EXPOSE_asd_top.24  := u_interp_ctrl.decide u_bank1.u_ctrl.op_decide u_
 GUARANTEE_FILES_asd_top.24   := tests/formal/discrepancy_fresh.v
 GUARANTEE_CONTROL_asd_top.24 := asd_interp_ctrl
 
+# The constraint list and the read-out are cut to free outputs, a stronger
+# property that the model checker settles faster. 9 keeps the read-out,
+# whose READ ops it depends on.
+GUARANTEE_CUT_asd_top.24     := asd_interp_ctrl_points asd_interp_ctrl_readout
+GUARANTEE_CUT_asd_bank.109   := asd_interp_ctrl_points asd_interp_ctrl_readout
+GUARANTEE_CUT_asd_bank.9     := asd_interp_ctrl_points
+
 GUARANTEE_EXPOSE_asd_bank.9    := $(GUARANTEE_EXPOSE_asd_top.24) u_bank1.u_ctrl.tag_valid u_bank1.u_ctrl.tag_pass
 GUARANTEE_FILES_asd_bank.9     := tests/formal/discrepancy_fresh.v
 GUARANTEE_CONTROL_asd_bank.9   := asd_interp_ctrl
@@ -179,7 +186,7 @@ define GUARANTEE_RUN
 	@mkdir -p $(3)
 	@python3 tests/formal/module_check.py --top formal_interp_bank --harness tests/formal/interp_bank.sv \
 	    $(foreach f,$(2),--source $(f)) --cells tests/formal/cells.v --clock clk --output $(3) \
-	    $(foreach n,$(GUARANTEE_EXPOSE_$(1)),--expose $(n))
+	    $(foreach n,$(GUARANTEE_EXPOSE_$(1)),--expose $(n)) $(foreach m,$(GUARANTEE_CUT_$(1)),--cut $(m))
 	@cp tests/formal/module.$(1).guarantee.sby $(3)/proof.sby
 	@cp tests/formal/module.$(1).guarantee.sv $(GUARANTEE_FILES_$(1)) $(3)/
 	@rm -rf $(3)/proof

@@ -9,7 +9,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from prepare import Netlist, fail, identifier, ungate  # noqa: E402
+from prepare import Netlist, cut_boxes, fail, identifier, ungate  # noqa: E402
 from module_miter import read_module  # noqa: E402
 
 
@@ -39,17 +39,28 @@ def main():
     parser.add_argument("--cells", required=True, help="gating cell stub")
     parser.add_argument("--clock", required=True)
     parser.add_argument("--expose", action="append", default=[], help="hierarchical net names")
+    parser.add_argument("--cut", action="append", default=[],
+                        help="submodules whose outputs become free inputs of the netlist")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
     os.makedirs(arguments.output, exist_ok=True)
 
     work = os.path.join(arguments.output, "design")
     os.makedirs(work, exist_ok=True)
-    module = read_module(arguments, arguments.top, [arguments.harness] + arguments.source, work)
+    module = read_module(arguments, arguments.top, [arguments.harness] + arguments.source, work,
+                         boxes=arguments.cut)
     expose(module, arguments.expose)
     net = Netlist(module)
     root = module["ports"][arguments.clock]["bits"][0]
-    converted, _ = ungate(net, [root], {})
+    converted, resolve = ungate(net, [root], {})
+    kinds = set(cell["type"] for cell in module["cells"].values()
+                if cell["type"].split("$")[0] in arguments.cut)
+    if len(kinds) != len(arguments.cut):
+        fail("cut modules found: %s" % ", ".join(sorted(kinds)))
+    boxes = cut_boxes(module, net, resolve, kinds, root)
+    for name, (direction, width) in sorted(boxes.items()):
+        if direction == "input":
+            print("cut      %-60s %3d bits free" % (name, width))
     for cell in module["cells"].values():
         cell.pop("gates", None)
     print("design   %s, %d cells, %d registers behind gates" % (arguments.top, len(module["cells"]), converted))

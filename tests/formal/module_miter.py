@@ -27,13 +27,15 @@ def expose(module, names):
 # ============================================================================
 # Assertions of the RTL are dropped, as the sign-off mutants check drops
 # them. Undefined values are taken as 0 in both copies.
-def read_module(arguments, top, files, work):
+def read_module(arguments, top, files, work, boxes=()):
     script = os.path.join(work, "read.ys")
     output = os.path.join(work, "read.json")
     lines = ["read_verilog -lib %s" % arguments.cells,
-             "read_slang --ignore-assertions --top %s %s" % (top, " ".join(files)),
-             "hierarchy -top %s" % top,
-             "proc",
+             "read_slang --ignore-assertions %s--top %s %s" % ("--keep-hierarchy " if boxes else "", top, " ".join(files)),
+             "hierarchy -top %s" % top]
+    # Cut submodules stay as boxes through the flattening.
+    lines += ["blackbox %s$*" % box for box in boxes]
+    lines += ["proc",
              "flatten",
              "memory -nomap",
              "memory_map",
