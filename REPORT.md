@@ -7,13 +7,14 @@ at the ports of the module that it touches. Each was proved equal at the module
 under a read condition that is a monitor of that module's own signals. The
 second half, that the controller and bank 1 read the discrepancy only under
 that condition, was set up as a guarantee proof on the controller driving
-bank 1 and gave no verdict for 24 within 600 s. So no survivor is proved end
+bank 1. For 24 it found a counterexample with a reset of one cycle (section
+5), which interface.rst rules out at the port, and no guarantee gave a PASS. So no survivor is proved end
 to end, and all three stay argued. The verdicts are given in the following
 table.
 
 | Survivor | Module half | Guarantee half | Verdict |
 |---|---|---|---|
-| asd_top 24 | PASS, 2.9 s | no verdict, stopped at 600 s | no verdict |
+| asd_top 24 | PASS, 2.9 s | counterexample with a one-cycle reset, see section 5 | no verdict |
 | asd_bank 109 | PASS, 11.0 s (k-induction) | see section 5 | no verdict |
 | asd_bank 9 | PASS, 3.8 s | see section 5 | no verdict |
 
@@ -82,12 +83,12 @@ banks carry it in the proof, which covers bank 1.
 | `make mutant-module-proof-asd_top.24` | PASS, discrepancy equal while fresh | 2.9 |
 | `make mutant-module-control-asd_top.24` (cleared without the reset) | PASS, no counterexample: listed miss | 3.2 |
 | `make mutant-module-control-asd_top.24.restart` (first row added to the old sum) | counterexample | 2.8 |
-| `make mutant-module-guarantee-asd_top.24 FORMAL_TIMEOUT=600` | no verdict, stopped at 600 s | 600 |
-| `make mutant-module-guarantee-control-asd_top.24 FORMAL_TIMEOUT=600` (decision after every pass) | no counterexample within 600 s: listed miss | 600 |
+| `make mutant-module-guarantee-asd_top.24 FORMAL_TIMEOUT=600` | see section 5 | |
+| `make mutant-module-guarantee-control-asd_top.24 FORMAL_TIMEOUT=600` (decision after every pass) | no counterexample within 600 s on the whole controller: listed miss, not rerun on the cut harness | 600 |
 
 The control already in the table differs only after a reset, and fresh is low
 then, so the guarded setup cannot see it. It stays in as a listed miss, and
-the restart control was added beside it. In the guarantee run the model
+the restart control was added beside it. On the whole controller the model
 checker proved one of the two assertions (frame 2) and timed out on the other
 at frame 41. Its control needs about 45 cycles (reset, 32 INIT beats, a pass
 and its decision) and was not reached within 600 s either.
@@ -145,15 +146,56 @@ The 9 control fails at a port of the harness, not at the guarded
 discrepancy, so it does not show that the guard lets a real difference
 through. The restart control of 24 shows that for the same guard.
 
-## 5 Guarantee runs of 109 and 9
+## 5 Guarantee runs
 
-RESULTS_109_9
+The first guarantee runs held the whole controller, and none gave a verdict.
+The runs of 9 and 109 on that harness were stopped after about 3 minutes,
+when the 24 run had already timed out, to free the two slots. The constraint
+list and the read-out were then cut to free outputs for 24 and 109
+(`GUARANTEE_CUT_`), a stronger property. 9 keeps the read-out, because its
+READ ops are what the property is about, and 9 was not run again. The runs
+are listed in the following table.
+
+| Run | Harness | Verdict | Time (s) |
+|---|---|---|---|
+| guarantee asd_top.24 | whole controller | no verdict, one of two assertions proved | 600 |
+| guarantee control asd_top.24 | whole controller | no counterexample | 600 |
+| guarantee asd_bank.9 | whole controller | stopped at frame 27, no verdict | about 180 |
+| guarantee asd_bank.109 | whole controller | stopped at frame 34, no verdict | about 180 |
+| guarantee asd_top.24 | cut, resets of any length | counterexample at step 54 | 90 |
+| guarantee asd_top.24 | cut, resets of two cycles or more | RESULT_24 | |
+| guarantee asd_bank.109 | cut, resets of any length | RESULT_109 | |
+
+The counterexample of 24 is a finding about the design. The bank's exchange
+input flops (`in_valid`, `in_op`) have no reset. A decision is taken, and a
+reset of exactly one cycle reaches the controller and bank 1 two cycles
+later. The DECIDE beat that is then in the bank's input flops is executed in
+the first cycle after the reset, with `rst_n` high. The design's
+discrepancy has just been reset to 0, but the mutant still holds the old
+value, so `coef_own` and `coef_pivot` of the mutant differ. In the design
+itself the stale decision is executed on reset state, and with
+`in_pivot` set it raises `xo_degree` from 0 to 1 after the reset.
+
+A reset that lasts two cycles or more clears `xi_valid` before the stale beat
+leaves the input flops, so doc/interface.rst, section 3.2, which asks a port
+pulse to stay low for two rising edges, should keep this away from asd_top's
+ports. The second 24 run assumes that at the harness. It was not shown that a
+pulse of two edges at the port reaches the logic as two cycles (the reset
+pipeline was not proved), so the assumption is not discharged. Shorter
+pulses are left undefined by section 3.2 ("to be seen"), so no testbench case
+was written for them.
 
 ## 6 What is not covered
 
 * No guarantee gave a PASS, so every module proof above rests on a read
   condition that is assumed and not proved. None of the three survivors is
   removed.
+* The reset of two cycles or more in the second 24 guarantee is assumed at the
+  harness and not proved on the reset pipeline.
+* `make mutant-module-proof-asd_top.100` and its control were rerun after the
+  change to the shared scripts that added the options of section 2 (PASS,
+  counterexample). They were not rerun after the last change to
+  `read_module`, which only adds boxes when `--cut` is given.
 * The guarantee harness gives the controller and bank 1 one reset. In asd_top
   they take `reset_top_n` and `reset_bank_n[1]`, two flops loaded from
   `core_reset_stage_n`, which are equal from the second clk edge. This was
@@ -162,9 +204,7 @@ RESULTS_109_9
   section 3.2) and holds `scan_en` and `test_mode` low (section 3.4). The
   cycles after power-up before the reset reaches the logic are covered only
   because both copies start equal, as in the sign-off check.
-* The guarantee harness is large for the model checker, because it holds the
-  constraint fetch and the read-out of asd_interp_ctrl. Cutting those
-  submodules to free outputs (a stronger property) would shrink it. A try
-  failed because read_slang flattens the hierarchy, and it was dropped.
+* The guarantee of 9 was not run on a cut harness, and the guarantee controls
+  of 109 and 9 were not run.
 * The exact netlist mutants were not compared with the RTL edits, because no
   sign-off mutants run is on this machine.
