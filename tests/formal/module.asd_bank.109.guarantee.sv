@@ -50,11 +50,15 @@ module formal_check (
   `include "row_step_held.vh"
 
   reg [7:0] cycle = 8'd0;
+  reg [1:0] reset_history = 2'b00;
   always @(posedge clk) if (cycle != 8'hff) cycle <= cycle + 8'd1;
+  always @(posedge clk) reset_history <= {reset_history[0], rst_n};
 
   // Scan and test mode are held low as doc/interface.rst, section 3.4, asks
   always @(*) begin
     if (cycle < 8'd2) assume (!rst_n);
+    // A reset lasts two cycles or more, as doc/interface.rst, section 3.2, asks at the port
+    if (cycle >= 8'd2) assume (!(reset_history == 2'b10 && rst_n));
     assume (!scan_en);
     assume (!test_mode);
     if (cycle >= 8'd1 && step_read) assert (step_ready);

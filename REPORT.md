@@ -162,7 +162,7 @@ are listed in the following table.
 | guarantee control asd_top.24 | whole controller | no counterexample | 600 |
 | guarantee asd_bank.9 | whole controller | stopped at frame 27, no verdict | about 180 |
 | guarantee asd_bank.109 | whole controller | stopped at frame 34, no verdict | about 180 |
-| guarantee asd_top.24 | cut, resets of any length | counterexample at step 54 | 90 |
+| guarantee asd_top.24 | cut, resets of any length | counterexample at step 54 | 123 |
 | guarantee asd_top.24 | cut, resets of two cycles or more | RESULT_24 | |
 | guarantee asd_bank.109 | cut, resets of any length | RESULT_109 | |
 
