@@ -7,14 +7,17 @@ at the ports of the module that it touches. Each was proved equal at the module
 under a read condition that is a monitor of that module's own signals. The
 second half, that the controller and bank 1 read the discrepancy only under
 that condition, was set up as a guarantee proof on the controller driving
-bank 1. For 24 it found a counterexample with a reset of one cycle (section
-5), which interface.rst rules out at the port, and no guarantee gave a PASS. So no survivor is proved end
+bank 1, with the constraint list and the read-out cut to free outputs. For 24
+it gave a PASS under the assumption that a reset lasts two cycles or more
+(doc/interface.rst, section 3.2), and a counterexample with a reset of one
+cycle (section 5). That assumption is not yet proved on the reset pipeline,
+so 24 is not removed either. So no survivor is proved end
 to end, and all three stay argued. The verdicts are given in the following
 table.
 
 | Survivor | Module half | Guarantee half | Verdict |
 |---|---|---|---|
-| asd_top 24 | PASS, 2.9 s | counterexample with a one-cycle reset, see section 5 | no verdict |
+| asd_top 24 | PASS, 2.9 s | PASS with resets of two cycles or more (199 s), counterexample with a one-cycle reset | no verdict |
 | asd_bank 109 | PASS, 11.0 s (k-induction) | see section 5 | no verdict |
 | asd_bank 9 | PASS, 3.8 s | see section 5 | no verdict |
 
@@ -84,7 +87,7 @@ banks carry it in the proof, which covers bank 1.
 | `make mutant-module-control-asd_top.24` (cleared without the reset) | PASS, no counterexample: listed miss | 3.2 |
 | `make mutant-module-control-asd_top.24.restart` (first row added to the old sum) | counterexample | 2.8 |
 | `make mutant-module-guarantee-asd_top.24 FORMAL_TIMEOUT=600` | see section 5 | |
-| `make mutant-module-guarantee-control-asd_top.24 FORMAL_TIMEOUT=600` (decision after every pass) | no counterexample within 600 s on the whole controller: listed miss, not rerun on the cut harness | 600 |
+| `make mutant-module-guarantee-control-asd_top.24 FORMAL_TIMEOUT=360` (decision after every pass) | counterexample at step 39 on the cut harness, none within 600 s on the whole controller | 80 |
 
 The control already in the table differs only after a reset, and fresh is low
 then, so the guarded setup cannot see it. It stays in as a listed miss, and
@@ -163,10 +166,13 @@ are listed in the following table.
 | guarantee asd_bank.9 | whole controller | stopped at frame 27, no verdict | about 180 |
 | guarantee asd_bank.109 | whole controller | stopped at frame 34, no verdict | about 180 |
 | guarantee asd_top.24 | cut, resets of any length | counterexample at step 54 | 123 |
-| guarantee asd_top.24 | cut, resets of two cycles or more | RESULT_24 | |
-| guarantee asd_bank.109 | cut, resets of any length | RESULT_109 | |
+| guarantee asd_top.24 | cut, resets of two cycles or more | PASS | 199 |
+| guarantee control asd_top.24 | cut, resets of two cycles or more | counterexample at step 39 on the `decide` assertion | 80 |
+| guarantee asd_bank.109 | cut, resets of any length | counterexample at step 46 | about 390 |
+| guarantee asd_bank.109 | cut, resets of two cycles or more | RESULT_109 | |
 
-The counterexample of 24 is a finding about the design. The bank's exchange
+The counterexamples of 24 and 109 with resets of any length have one cause,
+and it is a finding about the design. The bank's exchange
 input flops (`in_valid`, `in_op`) have no reset. A decision is taken, and a
 reset of exactly one cycle reaches the controller and bank 1 two cycles
 later. The DECIDE beat that is then in the bank's input flops is executed in
@@ -174,12 +180,15 @@ the first cycle after the reset, with `rst_n` high. The design's
 discrepancy has just been reset to 0, but the mutant still holds the old
 value, so `coef_own` and `coef_pivot` of the mutant differ. In the design
 itself the stale decision is executed on reset state, and with
-`in_pivot` set it raises `xo_degree` from 0 to 1 after the reset.
+`in_pivot` set it raises `xo_degree` from 0 to 1 after the reset. The 109
+trace is the same with a PASS beat: the stale PASS starts its rows after the
+reset while the controller, now reset, sends INIT beats that set `point_x`
+to 0 under them, so a row step is read with a changed point.
 
 A reset that lasts two cycles or more clears `xi_valid` before the stale beat
 leaves the input flops, so doc/interface.rst, section 3.2, which asks a port
 pulse to stay low for two rising edges, should keep this away from asd_top's
-ports. The second 24 run assumes that at the harness. It was not shown that a
+ports. The second runs of 24 and 109 assume that at the harness. It was not shown that a
 pulse of two edges at the port reaches the logic as two cycles (the reset
 pipeline was not proved), so the assumption is not discharged. Shorter
 pulses are left undefined by section 3.2 ("to be seen"), so no testbench case
