@@ -11,15 +11,15 @@ bank 1, with the constraint list and the read-out cut to free outputs. For 24
 it gave a PASS under the assumption that a reset lasts two cycles or more
 (doc/interface.rst, section 3.2), and a counterexample with a reset of one
 cycle (section 5). That assumption is not yet proved on the reset pipeline,
-so 24 is not removed either. So no survivor is proved end
-to end, and all three stay argued. The verdicts are given in the following
+so 24 is not removed either. No survivor is proved end to end, and all three
+stay argued. The verdicts are given in the following
 table.
 
 | Survivor | Module half | Guarantee half | Verdict |
 |---|---|---|---|
 | asd_top 24 | PASS, 2.9 s | PASS with resets of two cycles or more (199 s), counterexample with a one-cycle reset | no verdict |
 | asd_bank 109 | PASS, 11.0 s (k-induction) | see section 5 | no verdict |
-| asd_bank 9 | PASS, 3.8 s | see section 5 | no verdict |
+| asd_bank 9 | PASS, 3.8 s | no verdict, not run on the cut harness | no verdict |
 
 ## 2 Setup
 
@@ -31,13 +31,15 @@ net of the flattened copy as an output that is never compared) and
 `--harness FILE --mutated MODULE` (a wrapper above the mutated module, with
 the mutant read under the module's own name). `write_miter` in `prepare.py`
 takes the guards and the text as optional arguments. `make
-mutant-module-proof-asd_top.100` still gives PASS (2.5 s) after the change.
+mutant-module-proof-asd_top.100` still gives PASS (1.9 s) and its control a
+counterexample after the last change to the shared scripts.
 
 The guarantee half is `make mutant-module-guarantee-NAME`. It reads
 `tests/formal/interp_bank.sv` (asd_interp_ctrl driving one asd_bank at slice 1,
 the other banks' outputs free, the bank memories from `models/`) through
 `module_check.py`, which flattens it, turns the clock gates into enables and
-exposes the named inner nets. `tests/formal/module.NAME.guarantee.sv` then
+exposes the named inner nets. With `--cut` it keeps the named submodules as
+boxes and makes their outputs free inputs. `tests/formal/module.NAME.guarantee.sv` then
 asserts the read condition. `make mutant-module-guarantee-control-NAME`
 replaces one RTL module by a change and must fail.
 
@@ -116,11 +118,12 @@ proves it.
 |---|---|---|
 | `make mutant-module-proof-asd_bank.109` | PASS, k-induction | 11.0 |
 | `make mutant-module-control-asd_bank.109` (row step from `point_z`) | counterexample at step 2, on the row step helper | 3.4 |
-| `make mutant-module-guarantee-asd_bank.109 FORMAL_TIMEOUT=600` | see section 5 | |
+| `make mutant-module-guarantee-asd_bank.109 FORMAL_TIMEOUT=360` | see section 5 | |
+| `make mutant-module-guarantee-control-asd_bank.109 FORMAL_TIMEOUT=330` | RESULT_109C | |
 
 The control for the guarantee shortens the pass spacing of asd_interp_ctrl by
 two cycles (`pass_end <= plan_rows + 6'd4`), so that the next setup falls on
-the last row read. It was not run for lack of time.
+the last row read.
 
 By reading the RTL, the spacing leaves two cycles of margin: the next PASS
 reaches the bank at least rows + 7 cycles after the previous one, the last
@@ -142,7 +145,7 @@ xo_valid is not compared (section 3).
 |---|---|---|
 | `make mutant-module-proof-asd_bank.9` | PASS | 3.8 |
 | `make mutant-module-control-asd_bank.9` (restart at every component) | counterexample on `accumulate_first` | 3.7 |
-| `make mutant-module-guarantee-asd_bank.9 FORMAL_TIMEOUT=600` | see section 5 | |
+| `make mutant-module-guarantee-asd_bank.9 FORMAL_TIMEOUT=600` | no verdict, stopped on the whole controller (section 5) | |
 | `make mutant-module-guarantee-control-asd_bank.9` (decision after every pass) | not run | |
 
 The 9 control fails at a port of the harness, not at the guarded
@@ -201,10 +204,6 @@ was written for them.
   removed.
 * The reset of two cycles or more in the second 24 guarantee is assumed at the
   harness and not proved on the reset pipeline.
-* `make mutant-module-proof-asd_top.100` and its control were rerun after the
-  change to the shared scripts that added the options of section 2 (PASS,
-  counterexample). They were not rerun after the last change to
-  `read_module`, which only adds boxes when `--cut` is given.
 * The guarantee harness gives the controller and bank 1 one reset. In asd_top
   they take `reset_top_n` and `reset_bank_n[1]`, two flops loaded from
   `core_reset_stage_n`, which are equal from the second clk edge. This was
@@ -213,7 +212,7 @@ was written for them.
   section 3.2) and holds `scan_en` and `test_mode` low (section 3.4). The
   cycles after power-up before the reset reaches the logic are covered only
   because both copies start equal, as in the sign-off check.
-* The guarantee of 9 was not run on a cut harness, and the guarantee controls
-  of 109 and 9 were not run.
+* The guarantee of 9 was not run on its cut harness (constraint list cut,
+  read-out kept), and its control was not run.
 * The exact netlist mutants were not compared with the RTL edits, because no
   sign-off mutants run is on this machine.
