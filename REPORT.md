@@ -18,7 +18,7 @@ table.
 | Survivor | Module half | Guarantee half | Verdict |
 |---|---|---|---|
 | asd_top 24 | PASS, 2.9 s | PASS with resets of two cycles or more (199 s), counterexample with a one-cycle reset | no verdict |
-| asd_bank 109 | PASS, 11.0 s (k-induction) | see section 5 | no verdict |
+| asd_bank 109 | PASS, 11.0 s (k-induction) | no verdict in 360 s, counterexample with a one-cycle reset | no verdict |
 | asd_bank 9 | PASS, 3.8 s | no verdict, not run on the cut harness | no verdict |
 
 ## 2 Setup
@@ -119,7 +119,7 @@ proves it.
 | `make mutant-module-proof-asd_bank.109` | PASS, k-induction | 11.0 |
 | `make mutant-module-control-asd_bank.109` (row step from `point_z`) | counterexample at step 2, on the row step helper | 3.4 |
 | `make mutant-module-guarantee-asd_bank.109 FORMAL_TIMEOUT=360` | see section 5 | |
-| `make mutant-module-guarantee-control-asd_bank.109 FORMAL_TIMEOUT=330` | RESULT_109C | |
+| `make mutant-module-guarantee-control-asd_bank.109 FORMAL_TIMEOUT=330` | no counterexample, stopped at 330 s: listed miss | 330 |
 
 The control for the guarantee shortens the pass spacing of asd_interp_ctrl by
 two cycles (`pass_end <= plan_rows + 6'd4`), so that the next setup falls on
@@ -172,7 +172,8 @@ are listed in the following table.
 | guarantee asd_top.24 | cut, resets of two cycles or more | PASS | 199 |
 | guarantee control asd_top.24 | cut, resets of two cycles or more | counterexample at step 39 on the `decide` assertion | 80 |
 | guarantee asd_bank.109 | cut, resets of any length | counterexample at step 46 | about 390 |
-| guarantee asd_bank.109 | cut, resets of two cycles or more | RESULT_109 | |
+| guarantee asd_bank.109 | cut, resets of two cycles or more | no verdict, stopped at 360 s | 360 |
+| guarantee control asd_bank.109 | cut, resets of two cycles or more | no counterexample, stopped at 330 s: listed miss | 330 |
 
 The counterexamples of 24 and 109 with resets of any length have one cause,
 and it is a finding about the design. The bank's exchange
