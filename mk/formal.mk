@@ -98,7 +98,41 @@ MODULE_ARGS_asd_top.90  := --low scan_en --source rtl/asd_clock_gate.sv --source
                            --loose '^ring\['
 
 MODULE_asd_top.24  := asd_bank_discrepancy
-MODULE_ARGS_asd_top.24  := --clock clk_weighted --loose '^discrepancy\['
+MODULE_ARGS_asd_top.24  := --clock clk_weighted --loose '^discrepancy\[' --source rtl/asd_gf_mul.sv \
+                           --property tests/formal/module.asd_top.24.miter.sv --guard 'discrepancy=fresh'
+MODULE_FILES_asd_top.24 := tests/formal/discrepancy_fresh.v
+
+MODULE_asd_top.24.restart := asd_top.24
+
+MODULE_asd_bank.109      := asd_bank_discrepancy
+MODULE_ARGS_asd_bank.109 := --clock clk_weighted --loose '^row_step\[' --source rtl/asd_gf_mul.sv \
+                            --property tests/formal/module.asd_bank.109.miter.sv
+MODULE_FILES_asd_bank.109 := tests/formal/row_step_held.vh
+
+MODULE_asd_bank.9        := formal_bank_path
+MODULE_ARGS_asd_bank.9   := --harness tests/formal/bank_path.sv --mutated asd_bank_ctrl --low scan_en \
+                            --source rtl/asd_bank_discrepancy.sv --source rtl/asd_clock_gate.sv \
+                            --source rtl/asd_gf_mul.sv --expose u_ctrl.tag_valid --expose u_ctrl.tag_pass \
+                            --loose '^discrepancy\[' --loose '^xo_valid' --ignore xo_valid \
+                            --property tests/formal/module.asd_bank.9.miter.sv --guard 'discrepancy=fresh'
+MODULE_FILES_asd_bank.9  := tests/formal/discrepancy_fresh.v
+
+# readers of the discrepancy and of xo_valid
+INTERP_SOURCES := $(foreach m,asd_interp_ctrl_points asd_interp_ctrl_readout asd_pivot asd_pivot_decide \
+                    asd_pivot_premux asd_clock_gate asd_gf_mul,--source rtl/$(m).sv)
+
+MODULE_asd_top.24.pivot      := asd_interp_ctrl
+MODULE_ARGS_asd_top.24.pivot := --low scan_en $(INTERP_SOURCES)
+MODULE_asd_top.24.bank       := asd_bank_ctrl
+MODULE_ARGS_asd_top.24.bank  :=
+MODULE_asd_bank.9.valid      := asd_interp_ctrl
+MODULE_ARGS_asd_bank.9.valid := --low scan_en $(INTERP_SOURCES)
+
+# A name whose MODULE_ names another proof reuses its setup with its own mutant.
+module_base = $(if $(MODULE_$(MODULE_$(1))),$(MODULE_$(1)),$(1))
+
+# Under a harness the mutant keeps the module's name.
+module_suffix = $(if $(filter --harness,$(MODULE_ARGS_$(1))),,_mutant)
 
 # The expansion unit runs with its stack memory from the model, so the stack
 # pins are inside the proof. The memory rows and the bases of the frames are
@@ -114,10 +148,11 @@ MODULE_ARGS_asd_factor.0 := --low scan_en --wrapper tests/formal/asd_factor_expa
 # $(1) proof name, $(2) mutant name, $(3) work folder
 define MODULE_RUN
 	@mkdir -p $(3)
-	@python3 tests/formal/module_mutant.py $(2) --suffix _mutant --output $(3)/mutant.sv
-	@python3 tests/formal/module_miter.py --top $(MODULE_$(1)) --suffix _mutant --mutant $(3)/mutant.sv \
+	@python3 tests/formal/module_mutant.py $(2) --suffix "$(call module_suffix,$(1))" --output $(3)/mutant.sv
+	@python3 tests/formal/module_miter.py --top $(MODULE_$(1)) --suffix "$(call module_suffix,$(1))" --mutant $(3)/mutant.sv \
 	    --output $(3) $(MODULE_COMMON) $(MODULE_ARGS_$(1))
-	@cp tests/formal/module.$(1).sby $(3)/proof.sby
+	@cp tests/formal/module.$(1).sby $(MODULE_FILES_$(1)) $(3)/
+	@mv $(3)/module.$(1).sby $(3)/proof.sby
 	@rm -rf $(3)/proof
 	@cd $(3) && /usr/bin/time -f "%e s" -o time.txt timeout $(FORMAL_TIMEOUT) sby -f proof.sby > proof.log 2>&1; \
 	    tail -1 proof.log; cat time.txt
@@ -125,13 +160,13 @@ endef
 
 mutant-module-proof-%: FORCE
 	@test -n "$(MODULE_$*)" || { echo "FAIL  module proof $*: no module named"; exit 1; }
-	$(call MODULE_RUN,$*,$*,$(MODULE_DIR)/$*)
+	$(call MODULE_RUN,$(call module_base,$*),$*,$(MODULE_DIR)/$*)
 	@grep -q "DONE (PASS" $(MODULE_DIR)/$*/proof.log || \
 	    { echo "FAIL  module proof $*: no PASS, see $(MODULE_DIR)/$*/proof.log"; exit 1; }
 
 mutant-module-control-%: FORCE
 	@test -n "$(MODULE_$*)" || { echo "FAIL  module control $*: no module named"; exit 1; }
-	$(call MODULE_RUN,$*,$(or $(MODULE_CONTROL_$*),$*.control),$(MODULE_DIR)/$*.control)
+	$(call MODULE_RUN,$(call module_base,$*),$(or $(MODULE_CONTROL_$*),$*.control),$(MODULE_DIR)/$*.control)
 	@grep -q "DONE (FAIL" $(MODULE_DIR)/$*.control/proof.log || \
 	    { echo "FAIL  module control $*: no counterexample, see $(MODULE_DIR)/$*.control/proof.log"; exit 1; }
 
@@ -159,6 +194,53 @@ define PROPERTY_RUN
 	    --output $(3) $(PROPERTY_ARGS_$(1))
 	@cp tests/formal/$(1).sv $(3)/
 	@cp tests/formal/property.$(1).$(2).sby $(3)/proof.sby
+	@rm -rf $(3)/proof
+	@cd $(3) && /usr/bin/time -f "%e s" -o time.txt timeout $(FORMAL_TIMEOUT) sby -f proof.sby > proof.log 2>&1; \
+	    tail -1 proof.log; cat time.txt
+endef
+
+
+# ============================================================================
+# Guarantees on the controller and bank 1
+# ============================================================================
+# make mutant-module-guarantee-NAME proves the property that a module proof
+# assumes, on the controller driving bank 1 (tests/formal/interp_bank.sv),
+# with tests/formal/module.NAME.guarantee.sby. The control replaces one RTL
+# module by the change NAME.guarantee.control and passes only on a
+# counterexample.
+GUARANTEE_SOURCES := $(foreach m,asd_interp_ctrl asd_interp_ctrl_points asd_interp_ctrl_readout asd_pivot \
+                       asd_pivot_decide asd_pivot_premux asd_bank asd_bank_ctrl asd_bank_discrepancy \
+                       asd_bank_lane asd_sram_2p_32x46 asd_clock_gate asd_gf_mul,rtl/$(m).sv) \
+                     models/fakeregfile_32x46.v
+
+GUARANTEE_EXPOSE_asd_top.24  := u_interp_ctrl.decide u_bank1.u_ctrl.op_decide u_bank1.u_discrepancy.clear \
+                                u_bank1.u_discrepancy.accumulate_active u_bank1.u_discrepancy.accumulate_first
+GUARANTEE_FILES_asd_top.24   := tests/formal/discrepancy_fresh.v
+GUARANTEE_CONTROL_asd_top.24 := asd_interp_ctrl
+
+# The constraint list and the read-out are cut to free outputs, a stronger
+# property that the model checker settles faster. 9 keeps the read-out,
+# whose READ ops it depends on.
+GUARANTEE_CUT_asd_top.24     := asd_interp_ctrl_points asd_interp_ctrl_readout
+GUARANTEE_CUT_asd_bank.109   := asd_interp_ctrl_points asd_interp_ctrl_readout
+GUARANTEE_CUT_asd_bank.9     := asd_interp_ctrl_points
+
+GUARANTEE_EXPOSE_asd_bank.9    := $(GUARANTEE_EXPOSE_asd_top.24) u_bank1.u_ctrl.tag_valid u_bank1.u_ctrl.tag_pass
+GUARANTEE_FILES_asd_bank.9     := tests/formal/discrepancy_fresh.v
+GUARANTEE_CONTROL_asd_bank.9   := asd_interp_ctrl
+
+GUARANTEE_EXPOSE_asd_bank.109  := $(foreach n,pass_setup point_x weight_top row_active row_first,u_bank1.u_discrepancy.$(n))
+GUARANTEE_FILES_asd_bank.109   := tests/formal/row_step_held.vh
+GUARANTEE_CONTROL_asd_bank.109 := asd_interp_ctrl
+
+# $(1) name, $(2) RTL files, $(3) work folder
+define GUARANTEE_RUN
+	@mkdir -p $(3)
+	@python3 tests/formal/module_check.py --top formal_interp_bank --harness tests/formal/interp_bank.sv \
+	    $(foreach f,$(2),--source $(f)) --cells tests/formal/cells.v --clock clk --output $(3) \
+	    $(foreach n,$(GUARANTEE_EXPOSE_$(1)),--expose $(n)) $(foreach m,$(GUARANTEE_CUT_$(1)),--cut $(m))
+	@cp tests/formal/module.$(1).guarantee.sby $(3)/proof.sby
+	@cp tests/formal/module.$(1).guarantee.sv $(GUARANTEE_FILES_$(1)) $(3)/
 	@rm -rf $(3)/proof
 	@cd $(3) && /usr/bin/time -f "%e s" -o time.txt timeout $(FORMAL_TIMEOUT) sby -f proof.sby > proof.log 2>&1; \
 	    tail -1 proof.log; cat time.txt
@@ -208,3 +290,18 @@ reset-path-control: FORCE
 	$(call RESET_PATH_RUN,control)
 	@grep -q "DONE (FAIL" $(RESET_PATH_DIR)/control/proof.log || \
 	    { echo "FAIL  reset path control: no counterexample, see $(RESET_PATH_DIR)/control/proof.log"; exit 1; }
+
+mutant-module-guarantee-%: FORCE
+	@test -n "$(GUARANTEE_EXPOSE_$*)" || { echo "FAIL  guarantee $*: no nets named"; exit 1; }
+	$(call GUARANTEE_RUN,$*,$(GUARANTEE_SOURCES),$(MODULE_DIR)/$*.guarantee)
+	@grep -q "DONE (PASS" $(MODULE_DIR)/$*.guarantee/proof.log || \
+	    { echo "FAIL  guarantee $*: no PASS, see $(MODULE_DIR)/$*.guarantee/proof.log"; exit 1; }
+
+mutant-module-guarantee-control-%: FORCE
+	@test -n "$(GUARANTEE_CONTROL_$*)" || { echo "FAIL  guarantee control $*: no module named"; exit 1; }
+	@mkdir -p $(MODULE_DIR)/$*.guarantee.control
+	@python3 tests/formal/module_mutant.py $*.guarantee.control --suffix "" \
+	    --output $(MODULE_DIR)/$*.guarantee.control/$(GUARANTEE_CONTROL_$*).sv
+	$(call GUARANTEE_RUN,$*,$(patsubst rtl/$(GUARANTEE_CONTROL_$*).sv,$(MODULE_DIR)/$*.guarantee.control/$(GUARANTEE_CONTROL_$*).sv,$(GUARANTEE_SOURCES)),$(MODULE_DIR)/$*.guarantee.control)
+	@grep -q "DONE (FAIL" $(MODULE_DIR)/$*.guarantee.control/proof.log || \
+	    { echo "FAIL  guarantee control $*: no counterexample, see $(MODULE_DIR)/$*.guarantee.control/proof.log"; exit 1; }

@@ -14,18 +14,28 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from prepare import FLOPS, Netlist, fail, identifier, register_key, share, ungate, write_miter  # noqa: E402
 
 
+def expose(module, names):
+    for name in names:
+        net = module["netnames"].get(name)
+        if net is None:
+            fail("no net %s in %s" % (name, module.get("attributes", {}).get("top", "the copy")))
+        module["ports"]["x_" + identifier(name)] = {"direction": "output", "bits": net["bits"]}
+
+
 # ============================================================================
 # Netlist of one copy
 # ============================================================================
 # Assertions of the RTL are dropped, as the sign-off mutants check drops
 # them. Undefined values are taken as 0 in both copies.
-def read_module(arguments, top, files, work):
+def read_module(arguments, top, files, work, boxes=()):
     script = os.path.join(work, "read.ys")
     output = os.path.join(work, "read.json")
     lines = ["read_verilog -lib %s" % arguments.cells,
-             "read_slang --ignore-assertions --top %s %s" % (top, " ".join(files)),
-             "hierarchy -top %s" % top,
-             "proc",
+             "read_slang --ignore-assertions %s--top %s %s" % ("--keep-hierarchy " if boxes else "", top, " ".join(files)),
+             "hierarchy -top %s" % top]
+    # Cut submodules stay as boxes through the flattening.
+    lines += ["blackbox %s$*" % box for box in boxes]
+    lines += ["proc",
              "flatten",
              "memory -nomap",
              "memory_map",
@@ -74,16 +84,6 @@ def wrap(arguments, reads):
 # ============================================================================
 # A reset that falls stays low for the next reset_hold - 1 cycles too. The
 # history starts low, because the first cycles are in reset.
-def add_property(path, name):
-    with open(name) as handle:
-        extra = handle.read()
-    with open(path) as handle:
-        text = handle.read()
-    end = text.rindex("endmodule")
-    with open(path, "w") as handle:
-        handle.write(text[:end] + extra + "\n" + text[end:])
-
-
 def hold_resets(arguments, path):
     depth = arguments.reset_hold
     lines = []
@@ -124,6 +124,11 @@ def main():
     parser.add_argument("--equal", action="append", default=[],
                         help="registers kept once and proved equal by induction, regular expressions")
     parser.add_argument("--loose", action="append", default=[], help="registers kept in both copies all the same")
+    parser.add_argument("--harness", help="file of a harness module named by --top that holds the mutated module")
+    parser.add_argument("--mutated", help="the mutated module below the harness")
+    parser.add_argument("--expose", action="append", default=[], help="internal nets as outputs, never compared")
+    parser.add_argument("--guard", action="append", default=[], help="PORT=EXPR, PORT compared only while EXPR")
+    parser.add_argument("--ignore", action="append", default=[], help="outputs not compared")
     arguments = parser.parse_args()
     arguments.tick_names = ["%s_tick" % c for c in arguments.clock[1:]]
     os.makedirs(arguments.output, exist_ok=True)
@@ -134,11 +139,19 @@ def main():
              ("gate", arguments.top + arguments.suffix, [arguments.mutant] + arguments.source))
     if arguments.wrapper:
         reads = wrap(arguments, reads)
+    # A harness reads the mutated module under its own name in the mutant copy.
+    if arguments.harness:
+        if not arguments.mutated or arguments.suffix:
+            fail("a harness needs --mutated and an empty suffix")
+        design_file = os.path.join(arguments.rtl, arguments.mutated + ".sv")
+        reads = (("gold", arguments.top, [arguments.harness, design_file] + arguments.source),
+                 ("gate", arguments.top, [arguments.harness, arguments.mutant] + arguments.source))
     copies = {}
     for side, top, files in reads:
         work = os.path.join(arguments.output, side)
         os.makedirs(work, exist_ok=True)
         module = read_module(arguments, top, files, work)
+        expose(module, arguments.expose)
         net = Netlist(module)
         for name in arguments.clock + arguments.reset + arguments.low:
             if name not in module["ports"]:
@@ -207,12 +220,23 @@ def main():
         json.dump(design, handle)
     # Registers start unreset, so the outputs are compared from the end of
     # the first reset. Later resets are free and compared throughout.
+    guards = {"x_" + identifier(name): None for name in arguments.expose}
+    guards.update({name: None for name in arguments.ignore})
+    for item in arguments.guard:
+        name, _, condition = item.partition("=")
+        guards[name] = condition
+    for name in guards:
+        if name not in ports or ports[name]["direction"] != "output":
+            fail("%s is no output" % name)
+    text = ""
+    for name in arguments.property:
+        with open(name) as handle:
+            text += handle.read() + "\n"
     write_miter(arguments, ports, {}, {key: (labels[key], name) for key, name in copies["gold"][2].items()},
-                widths, loose, set(), os.path.join(arguments.output, "miter.sv"), settle=arguments.reset_cycles)
+                widths, loose, set(), os.path.join(arguments.output, "miter.sv"), settle=arguments.reset_cycles,
+                guards=guards, text=text)
     if arguments.reset_hold > 1:
         hold_resets(arguments, os.path.join(arguments.output, "miter.sv"))
-    for name in arguments.property:
-        add_property(os.path.join(arguments.output, "miter.sv"), name)
     return 0
 
 
