@@ -128,7 +128,10 @@ test:
 
 # Each lane runs to its end and then fails if any of its steps failed.
 test-top:
-	signoff run signoff/asd_top.toml --only $(SIGNOFF_FUNCTION) -j $(TEST_JOBS_asd_top)
+	@status=0; \
+	signoff run signoff/asd_top.toml --only $(SIGNOFF_FUNCTION) -j $(TEST_JOBS_asd_top) || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 module-proofs FORMAL_TIMEOUT=600 || status=1; \
+	exit $$status
 
 test-bank:
 	@status=0; \

@@ -305,3 +305,20 @@ mutant-module-guarantee-control-%: FORCE
 	$(call GUARANTEE_RUN,$*,$(patsubst rtl/$(GUARANTEE_CONTROL_$*).sv,$(MODULE_DIR)/$*.guarantee.control/$(GUARANTEE_CONTROL_$*).sv,$(GUARANTEE_SOURCES)),$(MODULE_DIR)/$*.guarantee.control)
 	@grep -q "DONE (FAIL" $(MODULE_DIR)/$*.guarantee.control/proof.log || \
 	    { echo "FAIL  guarantee control $*: no counterexample, see $(MODULE_DIR)/$*.guarantee.control/proof.log"; exit 1; }
+
+# ============================================================================
+# Proofs that hold
+# ============================================================================
+# Every proof that ends in PASS, each beside its control, as make test runs
+# them. Proofs without a verdict stay out of this list (tests/cases/mutants.rst).
+MODULE_PROOFS := $(foreach n,asd_top.100 asd_top.24 asd_top.24.pivot asd_top.24.bank asd_bank.109 asd_bank.9 \
+                   asd_bank.9.valid,mutant-module-proof-$(n)) \
+                 $(foreach n,asd_top.100 asd_top.24.restart asd_top.24.pivot asd_top.24.bank asd_bank.109 \
+                   asd_bank.9 asd_bank.9.valid asd_top.97,mutant-module-control-$(n)) \
+                 mutant-module-guarantee-asd_top.24 mutant-module-guarantee-control-asd_top.24 \
+                 reset-path-proof reset-path-control \
+                 $(foreach n,expand_finish candidate_release,property-proof-$(n) property-control-$(n))
+
+module-proofs: $(MODULE_PROOFS)
+
+.PHONY: module-proofs
