@@ -110,6 +110,13 @@ the locked copy. The longest lane was the factorization lane, whose mutants chec
 3 Whole runs
 ============
 
+``.ci/run`` ran whole on a clean clone of commit 80fc448, started with ``env -i`` so that only
+PATH and an empty HOME were set, from 18:46 to 19:05 UTC on 22 December 2026: 18 min 33 s, exit 0.
+The top's lane now ends with ``make module-proofs`` at two jobs, whose 11 proofs passed and 12
+controls failed as they must; its longest proof, the controller's guarantee of ``asd_top`` 24,
+took 363 s there against 69 s alone. The clone of commit 2ef24a7, before the module proofs
+joined, took 12 min 35 s the same way.
+
 ``.ci/run`` ran whole on a clean clone of commit 8b9ecee, with an empty HOME and a build folder of
 its own, from 02:32 to 02:43 UTC on 22 December 2026: 11 min 10 s, exit 0, with no other job on the
 machine. The lanes ran at their pinned thread counts, about 12 in all. An earlier whole run, on a
