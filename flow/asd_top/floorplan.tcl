@@ -58,6 +58,19 @@ dict for {name place} $partition_places {
     place_macro -macro_name $name -location [list $x $y] -orientation $orient
 }
 
+# Column channels north and south of the spine
+# Global placement filled them with re-encoder ring flops whose logic lies in
+# the west region, and their wires overflowed the global route at the
+# channels' mouths. A soft blockage keeps global placement out and leaves the
+# channels to repair and clock buffers.
+foreach {west east} {u_bank0 u_bank1 u_bank2 u_bank3} {
+    set west_box [[$block findInst $west] getBBox]
+    set east_box [[$block findInst $east] getBBox]
+    set channel [odb::dbBlockage_create $block \
+        [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]]
+    $channel setSoft
+}
+
 # ============================================================================
 # Received-word buffers in the west region
 # ============================================================================
