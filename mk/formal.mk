@@ -307,6 +307,82 @@ mutant-module-guarantee-control-%: FORCE
 	    { echo "FAIL  guarantee control $*: no counterexample, see $(MODULE_DIR)/$*.guarantee.control/proof.log"; exit 1; }
 
 # ============================================================================
+# Op rules between the controller and the banks
+# ============================================================================
+# The read conditions of asd_bank 9 and 109 are split at the exchange. make
+# stream-proof-interp_ctrl proves on the controller that its beats keep the
+# op rules of tests/formal/op_stream.v and that it decides only in the window
+# that they define. make stream-proof-bank.N proves on one bank, with its
+# exchange inputs free under those rules, that the read condition of mutant
+# N holds. make stream-control-NAME runs tests/formal/stream.NAME.control.sby,
+# or that of the setup on the changed controller STREAM_CONTROL_NAME, and
+# passes only on a counterexample.
+STREAM_DIR := $(B)/op_stream
+
+STREAM_TOP_interp_ctrl     := asd_interp_ctrl
+STREAM_SOURCES_interp_ctrl := $(foreach m,asd_interp_ctrl asd_interp_ctrl_points asd_interp_ctrl_readout asd_pivot \
+                                asd_pivot_decide asd_pivot_premux asd_clock_gate asd_gf_mul,rtl/$(m).sv)
+STREAM_CUT_interp_ctrl     := asd_interp_ctrl_points
+STREAM_EXPOSE_interp_ctrl  := decide state pass_live pass_timer pass_end pass_pending pass_decide_real \
+                              plan plan_rows u_readout.phase
+
+STREAM_TOP_bank     := asd_bank
+STREAM_SOURCES_bank := $(foreach m,asd_bank asd_bank_ctrl asd_bank_discrepancy asd_bank_lane asd_sram_2p_32x46 \
+                         asd_clock_gate asd_gf_mul,rtl/$(m).sv) models/fakeregfile_32x46.v
+STREAM_EXPOSE_bank  := in_valid in_op u_ctrl.op_decide u_ctrl.seq_valid u_ctrl.seq_pass u_ctrl.seq_component \
+                       u_ctrl.seq_row u_ctrl.top_row[0] u_ctrl.top_row[1] u_ctrl.top_row[2] u_ctrl.top_row[3] \
+                       u_ctrl.tag_valid u_ctrl.tag_pass \
+                       $(foreach n,clear accumulate_active accumulate_first pass_setup point_x weight_top \
+                         row_active row_first,u_discrepancy.$(n))
+
+# The controls of the controller are the changes run earlier on the
+# guarantees of 9 and 109.
+STREAM_CONTROL_interp_ctrl.9   := asd_bank.9.guarantee.control
+STREAM_CONTROL_interp_ctrl.109 := asd_bank.109.guarantee.control
+
+STREAM_PROOFS := $(foreach n,interp_ctrl bank.9 bank.109,stream-proof-$(n)) \
+                 $(foreach n,interp_ctrl.9 interp_ctrl.109 bank.9 bank.109,stream-control-$(n))
+
+stream_setup = $(firstword $(subst ., ,$(1)))
+
+# $(1) setup, $(2) check, $(3) sby file, $(4) RTL files, top module first, $(5) work folder
+define STREAM_RUN
+	@mkdir -p $(5)
+	@python3 tests/formal/module_check.py --top $(STREAM_TOP_$(1)) --harness $(firstword $(4)) \
+	    $(foreach f,$(wordlist 2,$(words $(4)),$(4)),--source $(f)) --cells tests/formal/cells.v --clock clk \
+	    --output $(5) $(foreach n,$(STREAM_EXPOSE_$(1)),--expose $(n)) $(foreach m,$(STREAM_CUT_$(1)),--cut $(m))
+	@cp tests/formal/op_stream.v tests/formal/discrepancy_fresh.v tests/formal/row_step_held.vh \
+	    tests/formal/stream.$(2).sv $(5)/
+	@cp tests/formal/$(3) $(5)/proof.sby
+	@rm -rf $(5)/proof
+	@cd $(5) && /usr/bin/time -f "%e s" -o time.txt timeout $(FORMAL_TIMEOUT) sby -f proof.sby > proof.log 2>&1; \
+	    tail -1 proof.log; cat time.txt
+endef
+
+stream-proof-%: FORCE
+	@test -n "$(STREAM_TOP_$(call stream_setup,$*))" || { echo "FAIL  stream proof $*: no setup"; exit 1; }
+	$(call STREAM_RUN,$(call stream_setup,$*),$*,stream.$*.sby,$(STREAM_SOURCES_$(call stream_setup,$*)),$(STREAM_DIR)/$*)
+	@grep -q "DONE (PASS" $(STREAM_DIR)/$*/proof.log || \
+	    { echo "FAIL  stream proof $*: no PASS, see $(STREAM_DIR)/$*/proof.log"; exit 1; }
+
+# A control on a changed controller runs the controller's own check and sby
+# file with the rendering in place of the RTL module.
+stream_changed = $(STREAM_DIR)/$(1).control/$(STREAM_TOP_$(call stream_setup,$(1))).sv
+stream_check   = $(if $(STREAM_CONTROL_$(1)),$(call stream_setup,$(1)),$(1))
+stream_sources = $(if $(STREAM_CONTROL_$(1)),$(patsubst rtl/$(STREAM_TOP_$(call stream_setup,$(1))).sv,$(call \
+                   stream_changed,$(1)),$(STREAM_SOURCES_$(call stream_setup,$(1)))),$(STREAM_SOURCES_$(call stream_setup,$(1))))
+
+stream-control-%: FORCE
+	@test -n "$(STREAM_TOP_$(call stream_setup,$*))" || { echo "FAIL  stream control $*: no setup"; exit 1; }
+	@mkdir -p $(STREAM_DIR)/$*.control
+	$(if $(STREAM_CONTROL_$*),@python3 tests/formal/module_mutant.py $(STREAM_CONTROL_$*) --suffix "" \
+	    --output $(call stream_changed,$*))
+	$(call STREAM_RUN,$(call stream_setup,$*),$(call stream_check,$*),stream.$(call stream_check,$*).control.sby,$(call \
+	    stream_sources,$*),$(STREAM_DIR)/$*.control)
+	@grep -q "DONE (FAIL" $(STREAM_DIR)/$*.control/proof.log || \
+	    { echo "FAIL  stream control $*: no counterexample, see $(STREAM_DIR)/$*.control/proof.log"; exit 1; }
+
+# ============================================================================
 # Proofs that hold
 # ============================================================================
 # Every proof that ends in PASS, each beside its control, as make test runs
@@ -318,6 +394,7 @@ MODULE_PROOFS := $(foreach n,asd_top.100 asd_top.24 asd_top.24.pivot asd_top.24.
                  mutant-module-guarantee-asd_top.24 mutant-module-guarantee-control-asd_top.24 \
                  reset-path-proof reset-path-control \
                  $(foreach n,expand_finish candidate_release,property-proof-$(n) property-control-$(n))
+MODULE_PROOFS += $(STREAM_PROOFS)
 
 module-proofs: $(MODULE_PROOFS)
 
