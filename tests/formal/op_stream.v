@@ -17,7 +17,6 @@ module formal_op_stream #(
   input  wire [1:0] xi_op,
   input  wire [9:0] xi_pivot_discrepancy,
   output wire       stream_ok,
-  output wire       stream_spaced,
   output wire       decide_window,
   output wire [5:0] since_now,
   output wire [5:0] rows_now,
@@ -62,14 +61,14 @@ module formal_op_stream #(
   end
 
   // The last pass's rows must leave the sequencer before the next PASS, INIT
-  // or READ beat, and a DECIDE beat comes four cycles after a PASS beat that
+  // or READ beat, which is the spacing of G + 7 cycles in doc/interface.rst,
+  // section 10.6. A DECIDE beat comes four cycles after a PASS beat that
   // follows another. The spine sends nothing in the cycle after a reset.
   wire spaced  = !(pass_beat || other_beat) || since >= rows + GAP;
   wire decided = !decide_beat || (since == 6'd4 && passes == 2'd2);
   wire settled = rst_n_q || !xi_valid;
 
   assign stream_ok     = spaced && decided && settled;
-  assign stream_spaced = spaced && settled;
   assign decide_window = since_now == 6'd3 && passes_now == 2'd2;
 
 endmodule

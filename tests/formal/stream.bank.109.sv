@@ -21,7 +21,6 @@ module formal_check (
   wire [2:0] seq_row;
   wire [2:0] top_row [4];
   wire       stream_ok;
-  wire       stream_spaced;
   wire       decide_window;
   wire [5:0] since_now;
   wire [5:0] rows_now;
@@ -64,7 +63,6 @@ module formal_check (
     .xi_op                (xi_op),
     .xi_pivot_discrepancy (xi_pivot_discrepancy),
     .stream_ok            (stream_ok),
-    .stream_spaced        (stream_spaced),
     .decide_window        (decide_window),
     .since_now            (since_now),
     .rows_now             (rows_now),

@@ -22,7 +22,6 @@ module formal_check (
   wire [7:0] tag_pass;
   wire       fresh;
   wire       stream_ok;
-  wire       stream_spaced;
   wire       decide_window;
   wire [5:0] since_now;
   wire [5:0] rows_now;
@@ -55,7 +54,6 @@ module formal_check (
     .xi_op                (xi_op),
     .xi_pivot_discrepancy (xi_pivot_discrepancy),
     .stream_ok            (stream_ok),
-    .stream_spaced        (stream_spaced),
     .decide_window        (decide_window),
     .since_now            (since_now),
     .rows_now             (rows_now),
@@ -82,15 +80,15 @@ module formal_check (
     if (cycle < 8'd2) assume (!rst_n);
     // A reset lasts two cycles or more, as doc/interface.rst, section 3.2, asks at the port
     if (cycle >= 8'd2) assume (!(reset_history == 2'b10 && rst_n));
-`ifndef CONTROL
     if (cycle >= 8'd1) assume (stream_ok);
-`else
-    // DECIDE beats at any time
-    if (cycle >= 8'd1) assume (stream_spaced);
-`endif
 
     // reads of the discrepancy, by the controller and by the bank
+`ifndef CONTROL
     if (cycle >= 8'd1 && decide_window) assert (fresh);
+`else
+    // a decision after every pass, also the first
+    if (cycle >= 8'd1 && since_now == 6'd3 && passes_now != 2'd0) assert (fresh);
+`endif
     if (cycle >= 8'd1 && rst_n && op_decide) assert (fresh);
 
 `ifndef CONTROL

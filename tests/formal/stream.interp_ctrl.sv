@@ -56,7 +56,6 @@ module formal_check (
     .xi_op                (xi_op),
     .xi_pivot_discrepancy (xi_pivot_discrepancy),
     .stream_ok            (stream_ok),
-    .stream_spaced        (),
     .decide_window        (decide_window),
     .since_now            (since_now),
     .rows_now             (rows_now),
