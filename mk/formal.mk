@@ -306,6 +306,48 @@ mutant-module-guarantee-control-%: FORCE
 	@grep -q "DONE (FAIL" $(MODULE_DIR)/$*.guarantee.control/proof.log || \
 	    { echo "FAIL  guarantee control $*: no counterexample, see $(MODULE_DIR)/$*.guarantee.control/proof.log"; exit 1; }
 
+# ----------------------------------------------------------------------------
+# Invariants inside the expansion unit
+# ----------------------------------------------------------------------------
+# make invariant-proof-NAME proves the assertions of tests/formal/NAME.sv over
+# internal nets of one RTL module, brought out as ports by module_check.py.
+# make invariant-control-NAME reads the file with CONTROL defined and passes
+# only on a counterexample.
+INVARIANT_DIR := $(B)/invariant_proof
+
+INVARIANT_convert_hold      := asd_factor_expand
+INVARIANT_ARGS_convert_hold := --source rtl/asd_clock_gate.sv --source rtl/asd_gf_mul.sv \
+                               --source rtl/asd_factor_taylor.sv \
+                               $(foreach n,state top_valid inverse_key_valid pass_start in_flight read_active \
+                                 read_valid_delay read_last_delay convert_start convert_active convert_rows \
+                                 convert_out_valid convert_out_last shifted_valid shifted_last pass_end \
+                                 zero_multiplicity,--expose $(n))
+
+# $(1) name, $(2) proof or control, $(3) work folder
+define INVARIANT_RUN
+	@mkdir -p $(3)
+	@python3 tests/formal/module_check.py --top $(INVARIANT_$(1)) --harness rtl/$(INVARIANT_$(1)).sv \
+	    --cells tests/formal/cells.v --clock clk --output $(3) $(INVARIANT_ARGS_$(1)) > $(3)/prepare.log || \
+	    { cat $(3)/prepare.log; exit 1; }
+	@cp tests/formal/$(1).sv $(3)/
+	@cp tests/formal/invariant.$(1).$(2).sby $(3)/proof.sby
+	@rm -rf $(3)/proof
+	@cd $(3) && /usr/bin/time -f "%e s" -o time.txt timeout $(FORMAL_TIMEOUT) sby -f proof.sby > proof.log 2>&1; \
+	    tail -1 proof.log; cat time.txt
+endef
+
+invariant-proof-%: FORCE
+	@test -n "$(INVARIANT_$*)" || { echo "FAIL  invariant proof $*: no module named"; exit 1; }
+	$(call INVARIANT_RUN,$*,proof,$(INVARIANT_DIR)/$*)
+	@grep -q "DONE (PASS" $(INVARIANT_DIR)/$*/proof.log || \
+	    { echo "FAIL  invariant proof $*: no PASS, see $(INVARIANT_DIR)/$*/proof.log"; exit 1; }
+
+invariant-control-%: FORCE
+	@test -n "$(INVARIANT_$*)" || { echo "FAIL  invariant control $*: no module named"; exit 1; }
+	$(call INVARIANT_RUN,$*,control,$(INVARIANT_DIR)/$*.control)
+	@grep -q "DONE (FAIL" $(INVARIANT_DIR)/$*.control/proof.log || \
+	    { echo "FAIL  invariant control $*: no counterexample, see $(INVARIANT_DIR)/$*.control/proof.log"; exit 1; }
+
 # ============================================================================
 # Proofs that hold
 # ============================================================================
