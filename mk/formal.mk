@@ -84,12 +84,17 @@ MODULE_ARGS_asd_top.100 := --low scan_en --source rtl/asd_clock_gate.sv
 # The control of 97 starts the store reads one group low, which changes
 # every decoded word with a conversion. Its earlier control, one row fewer
 # (asd_top.97.control), runs with MODULE_CONTROL_asd_top.97=asd_top.97.control.
+# The proof assumes the row count of invariant-proof-convert_hold on the
+# design's copy. asd_top.97.short loads one row fewer per step of the zero
+# root's multiplicity, and its counterexample runs through a conversion.
 MODULE_asd_top.97  := asd_factor_expand
 MODULE_CONTROL_asd_top.97 := asd_top.97.group
 MODULE_ARGS_asd_top.97  := --low scan_en --source rtl/asd_clock_gate.sv --source rtl/asd_gf_mul.sv \
                            --source rtl/asd_factor_taylor.sv \
                            --loose '^convert_rows\[' --loose '^convert_out_last\[' --reset-hold 2 \
+                           --expose zero_multiplicity \
                            --property tests/formal/expand_restart.svh --property tests/formal/expand_convert.svh
+MODULE_asd_top.97.short := asd_top.97
 
 MODULE_asd_top.90  := asd_reencode
 MODULE_ARGS_asd_top.90  := --low scan_en --source rtl/asd_clock_gate.sv --source rtl/asd_gf_inv.sv \
@@ -360,6 +365,10 @@ MODULE_PROOFS := $(foreach n,asd_top.100 asd_top.24 asd_top.24.pivot asd_top.24.
                  mutant-module-guarantee-asd_top.24 mutant-module-guarantee-control-asd_top.24 \
                  reset-path-proof reset-path-control \
                  $(foreach n,expand_finish candidate_release,property-proof-$(n) property-control-$(n))
+
+# asd_top 97 and the row count that it assumes
+MODULE_PROOFS += mutant-module-proof-asd_top.97 mutant-module-control-asd_top.97.short \
+                 invariant-proof-convert_hold invariant-control-convert_hold
 
 module-proofs: $(MODULE_PROOFS)
 

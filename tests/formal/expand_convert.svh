@@ -2,16 +2,18 @@
   // expand_convert.svh -- conversion row count held while it runs
   // ----------------------------------------------------------------------------
 
-  // Helper assertions of the design's copy. While a conversion runs, no load
-  // or finish changes the degrees, so the row count that the mutant reloads
-  // stays the one taken at the start. The cycle after a reset is left out,
-  // because the reset branch keeps the conversion active for that cycle.
-  reg reset_before = 1'b0;
-  always @(posedge clk) reset_before <= rst_n;
+  // The design's copy holds convert_rows at 1 + 30 zero_multiplicity while a
+  // conversion runs, but for the first cycle of a reset. Proved on the unit
+  // under the same reset and restart rules by make invariant-proof-convert_hold.
+  reg [1:0] convert_reset_history = 2'b00;
+  always @(posedge clk) convert_reset_history <= {convert_reset_history[0], rst_n};
   always @(*) begin
-    if (cycle >= 8'd3 && reset_before && gold_convert_active_0) begin
-      assert (gold_state_4_0 != 5'd0 && gold_state_4_0 != 5'd16 && !gold_top_valid_0);
-      assert (gold_convert_rows_6_0 == gate_convert_rows_6_0);
-    end
-    if (cycle >= 8'd3 && gold_convert_out_valid_0) assert (gold_convert_out_last_0 == gate_convert_out_last_0);
+    if (cycle >= 8'd2 && convert_reset_history != 2'b10 && gold_convert_active_0)
+      assume (gold_convert_rows_6_0 == 7'd1 + 7'd30 * 7'(gold_x_zero_multiplicity));
+  end
+
+  // row count and last row equal in both copies where they are read
+  always @(*) begin
+    if (cycle >= 8'd2 && gold_convert_active_0) assert (gold_convert_rows_6_0 == gate_convert_rows_6_0);
+    if (cycle >= 8'd2 && gold_convert_out_valid_0) assert (gold_convert_out_last_0 == gate_convert_out_last_0);
   end

@@ -35,6 +35,11 @@ MUTANTS = {
         (283, "convert_rows        <= 7'd1 + 7'd30", "convert_rows        <= 7'd0 + 7'd30"),
     ]),
 
+    # one row fewer for each step of the zero root's multiplicity
+    "asd_top.97.short.control": ("asd_factor_expand", [
+        (283, "convert_rows        <= 7'd1 + 7'd30", "convert_rows        <= 7'd1 + 7'd29"),
+    ]),
+
     # reads start one group low
     "asd_top.97.group": ("asd_factor_expand", [
         (276, "convert_group       <= top_degree[7:2];", "convert_group       <= top_degree[7:2] - 6'd1;"),
