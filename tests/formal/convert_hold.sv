@@ -132,7 +132,7 @@ module formal_check (
 `endif
 
     if (settled) begin
-      // helper invariants of the pass pipeline
+      // pass pipeline
 `ifndef CONTROL
       assert (state <= S_FINISHED);
       assert (3'(in_flight) + 3'(pass_start) == passes);
