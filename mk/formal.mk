@@ -81,12 +81,13 @@ MODULE_COMMON  := --cells tests/formal/cells.v --clock clk --reset rst_n --reset
 MODULE_asd_top.100 := asd_interp_ctrl_readout
 MODULE_ARGS_asd_top.100 := --low scan_en --source rtl/asd_clock_gate.sv
 
-# The control of 97 starts the store reads one group low, which changes
-# every decoded word with a conversion. Its earlier control, one row fewer
-# (asd_top.97.control), runs with MODULE_CONTROL_asd_top.97=asd_top.97.control.
 # The proof assumes the row count of invariant-proof-convert_hold on the
-# design's copy. asd_top.97.short loads one row fewer per step of the zero
-# root's multiplicity, and its counterexample runs through a conversion.
+# design's copy. The control of 97 starts the store reads one group low and
+# fails in the first reset. asd_top.97.short loads one row fewer per step of
+# the zero root's multiplicity, and its counterexample runs through a
+# conversion. The earlier control, one row fewer (asd_top.97.control), starts
+# from unsatisfiable assumptions in this setup (tests/cases/mutants.rst,
+# section 6.1).
 MODULE_asd_top.97  := asd_factor_expand
 MODULE_CONTROL_asd_top.97 := asd_top.97.group
 MODULE_ARGS_asd_top.97  := --low scan_en --source rtl/asd_clock_gate.sv --source rtl/asd_gf_mul.sv \
