@@ -81,15 +81,21 @@ MODULE_COMMON  := --cells tests/formal/cells.v --clock clk --reset rst_n --reset
 MODULE_asd_top.100 := asd_interp_ctrl_readout
 MODULE_ARGS_asd_top.100 := --low scan_en --source rtl/asd_clock_gate.sv
 
-# The control of 97 starts the store reads one group low, which changes
-# every decoded word with a conversion. Its earlier control, one row fewer
-# (asd_top.97.control), runs with MODULE_CONTROL_asd_top.97=asd_top.97.control.
+# The proof assumes the row count of invariant-proof-convert_hold on the
+# design's copy. The control of 97 starts the store reads one group low and
+# fails in the first reset. asd_top.97.short loads one row fewer per step of
+# the zero root's multiplicity, and its counterexample runs through a
+# conversion. The earlier control, one row fewer (asd_top.97.control), starts
+# from unsatisfiable assumptions in this setup (tests/cases/mutants.rst,
+# section 6.1).
 MODULE_asd_top.97  := asd_factor_expand
 MODULE_CONTROL_asd_top.97 := asd_top.97.group
 MODULE_ARGS_asd_top.97  := --low scan_en --source rtl/asd_clock_gate.sv --source rtl/asd_gf_mul.sv \
                            --source rtl/asd_factor_taylor.sv \
                            --loose '^convert_rows\[' --loose '^convert_out_last\[' --reset-hold 2 \
+                           --expose zero_multiplicity \
                            --property tests/formal/expand_restart.svh --property tests/formal/expand_convert.svh
+MODULE_asd_top.97.short := asd_top.97
 
 MODULE_asd_top.90  := asd_reencode
 MODULE_ARGS_asd_top.90  := --low scan_en --source rtl/asd_clock_gate.sv --source rtl/asd_gf_inv.sv \
@@ -306,6 +312,48 @@ mutant-module-guarantee-control-%: FORCE
 	@grep -q "DONE (FAIL" $(MODULE_DIR)/$*.guarantee.control/proof.log || \
 	    { echo "FAIL  guarantee control $*: no counterexample, see $(MODULE_DIR)/$*.guarantee.control/proof.log"; exit 1; }
 
+# ----------------------------------------------------------------------------
+# Invariants inside the expansion unit
+# ----------------------------------------------------------------------------
+# make invariant-proof-NAME proves the assertions of tests/formal/NAME.sv over
+# internal nets of one RTL module, brought out as ports by module_check.py.
+# make invariant-control-NAME reads the file with CONTROL defined and passes
+# only on a counterexample.
+INVARIANT_DIR := $(B)/invariant_proof
+
+INVARIANT_convert_hold      := asd_factor_expand
+INVARIANT_ARGS_convert_hold := --source rtl/asd_clock_gate.sv --source rtl/asd_gf_mul.sv \
+                               --source rtl/asd_factor_taylor.sv \
+                               $(foreach n,state top_valid inverse_key_valid pass_start in_flight read_active \
+                                 read_valid_delay read_last_delay convert_start convert_active convert_rows \
+                                 convert_out_valid convert_out_last shifted_valid shifted_last pass_end \
+                                 zero_multiplicity,--expose $(n))
+
+# $(1) name, $(2) proof or control, $(3) work folder
+define INVARIANT_RUN
+	@mkdir -p $(3)
+	@python3 tests/formal/module_check.py --top $(INVARIANT_$(1)) --harness rtl/$(INVARIANT_$(1)).sv \
+	    --cells tests/formal/cells.v --clock clk --output $(3) $(INVARIANT_ARGS_$(1)) > $(3)/prepare.log || \
+	    { cat $(3)/prepare.log; exit 1; }
+	@cp tests/formal/$(1).sv $(3)/
+	@cp tests/formal/invariant.$(1).$(2).sby $(3)/proof.sby
+	@rm -rf $(3)/proof
+	@cd $(3) && /usr/bin/time -f "%e s" -o time.txt timeout $(FORMAL_TIMEOUT) sby -f proof.sby > proof.log 2>&1; \
+	    tail -1 proof.log; cat time.txt
+endef
+
+invariant-proof-%: FORCE
+	@test -n "$(INVARIANT_$*)" || { echo "FAIL  invariant proof $*: no module named"; exit 1; }
+	$(call INVARIANT_RUN,$*,proof,$(INVARIANT_DIR)/$*)
+	@grep -q "DONE (PASS" $(INVARIANT_DIR)/$*/proof.log || \
+	    { echo "FAIL  invariant proof $*: no PASS, see $(INVARIANT_DIR)/$*/proof.log"; exit 1; }
+
+invariant-control-%: FORCE
+	@test -n "$(INVARIANT_$*)" || { echo "FAIL  invariant control $*: no module named"; exit 1; }
+	$(call INVARIANT_RUN,$*,control,$(INVARIANT_DIR)/$*.control)
+	@grep -q "DONE (FAIL" $(INVARIANT_DIR)/$*.control/proof.log || \
+	    { echo "FAIL  invariant control $*: no counterexample, see $(INVARIANT_DIR)/$*.control/proof.log"; exit 1; }
+
 # ============================================================================
 # Op rules between the controller and the banks
 # ============================================================================
@@ -395,6 +443,10 @@ MODULE_PROOFS := $(foreach n,asd_top.100 asd_top.24 asd_top.24.pivot asd_top.24.
                  reset-path-proof reset-path-control \
                  $(foreach n,expand_finish candidate_release,property-proof-$(n) property-control-$(n))
 MODULE_PROOFS += $(STREAM_PROOFS)
+
+# asd_top 97 and the row count that it assumes
+MODULE_PROOFS += mutant-module-proof-asd_top.97 mutant-module-control-asd_top.97.short \
+                 invariant-proof-convert_hold invariant-control-convert_hold
 
 module-proofs: $(MODULE_PROOFS)
 
