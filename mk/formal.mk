@@ -95,7 +95,12 @@ MODULE_asd_top.90  := asd_reencode
 MODULE_ARGS_asd_top.90  := --low scan_en --source rtl/asd_clock_gate.sv --source rtl/asd_gf_inv.sv \
                            --source rtl/asd_gf_mul.sv --source rtl/asd_mult_assign.sv \
                            --source rtl/asd_reencode_locator.sv --source rtl/asd_reencode_lane.sv \
-                           --loose '^ring\['
+                           --loose '^ring\[' --property tests/formal/module.asd_top.90.miter.sv
+
+# The control of 90 lets pass 0 take its first word from the ring. The gate
+# left open on every cycle (asd_top.90.control) is, by a reading of the RTL,
+# equal at the ports as well, so it cannot fail.
+MODULE_CONTROL_asd_top.90 := asd_top.90.first
 
 MODULE_asd_top.24  := asd_bank_discrepancy
 MODULE_ARGS_asd_top.24  := --clock clk_weighted --loose '^discrepancy\[' --source rtl/asd_gf_mul.sv \
@@ -318,6 +323,8 @@ MODULE_PROOFS := $(foreach n,asd_top.100 asd_top.24 asd_top.24.pivot asd_top.24.
                  mutant-module-guarantee-asd_top.24 mutant-module-guarantee-control-asd_top.24 \
                  reset-path-proof reset-path-control \
                  $(foreach n,expand_finish candidate_release,property-proof-$(n) property-control-$(n))
+
+MODULE_PROOFS += mutant-module-proof-asd_top.90 mutant-module-control-asd_top.90
 
 module-proofs: $(MODULE_PROOFS)
 

@@ -48,6 +48,13 @@ MUTANTS = {
     "asd_top.90.control": ("asd_reencode", [
         (283, ".enable    (ring_shift),", ".enable    (1'b1),"),
     ]),
+    # Ring gate shut during reset, and pass 0 takes its first word from the
+    # ring, a slot that it has not rewritten since the reset.
+    "asd_top.90.first": ("asd_reencode", [
+        (284, ".reset     (!rst_n),", ".reset     (1'b0),"),
+        (297, "(ring_pass == 2'd0) ? initial_value", "(ring_pass == 2'd0 &&\n"
+              "                           !(rst_n && factor_shift && ring_count == 7'd0)) ? initial_value"),
+    ]),
 
     # discrepancy neither reset nor cleared
     "asd_top.24": ("asd_bank_discrepancy", [
