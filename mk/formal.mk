@@ -97,9 +97,11 @@ MODULE_ARGS_asd_top.90  := --low scan_en --source rtl/asd_clock_gate.sv --source
                            --source rtl/asd_reencode_locator.sv --source rtl/asd_reencode_lane.sv \
                            --loose '^ring\[' --property tests/formal/module.asd_top.90.miter.sv
 
-# The control of 90 lets pass 0 take its first word from the ring. The gate
-# left open on every cycle (asd_top.90.control) is, by a reading of the RTL,
-# equal at the ports as well, so it cannot fail.
+# The control of 90 lets pass 0 take its first word from the ring. A second
+# control, slot 58 left stale (asd_top.90.slot), runs with
+# MODULE_CONTROL_asd_top.90=asd_top.90.slot. The gate left open on every
+# cycle (asd_top.90.control) is, by a reading of the RTL, equal at the ports
+# as well, so it cannot fail.
 MODULE_CONTROL_asd_top.90 := asd_top.90.first
 
 MODULE_asd_top.24  := asd_bank_discrepancy

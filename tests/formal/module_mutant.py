@@ -55,6 +55,13 @@ MUTANTS = {
         (297, "(ring_pass == 2'd0) ? initial_value", "(ring_pass == 2'd0 &&\n"
               "                           !(rst_n && factor_shift && ring_count == 7'd0)) ? initial_value"),
     ]),
+    # Ring gate shut during reset, and slot 58 written only in reset. Slot 58
+    # still loads in reset, because the optimizer folds a slot that never
+    # loads, and every slot below it, into constants.
+    "asd_top.90.slot": ("asd_reencode", [
+        (284, ".reset     (!rst_n),", ".reset     (1'b0),"),
+        (292, "ring[i] <= ring[i+1];", "ring[i] <= (i == 58 && rst_n) ? ring[i] : ring[i+1];"),
+    ]),
 
     # discrepancy neither reset nor cleared
     "asd_top.24": ("asd_bank_discrepancy", [
