@@ -101,7 +101,14 @@ MODULE_asd_top.90  := asd_reencode
 MODULE_ARGS_asd_top.90  := --low scan_en --source rtl/asd_clock_gate.sv --source rtl/asd_gf_inv.sv \
                            --source rtl/asd_gf_mul.sv --source rtl/asd_mult_assign.sv \
                            --source rtl/asd_reencode_locator.sv --source rtl/asd_reencode_lane.sv \
-                           --loose '^ring\['
+                           --loose '^ring\[' --property tests/formal/module.asd_top.90.miter.sv
+
+# The control of 90 lets pass 0 take its first word from the ring. A second
+# control, slot 58 left stale (asd_top.90.slot), runs with
+# MODULE_CONTROL_asd_top.90=asd_top.90.slot. The gate left open on every
+# cycle (asd_top.90.control) is, by a reading of the RTL, equal at the ports
+# as well, so it cannot fail.
+MODULE_CONTROL_asd_top.90 := asd_top.90.first
 
 MODULE_asd_top.24  := asd_bank_discrepancy
 MODULE_ARGS_asd_top.24  := --clock clk_weighted --loose '^discrepancy\[' --source rtl/asd_gf_mul.sv \
@@ -447,6 +454,8 @@ MODULE_PROOFS += $(STREAM_PROOFS)
 # asd_top 97 and the row count that it assumes
 MODULE_PROOFS += mutant-module-proof-asd_top.97 mutant-module-control-asd_top.97.short \
                  invariant-proof-convert_hold invariant-control-convert_hold
+
+MODULE_PROOFS += mutant-module-proof-asd_top.90 mutant-module-control-asd_top.90
 
 module-proofs: $(MODULE_PROOFS)
 
