@@ -646,13 +646,13 @@ built 18 lanes.
      - 50 to 54
      - 16 to 21 errors, one or two of them at reliable positions
    * - failures
-     - 3
-     - 3
+     - 4
+     - 4
      - 158 to 160
      - 12
      - 2,316 to 2,356
      - 41
-     - beyond reach, the third with the final polynomial from bank 0
+     - beyond reach, the third and fourth with the final polynomial from bank 0
    * - budget
      - 13
      - 1

@@ -95,6 +95,31 @@ def repeated_locator_root(word, result):
     return False
 
 
+def last_discrepancies(word, config):
+    """Discrepancy of each bank at the last constraint, and the weighted degrees before it."""
+    budget, max_multiplicity, second_enable = asd.effective_config(config)
+    reliability = word["reliability"]
+    records, _ = asd.reencode(word["hard"], word["second"], asd.select_lrp(reliability))
+    asd.assign_multiplicities(records, reliability, budget, max_multiplicity, second_enable)
+    constraints = asd.constraint_list(records)
+    interpolator = asd.interpolate(constraints[:-1])
+    x, z, r, s = constraints[-1]
+    x_powers = [(a * asd.LOG[x]) % asd.ORDER for a in range(asd.CAPACITY)]
+    deltas = [interpolator.discrepancy(j, asd.LOG[x], x_powers, z, r, s) for j in range(asd.BANKS)]
+    return deltas, list(interpolator.wdeg)
+
+
+def equal_last_discrepancy(word, result):
+    if not (result["failure"] and result["stats"]["q_bank"] == 0):
+        return False
+    deltas, wdeg = last_discrepancies(word, BANK0_CONFIG)
+    active = [j for j in range(asd.BANKS) if deltas[j]]
+    if 0 not in active:
+        return False
+    pivot = min(active, key=lambda j: (wdeg[j], j))
+    return pivot != 0 and deltas[pivot] == deltas[0]
+
+
 def seeded_word(seed, config, accept, reliable_errors):
     """A word from a seed found by a model search, checked against its property."""
     rng = random.Random(seed)
@@ -311,8 +336,17 @@ def failures():
                              and r["stats"]["series"] == 0)
     words.append(pick(rng, BANK0_CONFIG, in_bank0, 1,
                       lrp_errors=26, lrp_second_wrong=6, reliable_errors=3))
-    return words, [DEFAULT, DEFAULT, BANK0_CONFIG], ("beyond reach, answered by failure records, "
-                                                     "the third at budget 158 with Q in bank 0")
+
+    # Q in bank 0 again, and at the last constraint bank 0 and the pivot have
+    # equal discrepancies, so the coefficients of bank 0's last update add up
+    # to zero. A row of Q updated once more with them during the read-out
+    # would reach the factorization as zero. About one such word in 800 of
+    # this shape, so the seed comes from a model search.
+    word = channel.flagged_word(random.Random(20564), lrp_errors=26, lrp_second_wrong=6, reliable_errors=3)
+    words.append(checked(word, BANK0_CONFIG, equal_last_discrepancy,
+                         "equal discrepancies of bank 0 and the pivot at the last constraint"))
+    return words, [DEFAULT, DEFAULT, BANK0_CONFIG, BANK0_CONFIG], (
+        "beyond reach, answered by failure records, the third and fourth at budget 158 with Q in bank 0")
 
 
 def budget():
