@@ -26,16 +26,16 @@ asd_factor,synth_cells,27727
 asd_factor,timed_endpoints,18930
 asd_factor,wire_length_um,258618
 asd_top,bench_cycles_per_codeword,2584
-asd_top,cell_area_um2,6340.03
+asd_top,cell_area_um2,6418.07
 asd_top,core_area_um2,51442.9
 asd_top,die_area_um2,52488
 asd_top,excepted_endpoints,314
 asd_top,exceptions,8
-asd_top,hold_slack_ns,0.015912
+asd_top,hold_slack_ns,0.013135
 asd_top,max_delays_ns,1.2048
 asd_top,period_ns,1.2048
-asd_top,power_mw,158.641
-asd_top,setup_slack_ns,0.093171
+asd_top,power_mw,158.488
+asd_top,setup_slack_ns,0.086076
 asd_top,synth_cells,32396
 asd_top,timed_endpoints,31400
-asd_top,wire_length_um,435474
+asd_top,wire_length_um,414483
