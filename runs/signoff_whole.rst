@@ -7,6 +7,74 @@
 Whole sign-off runs
 ==========================
 
+Whole pass of commit 5426568
+============================
+
+Commit 5426568 keeps global placement out of the column channels of the top with a soft
+blockage (top_column_channel.rst). The partitions' layouts are those of 880f727, and the top's
+layout follows from the change. ``make signoff SIGNOFF_RECORD=--record`` ran on a clean checkout
+of that commit, with build/ a link to an empty folder under /var/cache, started once at 20:17 and
+ended with exit 0 at 21:38 UTC on 22 December 2026. It built every level to GDS with its ECO
+round and every level's views in 10 minutes, ran ``signoff run signoff/LEVEL.toml -j 8
+--record`` whole at ``asd_bank`` (13 minutes), ``asd_factor`` (21) and then ``asd_top`` (35),
+one at a time, and then ``make -k checks``. runs/signoff.csv holds the figures that it recorded
+(commit ec9d2b5).
+
+Every level gave SIGNOFF PASS::
+
+  figures: ... power_mw=28.182 setup_slack_ns=0.13487 hold_slack_ns=0.012052 timed_endpoints=7856
+  SIGNOFF PASS asd_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  figures: ... power_mw=24.594 setup_slack_ns=0.076694 hold_slack_ns=0.010697 timed_endpoints=18930
+  SIGNOFF PASS asd_factor: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  figures: ... die_area_um2=52488 power_mw=158.49 setup_slack_ns=0.086076 hold_slack_ns=0.013135 ...
+  SIGNOFF PASS asd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+A few report lines of the top::
+
+  asd_top setup/func/SS 0.086076 ns (at least 0), u_reencode.u_mult_assign.g_list[1].head_rank_q[1]$_DFFE_PP_/QN
+      to u_reencode.u_mult_assign.visit_rank[0]$_DFFE_PP_/D
+  asd_top hold/func/FF 0.013135 ns (at least 0), pwdata[8] to u_apb_regs.mult_q[0]$_SDFFE_PP1P_/D
+  asd_top port_skew/func/SS/clk 0.010377 ns (at most 0.06024), u_interp_ctrl.u_points.fifo[1][25]$_DFFE_PP_/CLK
+      at 0.4731, mean 0.4834; 0 of 209 port registers over
+  asd_top drop/VDD 0.87886 % (at most 1.5), 6.15 mV at u_bank3 (200.373, 33.921)
+  asd_top drop/VSS 0.54671 % (at most 1.5), 3.83 mV at u_bank1 (200.373, 127.767)
+
+The project's own checks that followed all passed::
+
+  PASS  flat timing: 6 of 6 sessions, worst setup +72.9 ps, worst hold +10.7 ps, extracted parasitics
+  PASS  port budget: 3888 margins, least +133.0 ps (xo_discrepancy[7])
+  PASS  clock report asd_top SS: every bank placement within 25 ps of its spine registers
+  PASS  clock report asd_top FF: every bank placement within 25 ps of its spine registers
+  PASS  ir split: VDD 0.879 + 0.437 (asd_bank) = 1.316 %; VSS 0.547 + 0.446 (asd_bank) = 0.993 %
+  PASS  utilization asd_bank 54.0% (target 54% within 1 point)
+  PASS  utilization asd_factor 51.4% (target 52% within 1 point)
+  PASS  channels: widest plain channel 10.01 um (limit 12 um), 6 gaps between 5 partitions
+  PASS  scan asd_top: 9 chains, 300 bits through each with the traced delay and polarity
+  PASS  reset_x: no X or Z on sym_ready, cw_valid, cw_last, pready, pslverr or prdata
+
+The partitions' figures equal those of the pass of 880f727. The top's worst setup path now lies
+in the multiplicity assignment of the re-encoder, in the spine, and its worst hold path is an
+APB input. The following table gives the main figures of the three runs.
+
+=======================  =============  =============  =============
+Figure                   asd_bank       asd_factor     asd_top
+=======================  =============  =============  =============
+Setup slack, SS          +134.9 ps      +76.7 ps       +86.1 ps
+Hold slack, FF           +12.1 ps       +10.7 ps       +13.1 ps
+IR drop, VDD / VSS       0.44% / 0.45%  0.24% / 0.26%  0.88% / 0.55%
+Power (workload, TT)     28.2 mW        24.6 mW        158.5 mW
+Placed cells             16,254         30,826         46,260
+Lines / branches         99.5% / 98.8%  99.1% / 96.8%  99.4% / 97.2%
+Mutants, all / control   27/30, 18/20   29/30, 20/20   28/30, 17/20
+DRC violations           0              0              0
+=======================  =============  =============  =============
+
+The placed cells of all levels and copies, macros and partitions aside, number 142,102. The
+runs used the testbench and cases of commit 5426568. The mutants checks of the top and the
+factorization partition left the same survivors as the pass of 880f727 (their mutants.csv was
+read). The bank's gave the same counts, and its list was emptied by the next run before it was
+read.
+
 Whole pass of commit 880f727
 ============================
 
