@@ -81,3 +81,6 @@ top_column_channel_before,asd_top,7_groute,58.0,0,10.6,14,not routed,6296.2
 top_column_channel_before,asd_top,final,93.0,0,15.8,14,0,6340.0
 top_column_channel,asd_top,7_groute,67.5,0,11.1,5,not routed,6366.0
 top_column_channel,asd_top,final,84.7,0,13.2,5,0,6418.1
+whole_pass_5426568,asd_bank,final,134.2,0,12.1,0,0,2211.5
+whole_pass_5426568,asd_factor,final,72.9,0,10.7,0,0,4586.0
+whole_pass_5426568,asd_top,final,84.7,0,13.2,5,0,6418.1

@@ -79,3 +79,7 @@ They were not changed. The detailed router routes them without a violation.
 The top's own worst setup slack is 8.3 ps lower and its worst hold 2.6 ps
 lower, and both stay above every margin. The flat worst paths lie inside
 the factorization partition and did not move.
+
+The whole pass of commit 5426568 built the same top layout from an empty build folder and gave
+SIGNOFF PASS at every level, with the top's setup slack at +86.1 ps and its hold slack at
++13.1 ps at sign-off (signoff_whole.rst).
