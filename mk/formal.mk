@@ -134,16 +134,17 @@ module_base = $(if $(MODULE_$(MODULE_$(1))),$(MODULE_$(1)),$(1))
 # Under a harness the mutant keeps the module's name.
 module_suffix = $(if $(filter --harness,$(MODULE_ARGS_$(1))),,_mutant)
 
-# The expansion unit runs with its stack memory from the model, so the stack
-# pins are inside the proof. The memory rows and the bases of the frames are
-# kept in both copies, because the mutant saves the second frame elsewhere.
+# The expansion unit of factor 0 runs without its stack memory. Both copies
+# take the same read data, and stack_watch.svh shows that every read that is
+# used finds, in both copies, the data of the same write.
 MODULE_asd_factor.0 := asd_factor_expand
-MODULE_ARGS_asd_factor.0 := --low scan_en --wrapper tests/formal/asd_factor_expand_stack.sv \
-                            --source rtl/asd_clock_gate.sv --source rtl/asd_gf_mul.sv \
-                            --source rtl/asd_factor_taylor.sv --source rtl/asd_sram_sp_256x64.sv \
-                            --source models/fakeram_256x64.v \
-                            --loose '^u_expand.frame_base\[' --loose '^u_expand.copy_base\[' \
-                            --loose '^u_stack\.' --loose '^stack_read_data\['
+MODULE_ARGS_asd_factor.0 := --low scan_en --source rtl/asd_clock_gate.sv --source rtl/asd_gf_mul.sv \
+                            --source rtl/asd_factor_taylor.sv --reset-hold 2 \
+                            --loose '^frame_base\[' --loose '^copy_base\[' --ignore stack_address \
+                            --expose restore_write \
+                            --property tests/formal/expand_restart.svh --property tests/formal/expand_load.svh \
+                            --property tests/formal/stack_watch.svh
+MODULE_CONTROL_asd_factor.0 := asd_factor.0.pack
 
 # $(1) proof name, $(2) mutant name, $(3) work folder
 define MODULE_RUN

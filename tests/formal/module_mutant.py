@@ -69,6 +69,10 @@ MUTANTS = {
         (880, "copy_base           <= frame_base[frame_top];",
               "copy_base           <= frame_base[frame_top] + 8'd1;"),
     ]),
+    # coefficient store written one row up
+    "asd_factor.0.pack": ("asd_factor_expand", [
+        (967, "stack_address    = pack_group;", "stack_address    = pack_group + 8'd1;"),
+    ]),
 
     # first row of a pass added to the old sum
     "asd_top.24.restart.control": ("asd_bank_discrepancy", [
