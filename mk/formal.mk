@@ -141,9 +141,9 @@ MODULE_asd_factor.0 := asd_factor_expand
 MODULE_ARGS_asd_factor.0 := --low scan_en --source rtl/asd_clock_gate.sv --source rtl/asd_gf_mul.sv \
                             --source rtl/asd_factor_taylor.sv --reset-hold 2 \
                             --loose '^frame_base\[' --loose '^copy_base\[' --ignore stack_address \
-                            --expose restore_write \
+                            --expose restore_write --expose save_write --expose pack_write \
                             --property tests/formal/expand_restart.svh --property tests/formal/expand_load.svh \
-                            --property tests/formal/stack_watch.svh
+                            --property tests/formal/stack_watch.svh --property tests/formal/stack_frames.svh
 MODULE_CONTROL_asd_factor.0 := asd_factor.0.pack
 
 # $(1) proof name, $(2) mutant name, $(3) work folder

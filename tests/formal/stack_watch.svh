@@ -6,6 +6,33 @@
   // of the start content of one row, is followed to the row that each copy
   // put it in. A read that the unit uses must find the watched row in both
   // copies or in neither.
+  localparam [4:0] S_LOAD      = 5'd0;
+  localparam [4:0] S_PREPARE   = 5'd1;
+  localparam [4:0] S_PASS      = 5'd2;
+  localparam [4:0] S_PUSH      = 5'd6;
+  localparam [4:0] S_SAVE      = 5'd7;
+  localparam [4:0] S_BACKTRACK = 5'd14;
+  localparam [4:0] S_RESTORE   = 5'd15;
+  localparam [4:0] S_FINISHED  = 5'd16;
+
+  // frame stack as the shared control sees it
+  wire [4:0] state     = gold_state_4_0;
+  wire [1:0] frames    = gold_frame_push_0_frame_count_1;
+  wire       advance   = rst_n && !restart;
+  wire       push_now  = advance && state == S_PUSH && gold_found_count_1_0[1];
+  wire       push_slot = frames[0];
+  wire       top_slot  = frames == 2'd2;
+  wire       save_slot = !frames[0];
+
+  reg       restore_slot = 1'b0;
+  reg [6:0] save_written = 7'd0;
+
+  always @(posedge clk) begin
+    if (advance && state == S_BACKTRACK && frames != 2'd0) restore_slot <= top_slot;
+    if (push_now) save_written <= 7'd0;
+    else if (gold_x_save_write) save_written <= save_written + 7'd1;
+  end
+
   wire       watch_pick    = $anyseq;
   wire       watch_initial = $anyseq;
   wire [7:0] watch_row     = $anyconst;
@@ -20,11 +47,22 @@
   reg       gold_hit_data   = 1'b0;
   reg       gate_hit_data   = 1'b0;
 
+  // what the watched write was
+  reg       watch_save    = 1'b0;
+  reg       watch_slot    = 1'b0;
+  reg [6:0] watch_index   = 7'd0;
+  reg       watch_current = 1'b0;
+  reg       watch_clean   = 1'b0;
+
   wire stack_write_now = gold_stack_enable && gold_stack_write;
   wire gold_hit = watch_armed && watch_gold_live && gold_stack_address == watch_gold;
   wire gate_hit = watch_armed && watch_gate_live && gate_stack_address == watch_gate;
   wire arm_initial = cycle == 8'd0 && watch_pick && watch_initial;
   wire arm_write   = !watch_armed && watch_pick && !watch_initial && stack_write_now;
+
+  // A save on the first cycle writes the same row in both copies, because
+  // the copies start alike.
+  wire save_counted = gold_x_save_write && cycle != 8'd0;
 
   // watched row
   always @(posedge clk) begin
@@ -43,6 +81,21 @@
     end else if (watch_armed && stack_write_now) begin
       if (gold_stack_address == watch_gold) watch_gold_live <= 1'b0;
       if (gate_stack_address == watch_gate) watch_gate_live <= 1'b0;
+    end
+  end
+
+  // kind of the watched write
+  always @(posedge clk) begin
+    if (arm_write) begin
+      watch_save    <= gold_x_save_write;
+      watch_slot    <= !gold_frame_push_0_frame_count_1[0];
+      watch_index   <= save_written;
+      watch_current <= gold_x_save_write;
+      watch_clean   <= !save_counted;
+    end else begin
+      if (arm_initial) watch_clean <= !save_counted;
+      else if (save_counted) watch_clean <= 1'b0;
+      if (push_now && push_slot == watch_slot) watch_current <= 1'b0;
     end
   end
 
