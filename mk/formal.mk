@@ -146,6 +146,15 @@ MODULE_ARGS_asd_factor.0 := --low scan_en --source rtl/asd_clock_gate.sv --sourc
                             --property tests/formal/stack_watch.svh --property tests/formal/stack_frames.svh
 MODULE_CONTROL_asd_factor.0 := asd_factor.0.pack
 
+# The same setup without the helper assertions, so that a control must fail
+# on the watched reads themselves. It has controls only: the store written
+# one row up, and a restore one row above the saved frame.
+MODULE_asd_factor.0.check         := asd_factor_expand
+MODULE_ARGS_asd_factor.0.check    := $(subst --property tests/formal/stack_frames.svh,,$(MODULE_ARGS_asd_factor.0))
+MODULE_CONTROL_asd_factor.0.check := asd_factor.0.pack
+MODULE_asd_factor.0.restore         := asd_factor.0.check
+MODULE_CONTROL_asd_factor.0.restore := asd_factor.0.control
+
 # $(1) proof name, $(2) mutant name, $(3) work folder
 define MODULE_RUN
 	@mkdir -p $(3)
