@@ -197,6 +197,9 @@ PROPERTY_ARGS_expand_finish := --source rtl/asd_clock_gate.sv --source rtl/asd_g
 PROPERTY_candidate_release     := asd_factor_candidate
 PROPERTY_ARGS_candidate_release := --source rtl/asd_clock_gate.sv --source rtl/asd_gf_mul.sv
 
+PROPERTY_readout_rows      := asd_interp_ctrl_readout
+PROPERTY_ARGS_readout_rows := --source rtl/asd_clock_gate.sv
+
 # $(1) property name, $(2) proof or control, $(3) work folder
 define PROPERTY_RUN
 	@mkdir -p $(3)
