@@ -197,6 +197,9 @@ PROPERTY_ARGS_expand_finish := --source rtl/asd_clock_gate.sv --source rtl/asd_g
 PROPERTY_candidate_release     := asd_factor_candidate
 PROPERTY_ARGS_candidate_release := --source rtl/asd_clock_gate.sv --source rtl/asd_gf_mul.sv
 
+PROPERTY_candidate_pulse      := asd_factor_candidate
+PROPERTY_ARGS_candidate_pulse := --source rtl/asd_clock_gate.sv --source rtl/asd_gf_mul.sv
+
 PROPERTY_readout_rows      := asd_interp_ctrl_readout
 PROPERTY_ARGS_readout_rows := --source rtl/asd_clock_gate.sv
 
@@ -303,6 +306,44 @@ reset-path-control: FORCE
 	$(call RESET_PATH_RUN,control)
 	@grep -q "DONE (FAIL" $(RESET_PATH_DIR)/control/proof.log || \
 	    { echo "FAIL  reset path control: no counterexample, see $(RESET_PATH_DIR)/control/proof.log"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Loads of the expansion unit
+# ----------------------------------------------------------------------------
+# make factor-load-proof proves, on the factorization partition, that every
+# beat marked last that the expansion unit takes is the 32nd or later since a
+# reset or a restart, the guard of factor 0 (tests/formal/expand_load.svh).
+# The candidate unit, the zero scan and the memories are cut to free outputs.
+# make factor-load-control drops the read-out's property and passes only on a
+# counterexample.
+FACTOR_LOAD_DIR     := $(B)/factor_load
+FACTOR_LOAD_SOURCES := $(foreach m,asd_factor_expand asd_factor_taylor asd_factor_candidate asd_factor_chien \
+                         asd_gf_inv asd_gf_mul asd_clock_gate asd_sram_2p_128x64 asd_sram_sp_256x64,--source rtl/$(m).sv) \
+                       --source models/fakeram_256x64.v --source models/fakeregfile_128x64.v
+FACTOR_LOAD_ARGS    := $(foreach m,asd_factor_candidate asd_factor_chien asd_sram_2p_128x64 asd_sram_sp_256x64,--cut $(m)) \
+                       $(foreach n,in_full in_kind in_last beat_ready expand_finished,--expose $(n))
+
+# $(1) proof or control
+define FACTOR_LOAD_RUN
+	@mkdir -p $(FACTOR_LOAD_DIR)/$(1)
+	@python3 tests/formal/module_check.py --top asd_factor --harness rtl/asd_factor.sv $(FACTOR_LOAD_SOURCES) \
+	    --cells tests/formal/cells.v --clock clk --output $(FACTOR_LOAD_DIR)/$(1) $(FACTOR_LOAD_ARGS) > $(FACTOR_LOAD_DIR)/$(1)/check.log
+	@cp tests/formal/factor_load.sv $(FACTOR_LOAD_DIR)/$(1)/
+	@cp tests/formal/factor_load.$(1).sby $(FACTOR_LOAD_DIR)/$(1)/proof.sby
+	@rm -rf $(FACTOR_LOAD_DIR)/$(1)/proof
+	@cd $(FACTOR_LOAD_DIR)/$(1) && /usr/bin/time -f "%e s" -o time.txt timeout $(FORMAL_TIMEOUT) sby -f proof.sby > proof.log 2>&1; \
+	    tail -1 proof.log; cat time.txt
+endef
+
+factor-load-proof: FORCE
+	$(call FACTOR_LOAD_RUN,proof)
+	@grep -q "DONE (PASS" $(FACTOR_LOAD_DIR)/proof/proof.log || \
+	    { echo "FAIL  factor load proof: no PASS, see $(FACTOR_LOAD_DIR)/proof/proof.log"; exit 1; }
+
+factor-load-control: FORCE
+	$(call FACTOR_LOAD_RUN,control)
+	@grep -q "DONE (FAIL" $(FACTOR_LOAD_DIR)/control/proof.log || \
+	    { echo "FAIL  factor load control: no counterexample, see $(FACTOR_LOAD_DIR)/control/proof.log"; exit 1; }
 
 mutant-module-guarantee-%: FORCE
 	@test -n "$(GUARANTEE_EXPOSE_$*)" || { echo "FAIL  guarantee $*: no nets named"; exit 1; }

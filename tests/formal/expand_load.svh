@@ -19,5 +19,5 @@
   end
 
   always @(*) begin
-    if (!load_first && beat_valid && gold_beat_ready && beat_last) assume (load_beats >= 6'd31);
+    if (rst_n && !load_first && beat_valid && gold_beat_ready && beat_last) assume (load_beats >= 6'd31);
   end

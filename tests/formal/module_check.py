@@ -55,7 +55,7 @@ def main():
     converted, resolve = ungate(net, [root], {})
     kinds = set(cell["type"] for cell in module["cells"].values()
                 if cell["type"].split("$")[0] in arguments.cut)
-    if len(kinds) != len(arguments.cut):
+    if set(kind.split("$")[0] for kind in kinds) != set(arguments.cut):
         fail("cut modules found: %s" % ", ".join(sorted(kinds)))
     boxes = cut_boxes(module, net, resolve, kinds, root)
     for name, (direction, width) in sorted(boxes.items()):
