@@ -155,6 +155,12 @@ MODULE_CONTROL_asd_factor.0.check := asd_factor.0.pack
 MODULE_asd_factor.0.restore         := asd_factor.0.check
 MODULE_CONTROL_asd_factor.0.restore := asd_factor.0.control
 
+# The unit reads the stack data only where stack_watch.svh checks it: a
+# rendering that replaces the data on all other cycles is equal to the design.
+MODULE_asd_factor.0.unread      := asd_factor_expand
+MODULE_ARGS_asd_factor.0.unread := --low scan_en --source rtl/asd_clock_gate.sv --source rtl/asd_gf_mul.sv \
+                                   --source rtl/asd_factor_taylor.sv
+
 # $(1) proof name, $(2) mutant name, $(3) work folder
 define MODULE_RUN
 	@mkdir -p $(3)
@@ -372,6 +378,12 @@ MODULE_PROOFS := $(foreach n,asd_top.100 asd_top.24 asd_top.24.pivot asd_top.24.
                  mutant-module-guarantee-asd_top.24 mutant-module-guarantee-control-asd_top.24 \
                  reset-path-proof reset-path-control \
                  $(foreach n,expand_finish candidate_release,property-proof-$(n) property-control-$(n))
+
+# factor 0 and the guard of its loads
+MODULE_PROOFS += $(foreach n,asd_factor.0 asd_factor.0.unread,mutant-module-proof-$(n)) \
+                 $(foreach n,asd_factor.0 asd_factor.0.check asd_factor.0.unread,mutant-module-control-$(n)) \
+                 factor-load-proof factor-load-control \
+                 $(foreach n,readout_rows candidate_pulse,property-proof-$(n) property-control-$(n))
 
 module-proofs: $(MODULE_PROOFS)
 

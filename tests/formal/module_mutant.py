@@ -69,6 +69,32 @@ MUTANTS = {
         (880, "copy_base           <= frame_base[frame_top];",
               "copy_base           <= frame_base[frame_top] + 8'd1;"),
     ]),
+    # Stack read data replaced by unrelated data on every cycle in which
+    # neither a conversion nor a restore takes it. Equal to the design when
+    # nothing else reads the stack.
+    "asd_factor.0.unread": ("asd_factor_expand", [
+        (55, ");", ");\n\n  logic [63:0] stack_seen;"),
+        (326, "stack_read_data[39:0]", "stack_seen[39:0]"),
+        (327, "stack_read_data[39:0]", "stack_seen[39:0]"),
+        (328, "stack_read_data[39:0]", "stack_seen[39:0]"),
+        (333, "stack_read_data[39:0]", "stack_seen[39:0]"),
+        (958, "assign restore_write   = (state == S_RESTORE) && copy_valid_delay[1];",
+              "assign restore_write   = (state == S_RESTORE) && copy_valid_delay[1];\n"
+              "  assign stack_seen      = (convert_tag_valid[1] || restore_write) ? stack_read_data : work1_read_data;"),
+        (987, "stack_read_data[39:0]", "stack_seen[39:0]"),
+    ]),
+    # the same with conversion reads also replaced
+    "asd_factor.0.unread.control": ("asd_factor_expand", [
+        (55, ");", ");\n\n  logic [63:0] stack_seen;"),
+        (326, "stack_read_data[39:0]", "stack_seen[39:0]"),
+        (327, "stack_read_data[39:0]", "stack_seen[39:0]"),
+        (328, "stack_read_data[39:0]", "stack_seen[39:0]"),
+        (333, "stack_read_data[39:0]", "stack_seen[39:0]"),
+        (958, "assign restore_write   = (state == S_RESTORE) && copy_valid_delay[1];",
+              "assign restore_write   = (state == S_RESTORE) && copy_valid_delay[1];\n"
+              "  assign stack_seen      = restore_write ? stack_read_data : work1_read_data;"),
+        (987, "stack_read_data[39:0]", "stack_seen[39:0]"),
+    ]),
     # coefficient store written one row up
     "asd_factor.0.pack": ("asd_factor_expand", [
         (967, "stack_address    = pack_group;", "stack_address    = pack_group + 8'd1;"),
