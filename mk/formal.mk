@@ -155,8 +155,8 @@ MODULE_CONTROL_asd_factor.0.check := asd_factor.0.pack
 MODULE_asd_factor.0.restore         := asd_factor.0.check
 MODULE_CONTROL_asd_factor.0.restore := asd_factor.0.control
 
-# The unit reads the stack data only where stack_watch.svh checks it: a
-# rendering that replaces the data on all other cycles is equal to the design.
+# The unit reads stack data only where stack_watch.svh checks it. A rendering
+# that replaces the data on all other cycles is proved equal to the design.
 MODULE_asd_factor.0.unread      := asd_factor_expand
 MODULE_ARGS_asd_factor.0.unread := --low scan_en --source rtl/asd_clock_gate.sv --source rtl/asd_gf_mul.sv \
                                    --source rtl/asd_factor_taylor.sv

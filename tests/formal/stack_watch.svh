@@ -6,6 +6,8 @@
   // of the start content of one row, is followed to the row that each copy
   // put it in. A read that the unit uses must find the watched row in both
   // copies or in neither.
+
+  // states of the unit
   localparam [4:0] S_LOAD      = 5'd0;
   localparam [4:0] S_PREPARE   = 5'd1;
   localparam [4:0] S_PASS      = 5'd2;
@@ -33,6 +35,7 @@
     else if (gold_x_save_write) save_written <= save_written + 7'd1;
   end
 
+  // free choice of the watched write
   wire       watch_pick    = $anyseq;
   wire       watch_initial = $anyseq;
   wire [7:0] watch_row     = $anyconst;
