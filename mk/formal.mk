@@ -147,16 +147,32 @@ module_base = $(if $(MODULE_$(MODULE_$(1))),$(MODULE_$(1)),$(1))
 # Under a harness the mutant keeps the module's name.
 module_suffix = $(if $(filter --harness,$(MODULE_ARGS_$(1))),,_mutant)
 
-# The expansion unit runs with its stack memory from the model, so the stack
-# pins are inside the proof. The memory rows and the bases of the frames are
-# kept in both copies, because the mutant saves the second frame elsewhere.
+# The expansion unit of factor 0 runs without its stack memory. Both copies
+# take the same read data, and stack_watch.svh shows that every read that is
+# used finds, in both copies, the data of the same write.
 MODULE_asd_factor.0 := asd_factor_expand
-MODULE_ARGS_asd_factor.0 := --low scan_en --wrapper tests/formal/asd_factor_expand_stack.sv \
-                            --source rtl/asd_clock_gate.sv --source rtl/asd_gf_mul.sv \
-                            --source rtl/asd_factor_taylor.sv --source rtl/asd_sram_sp_256x64.sv \
-                            --source models/fakeram_256x64.v \
-                            --loose '^u_expand.frame_base\[' --loose '^u_expand.copy_base\[' \
-                            --loose '^u_stack\.' --loose '^stack_read_data\['
+MODULE_ARGS_asd_factor.0 := --low scan_en --source rtl/asd_clock_gate.sv --source rtl/asd_gf_mul.sv \
+                            --source rtl/asd_factor_taylor.sv --reset-hold 2 \
+                            --loose '^frame_base\[' --loose '^copy_base\[' --ignore stack_address \
+                            --expose restore_write --expose save_write --expose pack_write \
+                            --property tests/formal/expand_restart.svh --property tests/formal/expand_load.svh \
+                            --property tests/formal/stack_watch.svh --property tests/formal/stack_frames.svh
+MODULE_CONTROL_asd_factor.0 := asd_factor.0.pack
+
+# The same setup without the helper assertions, so that a control must fail
+# on the watched reads themselves. It has controls only: the store written
+# one row up, and a restore one row above the saved frame.
+MODULE_asd_factor.0.check         := asd_factor_expand
+MODULE_ARGS_asd_factor.0.check    := $(subst --property tests/formal/stack_frames.svh,,$(MODULE_ARGS_asd_factor.0))
+MODULE_CONTROL_asd_factor.0.check := asd_factor.0.pack
+MODULE_asd_factor.0.restore         := asd_factor.0.check
+MODULE_CONTROL_asd_factor.0.restore := asd_factor.0.control
+
+# The unit reads stack data only where stack_watch.svh checks it. A rendering
+# that replaces the data on all other cycles is proved equal to the design.
+MODULE_asd_factor.0.unread      := asd_factor_expand
+MODULE_ARGS_asd_factor.0.unread := --low scan_en --source rtl/asd_clock_gate.sv --source rtl/asd_gf_mul.sv \
+                                   --source rtl/asd_factor_taylor.sv
 
 # $(1) proof name, $(2) mutant name, $(3) work folder
 define MODULE_RUN
@@ -199,6 +215,12 @@ PROPERTY_ARGS_expand_finish := --source rtl/asd_clock_gate.sv --source rtl/asd_g
 
 PROPERTY_candidate_release     := asd_factor_candidate
 PROPERTY_ARGS_candidate_release := --source rtl/asd_clock_gate.sv --source rtl/asd_gf_mul.sv
+
+PROPERTY_candidate_pulse      := asd_factor_candidate
+PROPERTY_ARGS_candidate_pulse := --source rtl/asd_clock_gate.sv --source rtl/asd_gf_mul.sv
+
+PROPERTY_readout_rows      := asd_interp_ctrl_readout
+PROPERTY_ARGS_readout_rows := --source rtl/asd_clock_gate.sv
 
 # $(1) property name, $(2) proof or control, $(3) work folder
 define PROPERTY_RUN
@@ -303,6 +325,44 @@ reset-path-control: FORCE
 	$(call RESET_PATH_RUN,control)
 	@grep -q "DONE (FAIL" $(RESET_PATH_DIR)/control/proof.log || \
 	    { echo "FAIL  reset path control: no counterexample, see $(RESET_PATH_DIR)/control/proof.log"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Loads of the expansion unit
+# ----------------------------------------------------------------------------
+# make factor-load-proof proves, on the factorization partition, that every
+# beat marked last that the expansion unit takes is the 32nd or later since a
+# reset or a restart, the guard of factor 0 (tests/formal/expand_load.svh).
+# The candidate unit, the zero scan and the memories are cut to free outputs.
+# make factor-load-control drops the read-out's property and passes only on a
+# counterexample.
+FACTOR_LOAD_DIR     := $(B)/factor_load
+FACTOR_LOAD_SOURCES := $(foreach m,asd_factor_expand asd_factor_taylor asd_factor_candidate asd_factor_chien \
+                         asd_gf_inv asd_gf_mul asd_clock_gate asd_sram_2p_128x64 asd_sram_sp_256x64,--source rtl/$(m).sv) \
+                       --source models/fakeram_256x64.v --source models/fakeregfile_128x64.v
+FACTOR_LOAD_ARGS    := $(foreach m,asd_factor_candidate asd_factor_chien asd_sram_2p_128x64 asd_sram_sp_256x64,--cut $(m)) \
+                       $(foreach n,in_full in_kind in_last beat_ready expand_finished,--expose $(n))
+
+# $(1) proof or control
+define FACTOR_LOAD_RUN
+	@mkdir -p $(FACTOR_LOAD_DIR)/$(1)
+	@python3 tests/formal/module_check.py --top asd_factor --harness rtl/asd_factor.sv $(FACTOR_LOAD_SOURCES) \
+	    --cells tests/formal/cells.v --clock clk --output $(FACTOR_LOAD_DIR)/$(1) $(FACTOR_LOAD_ARGS) > $(FACTOR_LOAD_DIR)/$(1)/check.log
+	@cp tests/formal/factor_load.sv $(FACTOR_LOAD_DIR)/$(1)/
+	@cp tests/formal/factor_load.$(1).sby $(FACTOR_LOAD_DIR)/$(1)/proof.sby
+	@rm -rf $(FACTOR_LOAD_DIR)/$(1)/proof
+	@cd $(FACTOR_LOAD_DIR)/$(1) && /usr/bin/time -f "%e s" -o time.txt timeout $(FORMAL_TIMEOUT) sby -f proof.sby > proof.log 2>&1; \
+	    tail -1 proof.log; cat time.txt
+endef
+
+factor-load-proof: FORCE
+	$(call FACTOR_LOAD_RUN,proof)
+	@grep -q "DONE (PASS" $(FACTOR_LOAD_DIR)/proof/proof.log || \
+	    { echo "FAIL  factor load proof: no PASS, see $(FACTOR_LOAD_DIR)/proof/proof.log"; exit 1; }
+
+factor-load-control: FORCE
+	$(call FACTOR_LOAD_RUN,control)
+	@grep -q "DONE (FAIL" $(FACTOR_LOAD_DIR)/control/proof.log || \
+	    { echo "FAIL  factor load control: no counterexample, see $(FACTOR_LOAD_DIR)/control/proof.log"; exit 1; }
 
 mutant-module-guarantee-%: FORCE
 	@test -n "$(GUARANTEE_EXPOSE_$*)" || { echo "FAIL  guarantee $*: no nets named"; exit 1; }
@@ -456,6 +516,12 @@ MODULE_PROOFS += mutant-module-proof-asd_top.97 mutant-module-control-asd_top.97
                  invariant-proof-convert_hold invariant-control-convert_hold
 
 MODULE_PROOFS += mutant-module-proof-asd_top.90 mutant-module-control-asd_top.90
+
+# factor 0 and the guard of its loads
+MODULE_PROOFS += $(foreach n,asd_factor.0 asd_factor.0.unread,mutant-module-proof-$(n)) \
+                 $(foreach n,asd_factor.0 asd_factor.0.check asd_factor.0.unread,mutant-module-control-$(n)) \
+                 factor-load-proof factor-load-control \
+                 $(foreach n,readout_rows candidate_pulse,property-proof-$(n) property-control-$(n))
 
 module-proofs: $(MODULE_PROOFS)
 
