@@ -117,6 +117,26 @@ MODULE_ARGS_asd_bank.9   := --harness tests/formal/bank_path.sv --mutated asd_ba
                             --property tests/formal/module.asd_bank.9.miter.sv --guard 'discrepancy=fresh'
 MODULE_FILES_asd_bank.9  := tests/formal/discrepancy_fresh.v
 
+# 18 and 90 change one instance of the bank, so the whole bank is the unit,
+# with its four macros from the model. xo_coef is compared only while fresh,
+# and the stage invariants carry the rows of a pass through both copies.
+BANK_COEF_SOURCES := $(foreach m,asd_bank_ctrl asd_bank_discrepancy asd_bank_lane asd_sram_2p_32x46 \
+                       asd_clock_gate asd_gf_mul,--source rtl/$(m).sv) --source models/fakeregfile_32x46.v
+BANK_COEF_ARGS    := --low scan_en --low test_mode $(BANK_COEF_SOURCES) \
+                     --expose u_ctrl.tag_valid --expose u_ctrl.tag_pass --guard 'xo_coef=coef_fresh' \
+                     --loose '^xo_coef\[' --loose '^own_delay\[' --loose '^own_row\[' --loose '^product\[' \
+                     --loose '^u_discrepancy\.weighted_q\[' --loose '^u_discrepancy\.lane_sum_q\[' \
+                     --property tests/formal/module.asd_bank.coef.miter.sv
+
+MODULE_asd_bank.18       := asd_bank
+MODULE_ARGS_asd_bank.18  := $(BANK_COEF_ARGS) --loose '^u_mem2\.macro_data\[' --loose '^read_row\[137:92\]' \
+                            --property tests/formal/module.asd_bank.18.miter.sv
+MODULE_FILES_asd_bank.18 := tests/formal/coef_fresh.v
+
+MODULE_asd_bank.90       := asd_bank
+MODULE_ARGS_asd_bank.90  := $(BANK_COEF_ARGS) --property tests/formal/module.asd_bank.90.miter.sv
+MODULE_FILES_asd_bank.90 := tests/formal/coef_fresh.v
+
 # readers of the discrepancy and of xo_valid
 INTERP_SOURCES := $(foreach m,asd_interp_ctrl_points asd_interp_ctrl_readout asd_pivot asd_pivot_decide \
                     asd_pivot_premux asd_clock_gate asd_gf_mul,--source rtl/$(m).sv)
@@ -232,6 +252,12 @@ GUARANTEE_CONTROL_asd_bank.9   := asd_interp_ctrl
 GUARANTEE_EXPOSE_asd_bank.109  := $(foreach n,pass_setup point_x weight_top row_active row_first,u_bank1.u_discrepancy.$(n))
 GUARANTEE_FILES_asd_bank.109   := tests/formal/row_step_held.vh
 GUARANTEE_CONTROL_asd_bank.109 := asd_interp_ctrl
+
+# The read-out takes a bank row only one cycle after it is at stage 4 of
+# bank 1. The constraint list is cut to free outputs.
+GUARANTEE_EXPOSE_asd_bank.coef  := u_interp_ctrl.u_readout.row_take u_bank1.u_ctrl.tag_valid
+GUARANTEE_CUT_asd_bank.coef     := asd_interp_ctrl_points
+GUARANTEE_CONTROL_asd_bank.coef := asd_interp_ctrl_readout
 
 # $(1) name, $(2) RTL files, $(3) work folder
 define GUARANTEE_RUN

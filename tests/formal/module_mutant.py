@@ -140,6 +140,29 @@ MUTANTS = {
     "asd_bank.9.valid.control": ("asd_interp_ctrl", [
         (293, ".xo_degree             (xo_degree),", ".xo_degree             (48'd0),"),
     ]),
+
+    # Both are changes of one instance in the bank, so they are rendered on
+    # asd_bank. Macro 2 reads on every cycle.
+    "asd_bank.18": ("asd_bank", [
+        (181, ".read_enable   (read_enable),", ".read_enable   (1'b1),"),
+    ]),
+    # macro 2 never read
+    "asd_bank.18.control": ("asd_bank", [
+        (181, ".read_enable   (read_enable),", ".read_enable   (1'b0),"),
+    ]),
+    # coefficient gate open on every cycle
+    "asd_bank.90": ("asd_bank", [
+        (224, ".reset (!rst_n),", ".reset (1'b1),"),
+    ]),
+    # xo_coef loaded a stage late
+    "asd_bank.90.control": ("asd_bank", [
+        (224, ".enable (coef_load),", ".enable (own_load),"),
+    ]),
+
+    # rows taken one cycle early
+    "asd_bank.coef.guarantee.control": ("asd_interp_ctrl_readout", [
+        (40, "localparam int LATENCY = 7;", "localparam int LATENCY = 6;"),
+    ]),
 }
 
 
