@@ -137,6 +137,21 @@ MODULE_asd_bank.90       := asd_bank
 MODULE_ARGS_asd_bank.90  := $(BANK_COEF_ARGS) --property tests/formal/module.asd_bank.90.miter.sv
 MODULE_FILES_asd_bank.90 := tests/formal/coef_fresh.v
 
+# A bank takes the spine row only at an INIT, PASS or update beat, so a row
+# that differs in other cycles, also during a reset, does not reach its ports.
+MODULE_asd_bank.coef.receive      := asd_bank
+MODULE_ARGS_asd_bank.coef.receive := --low scan_en --low test_mode $(BANK_COEF_SOURCES) \
+                                     --expose u_ctrl.tag_valid --expose u_ctrl.tag_pass \
+                                     --loose '^product\[' --loose '^lane_weight\[' \
+                                     --loose '^u_discrepancy\.weighted_q\[' --loose '^u_discrepancy\.lane_sum_q\[' \
+                                     --property tests/formal/module.asd_bank.coef.receive.miter.sv
+
+# The read-out's output register takes a bank row only when it raises
+# poly_valid with it, and poly_data is compared only while poly_valid is high.
+MODULE_asd_bank.coef.readout      := asd_interp_ctrl_readout
+MODULE_ARGS_asd_bank.coef.readout := --low scan_en --source rtl/asd_clock_gate.sv --loose '^poly_data\[' \
+                                     --guard 'poly_data=gold_poly_valid'
+
 # readers of the discrepancy and of xo_valid
 INTERP_SOURCES := $(foreach m,asd_interp_ctrl_points asd_interp_ctrl_readout asd_pivot asd_pivot_decide \
                     asd_pivot_premux asd_clock_gate asd_gf_mul,--source rtl/$(m).sv)

@@ -3,6 +3,7 @@
   wire [7:0] tag_pass  = gold_x_u_ctrl_tag_pass;
   wire       coef_fresh;
   reg        read_q = 1'b0;
+  reg        reset_q = 1'b0;
 
   formal_coef_fresh u_coef_fresh (
     .clk       (clk),
@@ -11,7 +12,10 @@
     .fresh     (coef_fresh)
   );
 
-  always @(posedge clk) read_q <= gold_read_enable_0;
+  always @(posedge clk) begin
+    read_q  <= gold_read_enable_0;
+    reset_q <= rst_n;
+  end
 
   // ==========================================================================
   // Stage invariants
@@ -29,6 +33,8 @@
 
   // design copy, macro output equal to the read register without a read
   always @(*) begin
+    if (cycle >= 8'd1 && (tag_valid != 8'd0 || coef_fresh)) assert (reset_q);
+    if (cycle >= 8'd1 && read_q && reset_q) assert (tag_valid[0]);
     if (cycle >= 8'd1 && !read_q) begin
       assert (gold_u_mem0_macro_data_45_0 == gold_read_row_45_0);
       assert (gold_u_mem1_macro_data_45_0 == gold_read_row_91_46);

@@ -159,9 +159,44 @@ MUTANTS = {
         (224, ".enable (coef_load),", ".enable (own_load),"),
     ]),
 
-    # rows taken one cycle early
+    # Rows taken one cycle early. The records phase is skipped, so that the
+    # first row is taken within 50 cycles of the reset.
     "asd_bank.coef.guarantee.control": ("asd_interp_ctrl_readout", [
         (40, "localparam int LATENCY = 7;", "localparam int LATENCY = 6;"),
+        (97, "phase         <= RECORDS;", "phase         <= ROWS;"),
+    ]),
+
+    # The pivot row from the spine is read only at an INIT, PASS or update
+    # beat, so zeros elsewhere, also during a reset, leave the ports unchanged.
+    "asd_bank.coef.receive": ("asd_bank", [
+        (110, "  end", "  end\n\n  logic [WIDTH-1:0] in_coef_read;\n"
+                     "  assign in_coef_read = init_beat || pass_beat || update_active ? in_coef : '0;"),
+        (258, "in_coef[WIDTH-1 -: 10]", "in_coef_read[WIDTH-1 -: 10]"),
+        (262, "{in_coef[WIDTH-11:0]", "{in_coef_read[WIDTH-11:0]"),
+        (268, "(in_coef[10*l +: 10])", "(in_coef_read[10*l +: 10])"),
+        (285, "(init_pivot ? in_coef :", "(init_pivot ? in_coef_read :"),
+        (294, "lane_weight <= in_coef;", "lane_weight <= in_coef_read;"),
+    ]),
+
+    # lane weights not read at a PASS beat
+    "asd_bank.coef.receive.control": ("asd_bank", [
+        (110, "  end", "  end\n\n  logic [WIDTH-1:0] in_coef_read;\n"
+                     "  assign in_coef_read = init_beat || update_active ? in_coef : '0;"),
+        (258, "in_coef[WIDTH-1 -: 10]", "in_coef_read[WIDTH-1 -: 10]"),
+        (262, "{in_coef[WIDTH-11:0]", "{in_coef_read[WIDTH-11:0]"),
+        (268, "(in_coef[10*l +: 10])", "(in_coef_read[10*l +: 10])"),
+        (285, "(init_pivot ? in_coef :", "(init_pivot ? in_coef_read :"),
+        (294, "lane_weight <= in_coef;", "lane_weight <= in_coef_read;"),
+    ]),
+
+    # A bank row reaches the output register only when it is taken, so a
+    # stale row loaded during a reset is never seen with poly_valid.
+    "asd_bank.coef.readout": ("asd_interp_ctrl_readout", [
+        (213, "poly_next = row_data;", "poly_next = row_take ? row_data : '0;"),
+    ]),
+    # rows never taken
+    "asd_bank.coef.readout.control": ("asd_interp_ctrl_readout", [
+        (213, "poly_next = row_data;", "poly_next = '0;"),
     ]),
 }
 
