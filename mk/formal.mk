@@ -133,6 +133,37 @@ MODULE_ARGS_asd_bank.18  := $(BANK_COEF_ARGS) --loose '^u_mem2\.macro_data\[' --
                             --property tests/formal/module.asd_bank.18.miter.sv
 MODULE_FILES_asd_bank.18 := tests/formal/coef_fresh.v
 
+# The design's half of 90 alone: a fresh xo_coef equals the read register
+# between loads, which the mutant loads on every cycle. make
+# bank-read-hold-proof proves it on the bank, and the 90 proof assumes it.
+# make bank-read-hold-control also compares it with a row at stage 3.
+BANK_HOLD_DIR    := $(B)/module_proof/bank_read_hold
+BANK_HOLD_EXPOSE := u_ctrl.tag_valid read_enable read_row u_mem0.macro_data u_mem1.macro_data \
+                    u_mem2.macro_data u_mem3.macro_data
+
+# $(1) proof or control
+define BANK_HOLD_RUN
+	@mkdir -p $(BANK_HOLD_DIR)/$(1)
+	@python3 tests/formal/module_check.py --top asd_bank --harness rtl/asd_bank.sv \
+	    $(BANK_COEF_SOURCES) --cells tests/formal/cells.v --clock clk \
+	    --output $(BANK_HOLD_DIR)/$(1) $(foreach n,$(BANK_HOLD_EXPOSE),--expose $(n))
+	@cp tests/formal/bank_read_hold.sv tests/formal/coef_fresh.v $(BANK_HOLD_DIR)/$(1)/
+	@cp tests/formal/bank_read_hold.$(1).sby $(BANK_HOLD_DIR)/$(1)/proof.sby
+	@rm -rf $(BANK_HOLD_DIR)/$(1)/proof
+	@cd $(BANK_HOLD_DIR)/$(1) && /usr/bin/time -f "%e s" -o time.txt timeout $(FORMAL_TIMEOUT) sby -f proof.sby > proof.log 2>&1; \
+	    tail -1 proof.log; cat time.txt
+endef
+
+bank-read-hold-proof: FORCE
+	$(call BANK_HOLD_RUN,proof)
+	@grep -q "DONE (PASS" $(BANK_HOLD_DIR)/proof/proof.log || \
+	    { echo "FAIL  bank read hold proof: no PASS, see $(BANK_HOLD_DIR)/proof/proof.log"; exit 1; }
+
+bank-read-hold-control: FORCE
+	$(call BANK_HOLD_RUN,control)
+	@grep -q "DONE (FAIL" $(BANK_HOLD_DIR)/control/proof.log || \
+	    { echo "FAIL  bank read hold control: no counterexample, see $(BANK_HOLD_DIR)/control/proof.log"; exit 1; }
+
 MODULE_asd_bank.90       := asd_bank
 MODULE_ARGS_asd_bank.90  := $(BANK_COEF_ARGS) --property tests/formal/module.asd_bank.90.miter.sv
 MODULE_FILES_asd_bank.90 := tests/formal/coef_fresh.v

@@ -2,8 +2,6 @@
   wire [7:0] tag_valid = gold_x_u_ctrl_tag_valid;
   wire [7:0] tag_pass  = gold_x_u_ctrl_tag_pass;
   wire       coef_fresh;
-  reg        read_q = 1'b0;
-  reg        reset_q = 1'b0;
 
   formal_coef_fresh u_coef_fresh (
     .clk       (clk),
@@ -11,11 +9,6 @@
     .row_valid (tag_valid[2]),
     .fresh     (coef_fresh)
   );
-
-  always @(posedge clk) begin
-    read_q  <= gold_read_enable_0;
-    reset_q <= rst_n;
-  end
 
   // ==========================================================================
   // Stage invariants
@@ -29,16 +22,4 @@
     if (tag_valid[6] && tag_pass[6]) assert (gold_u_discrepancy_weighted_q_179_0 == gate_u_discrepancy_weighted_q_179_0);
     if (tag_valid[7] && tag_pass[7]) assert (gold_u_discrepancy_lane_sum_q_9_0 == gate_u_discrepancy_lane_sum_q_9_0);
     if (gold_write_enable_0) assert (gold_product_179_0 == gate_product_179_0);
-  end
-
-  // design copy, macro output equal to the read register without a read
-  always @(*) begin
-    if (cycle >= 8'd1 && (tag_valid != 8'd0 || coef_fresh)) assert (reset_q);
-    if (cycle >= 8'd1 && read_q && reset_q) assert (tag_valid[0]);
-    if (cycle >= 8'd1 && !read_q) begin
-      assert (gold_u_mem0_macro_data_45_0 == gold_read_row_45_0);
-      assert (gold_u_mem1_macro_data_45_0 == gold_read_row_91_46);
-      assert (gold_u_mem2_macro_data_45_0 == gold_read_row_137_92);
-      assert (gold_u_mem3_macro_data_45_0 == gold_read_row_183_138);
-    end
   end
