@@ -378,6 +378,12 @@ mutant-module-guarantee-control-%: FORCE
 	@grep -q "DONE (FAIL" $(MODULE_DIR)/$*.guarantee.control/proof.log || \
 	    { echo "FAIL  guarantee control $*: no counterexample, see $(MODULE_DIR)/$*.guarantee.control/proof.log"; exit 1; }
 
+# asd_bank 18 and 90, each proof beside its control
+BANK_COEF_PROOFS := $(foreach n,asd_bank.18 asd_bank.90 asd_bank.coef.receive asd_bank.coef.readout, \
+                      mutant-module-proof-$(n) mutant-module-control-$(n)) \
+                    mutant-module-guarantee-asd_bank.coef mutant-module-guarantee-control-asd_bank.coef \
+                    bank-read-hold-proof bank-read-hold-control
+
 # ============================================================================
 # Proofs that hold
 # ============================================================================
@@ -389,7 +395,8 @@ MODULE_PROOFS := $(foreach n,asd_top.100 asd_top.24 asd_top.24.pivot asd_top.24.
                    asd_bank.9 asd_bank.9.valid asd_top.97,mutant-module-control-$(n)) \
                  mutant-module-guarantee-asd_top.24 mutant-module-guarantee-control-asd_top.24 \
                  reset-path-proof reset-path-control \
-                 $(foreach n,expand_finish candidate_release,property-proof-$(n) property-control-$(n))
+                 $(foreach n,expand_finish candidate_release,property-proof-$(n) property-control-$(n)) \
+                 $(BANK_COEF_PROOFS)
 
 module-proofs: $(MODULE_PROOFS)
 
