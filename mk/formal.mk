@@ -134,9 +134,10 @@ MODULE_ARGS_asd_bank.18  := $(BANK_COEF_ARGS) --loose '^u_mem2\.macro_data\[' --
 MODULE_FILES_asd_bank.18 := tests/formal/coef_fresh.v
 
 # The design's half of 90 alone: a fresh xo_coef equals the read register
-# between loads, which the mutant loads on every cycle. make
+# of the cycle before, which the mutant loads on every cycle. make
 # bank-read-hold-proof proves it on the bank, and the 90 proof assumes it.
-# make bank-read-hold-control also compares it with a row at stage 3.
+# make bank-read-hold-control compares xo_coef with the read register also
+# while a row is at stage 3.
 BANK_HOLD_DIR    := $(B)/module_proof/bank_read_hold
 BANK_HOLD_EXPOSE := u_ctrl.tag_valid read_enable read_row u_mem0.macro_data u_mem1.macro_data \
                     u_mem2.macro_data u_mem3.macro_data
@@ -378,8 +379,10 @@ mutant-module-guarantee-control-%: FORCE
 	@grep -q "DONE (FAIL" $(MODULE_DIR)/$*.guarantee.control/proof.log || \
 	    { echo "FAIL  guarantee control $*: no counterexample, see $(MODULE_DIR)/$*.guarantee.control/proof.log"; exit 1; }
 
-# asd_bank 18 and 90, each proof beside its control
-BANK_COEF_PROOFS := $(foreach n,asd_bank.18 asd_bank.90 asd_bank.coef.receive asd_bank.coef.readout, \
+# asd_bank 18 and 90, each proof beside its control. The bank's proof of 90
+# took 230 to 316 s two at a time, so it runs alone, outside make test, with
+# make mutant-module-proof-asd_bank.90 and mutant-module-control-asd_bank.90.
+BANK_COEF_PROOFS := $(foreach n,asd_bank.18 asd_bank.coef.receive asd_bank.coef.readout, \
                       mutant-module-proof-$(n) mutant-module-control-$(n)) \
                     mutant-module-guarantee-asd_bank.coef mutant-module-guarantee-control-asd_bank.coef \
                     bank-read-hold-proof bank-read-hold-control

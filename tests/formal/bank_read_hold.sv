@@ -62,9 +62,9 @@ module formal_check (
     .fresh     (coef_fresh)
   );
 
-  reg [7:0] cycle = 8'd0;
-  reg       read_q = 1'b0;
-  reg       reset_q = 1'b0;
+  reg [7:0]   cycle = 8'd0;
+  reg         read_q = 1'b0;
+  reg         reset_q = 1'b0;
   reg [179:0] row_q;
 
   always @(posedge clk) begin
