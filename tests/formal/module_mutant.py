@@ -160,7 +160,7 @@ MUTANTS = {
     ]),
 
     # Rows taken one cycle early. The records phase is skipped, so that the
-    # first row is taken within 50 cycles of the reset.
+    # first row comes soon enough after the reset for the checker to reach it.
     "asd_bank.coef.guarantee.control": ("asd_interp_ctrl_readout", [
         (40, "localparam int LATENCY = 7;", "localparam int LATENCY = 6;"),
         (97, "phase         <= RECORDS;", "phase         <= ROWS;"),
@@ -194,7 +194,7 @@ MUTANTS = {
     "asd_bank.coef.readout": ("asd_interp_ctrl_readout", [
         (213, "poly_next = row_data;", "poly_next = row_take ? row_data : '0;"),
     ]),
-    # rows never taken
+    # bank rows replaced by zeros
     "asd_bank.coef.readout.control": ("asd_interp_ctrl_readout", [
         (213, "poly_next = row_data;", "poly_next = '0;"),
     ]),
