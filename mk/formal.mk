@@ -130,6 +130,73 @@ MODULE_ARGS_asd_bank.9   := --harness tests/formal/bank_path.sv --mutated asd_ba
                             --property tests/formal/module.asd_bank.9.miter.sv --guard 'discrepancy=fresh'
 MODULE_FILES_asd_bank.9  := tests/formal/discrepancy_fresh.v
 
+# 18 and 90 change one instance of the bank, so the whole bank is the unit,
+# with its four macros from the model. xo_coef is compared only while fresh,
+# and the stage invariants carry the rows of a pass through both copies.
+BANK_COEF_SOURCES := $(foreach m,asd_bank_ctrl asd_bank_discrepancy asd_bank_lane asd_sram_2p_32x46 \
+                       asd_clock_gate asd_gf_mul,--source rtl/$(m).sv) --source models/fakeregfile_32x46.v
+BANK_COEF_ARGS    := --low scan_en --low test_mode $(BANK_COEF_SOURCES) \
+                     --expose u_ctrl.tag_valid --expose u_ctrl.tag_pass --guard 'xo_coef=coef_fresh' \
+                     --loose '^xo_coef\[' --loose '^own_delay\[' --loose '^own_row\[' --loose '^product\[' \
+                     --loose '^u_discrepancy\.weighted_q\[' --loose '^u_discrepancy\.lane_sum_q\[' \
+                     --property tests/formal/module.asd_bank.coef.miter.sv
+
+MODULE_asd_bank.18       := asd_bank
+MODULE_ARGS_asd_bank.18  := $(BANK_COEF_ARGS) --loose '^u_mem2\.macro_data\[' --loose '^read_row\[137:92\]' \
+                            --property tests/formal/module.asd_bank.18.miter.sv
+MODULE_FILES_asd_bank.18 := tests/formal/coef_fresh.v
+
+# The design's half of 90 alone: a fresh xo_coef equals the read register
+# of the cycle before, which the mutant loads on every cycle. make
+# bank-read-hold-proof proves it on the bank, and the 90 proof assumes it.
+# make bank-read-hold-control compares xo_coef with the read register also
+# while a row is at stage 3.
+BANK_HOLD_DIR    := $(B)/module_proof/bank_read_hold
+BANK_HOLD_EXPOSE := u_ctrl.tag_valid read_enable read_row u_mem0.macro_data u_mem1.macro_data \
+                    u_mem2.macro_data u_mem3.macro_data
+
+# $(1) proof or control
+define BANK_HOLD_RUN
+	@mkdir -p $(BANK_HOLD_DIR)/$(1)
+	@python3 tests/formal/module_check.py --top asd_bank --harness rtl/asd_bank.sv \
+	    $(BANK_COEF_SOURCES) --cells tests/formal/cells.v --clock clk \
+	    --output $(BANK_HOLD_DIR)/$(1) $(foreach n,$(BANK_HOLD_EXPOSE),--expose $(n))
+	@cp tests/formal/bank_read_hold.sv tests/formal/coef_fresh.v $(BANK_HOLD_DIR)/$(1)/
+	@cp tests/formal/bank_read_hold.$(1).sby $(BANK_HOLD_DIR)/$(1)/proof.sby
+	@rm -rf $(BANK_HOLD_DIR)/$(1)/proof
+	@cd $(BANK_HOLD_DIR)/$(1) && /usr/bin/time -f "%e s" -o time.txt timeout $(FORMAL_TIMEOUT) sby -f proof.sby > proof.log 2>&1; \
+	    tail -1 proof.log; cat time.txt
+endef
+
+bank-read-hold-proof: FORCE
+	$(call BANK_HOLD_RUN,proof)
+	@grep -q "DONE (PASS" $(BANK_HOLD_DIR)/proof/proof.log || \
+	    { echo "FAIL  bank read hold proof: no PASS, see $(BANK_HOLD_DIR)/proof/proof.log"; exit 1; }
+
+bank-read-hold-control: FORCE
+	$(call BANK_HOLD_RUN,control)
+	@grep -q "DONE (FAIL" $(BANK_HOLD_DIR)/control/proof.log || \
+	    { echo "FAIL  bank read hold control: no counterexample, see $(BANK_HOLD_DIR)/control/proof.log"; exit 1; }
+
+MODULE_asd_bank.90       := asd_bank
+MODULE_ARGS_asd_bank.90  := $(BANK_COEF_ARGS) --property tests/formal/module.asd_bank.90.miter.sv
+MODULE_FILES_asd_bank.90 := tests/formal/coef_fresh.v
+
+# A bank takes the spine row only at an INIT, PASS or update beat, so a row
+# that differs in other cycles, also during a reset, does not reach its ports.
+MODULE_asd_bank.coef.receive      := asd_bank
+MODULE_ARGS_asd_bank.coef.receive := --low scan_en --low test_mode $(BANK_COEF_SOURCES) \
+                                     --expose u_ctrl.tag_valid --expose u_ctrl.tag_pass \
+                                     --loose '^product\[' --loose '^lane_weight\[' \
+                                     --loose '^u_discrepancy\.weighted_q\[' --loose '^u_discrepancy\.lane_sum_q\[' \
+                                     --property tests/formal/module.asd_bank.coef.receive.miter.sv
+
+# The read-out's output register takes a bank row only when it raises
+# poly_valid with it, and poly_data is compared only while poly_valid is high.
+MODULE_asd_bank.coef.readout      := asd_interp_ctrl_readout
+MODULE_ARGS_asd_bank.coef.readout := --low scan_en --source rtl/asd_clock_gate.sv --loose '^poly_data\[' \
+                                     --guard 'poly_data=gold_poly_valid'
+
 # readers of the discrepancy and of xo_valid
 INTERP_SOURCES := $(foreach m,asd_interp_ctrl_points asd_interp_ctrl_readout asd_pivot asd_pivot_decide \
                     asd_pivot_premux asd_clock_gate asd_gf_mul,--source rtl/$(m).sv)
@@ -267,6 +334,12 @@ GUARANTEE_CONTROL_asd_bank.9   := asd_interp_ctrl
 GUARANTEE_EXPOSE_asd_bank.109  := $(foreach n,pass_setup point_x weight_top row_active row_first,u_bank1.u_discrepancy.$(n))
 GUARANTEE_FILES_asd_bank.109   := tests/formal/row_step_held.vh
 GUARANTEE_CONTROL_asd_bank.109 := asd_interp_ctrl
+
+# The read-out takes a bank row only one cycle after it is at stage 4 of
+# bank 1. The constraint list is cut to free outputs.
+GUARANTEE_EXPOSE_asd_bank.coef  := u_interp_ctrl.u_readout.row_take u_bank1.u_ctrl.tag_valid
+GUARANTEE_CUT_asd_bank.coef     := asd_interp_ctrl_points
+GUARANTEE_CONTROL_asd_bank.coef := asd_interp_ctrl_readout
 
 # $(1) name, $(2) RTL files, $(3) work folder
 define GUARANTEE_RUN
@@ -497,6 +570,14 @@ stream-control-%: FORCE
 	@grep -q "DONE (FAIL" $(STREAM_DIR)/$*.control/proof.log || \
 	    { echo "FAIL  stream control $*: no counterexample, see $(STREAM_DIR)/$*.control/proof.log"; exit 1; }
 
+# asd_bank 18 and 90, each proof beside its control. The bank's proof of 90
+# took 230 to 316 s two at a time, so it runs alone, outside make test, with
+# make mutant-module-proof-asd_bank.90 and mutant-module-control-asd_bank.90.
+BANK_COEF_PROOFS := $(foreach n,asd_bank.18 asd_bank.coef.receive asd_bank.coef.readout, \
+                      mutant-module-proof-$(n) mutant-module-control-$(n)) \
+                    mutant-module-guarantee-asd_bank.coef mutant-module-guarantee-control-asd_bank.coef \
+                    bank-read-hold-proof bank-read-hold-control
+
 # ============================================================================
 # Proofs that hold
 # ============================================================================
@@ -522,6 +603,9 @@ MODULE_PROOFS += $(foreach n,asd_factor.0 asd_factor.0.unread,mutant-module-proo
                  $(foreach n,asd_factor.0 asd_factor.0.check asd_factor.0.unread,mutant-module-control-$(n)) \
                  factor-load-proof factor-load-control \
                  $(foreach n,readout_rows candidate_pulse,property-proof-$(n) property-control-$(n))
+
+# asd_bank 18 and 90 with their readers
+MODULE_PROOFS += $(BANK_COEF_PROOFS)
 
 module-proofs: $(MODULE_PROOFS)
 
