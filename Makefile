@@ -111,26 +111,26 @@ all: $(foreach l,$(LEVELS),place-$(l))
 # ============================================================================
 # Function of every level from the RTL, the bank's flow through detailed
 # placement with its checks and equivalence, and the early constraint checks
-# of every level. Three lanes run side by side with pinned thread counts,
-# about 12 threads in all: the top's function checks; the bank's function
-# checks, its flow and then the top's synthesis and early checks; and the
-# factorization partition's function checks, synthesis and early checks.
-# The top's mutants check is the longest part, so its lane gets the most
-# threads.
+# of every level, and the module proofs. Four lanes run side by side with
+# pinned thread counts, 15 threads in all: the top's function checks; the
+# bank's function checks, its flow and then the top's synthesis and early
+# checks; the factorization partition's function checks, synthesis and early
+# checks; and the module proofs. The top's mutants check is the longest
+# part, so its lane gets the most threads.
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS     ?= 8
 TEST_JOBS_asd_top    ?= 6
 TEST_JOBS_asd_bank   ?= 3
 TEST_JOBS_asd_factor ?= 3
+TEST_JOBS_proofs     ?= 3
 
 test:
-	@$(MAKE) --no-print-directory -k -j 3 --output-sync=recurse test-top test-bank test-factor
+	@$(MAKE) --no-print-directory -k -j 4 --output-sync=recurse test-top test-bank test-factor test-proofs
 
 # Each lane runs to its end and then fails if any of its steps failed.
 test-top:
 	@status=0; \
 	signoff run signoff/asd_top.toml --only $(SIGNOFF_FUNCTION) -j $(TEST_JOBS_asd_top) || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 module-proofs FORMAL_TIMEOUT=600 || status=1; \
 	exit $$status
 
 test-bank:
@@ -152,7 +152,12 @@ test-factor:
 	  || status=1; \
 	exit $$status
 
-.PHONY: test-top test-bank test-factor
+# The longest proofs take five minutes alone and up to twice that beside
+# the sign-off lanes, hence the time-out.
+test-proofs:
+	@$(MAKE) --no-print-directory -k -j $(TEST_JOBS_proofs) module-proofs FORMAL_TIMEOUT=1200
+
+.PHONY: test-top test-bank test-factor test-proofs
 
 # ============================================================================
 # Sign-off

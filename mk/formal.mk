@@ -571,9 +571,8 @@ stream-control-%: FORCE
 	    { echo "FAIL  stream control $*: no counterexample, see $(STREAM_DIR)/$*.control/proof.log"; exit 1; }
 
 # asd_bank 18 and 90, each proof beside its control. The bank's proof of 90
-# took 230 to 316 s two at a time, so it runs alone, outside make test, with
-# make mutant-module-proof-asd_bank.90 and mutant-module-control-asd_bank.90.
-BANK_COEF_PROOFS := $(foreach n,asd_bank.18 asd_bank.coef.receive asd_bank.coef.readout, \
+# takes 230 to 316 s two at a time, the longest of the list.
+BANK_COEF_PROOFS := $(foreach n,asd_bank.18 asd_bank.90 asd_bank.coef.receive asd_bank.coef.readout, \
                       mutant-module-proof-$(n) mutant-module-control-$(n)) \
                     mutant-module-guarantee-asd_bank.coef mutant-module-guarantee-control-asd_bank.coef \
                     bank-read-hold-proof bank-read-hold-control
