@@ -37,7 +37,8 @@ A soft placement blockage covers each column channel, north and south of
 the spine, between the banks' outlines (flow/asd_top/floorplan.tcl). Global
 placement keeps out of it, and the detailed placer, repair and the clock
 tree may still use it. All 600 ring flops are now placed in the west region,
-and the column channels hold only buffers and taps.
+and in the final layout of the whole pass the column channels hold only taps, seven buffers and
+one inverter.
 
 Results
 =======
