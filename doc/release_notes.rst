@@ -43,7 +43,7 @@ that started empty.
 2. ``signoff run signoff/LEVEL.toml --release -j 8`` at ``asd_bank``, ``asd_factor`` and then
    ``asd_top`` on a clean checkout of commit ec9d2b5, on the same build. These are whole runs with
    the release bars, which include the comparison of every recorded figure with
-   runs/signoff.csv. They ran from 21:46 to TOPEND UTC, took 10, 14 and TOPMIN minutes, and each
+   runs/signoff.csv. They ran from 21:46 to 22:45 UTC, took 10, 14 and 34 minutes, and each
    ended with SIGNOFF PASS.
 3. ``make handoff``, ``make pin-map``, ``make pin-table`` and ``make images`` on the same build
    and checkout.
@@ -55,7 +55,8 @@ Level       Whole run         Release run     Release run's checks
 ==========  ===============  ==============  =======================================================
 asd_bank    SIGNOFF PASS     SIGNOFF PASS    28 passed, record among them; mutants 27/30, 18/20
 asd_factor  SIGNOFF PASS     SIGNOFF PASS    28 passed, record among them; mutants 29/30, 20/20
-asd_top     SIGNOFF PASS     SIGNOFF PASS    TOPCHECKS
+asd_top     SIGNOFF PASS     SIGNOFF PASS    30 passed, record and levels among them; mutants 29/30,
+                                             17/20
 ==========  ===============  ==============  =======================================================
 
 Each release run's ``record`` check found every figure of runs/signoff.csv measured again within
@@ -66,7 +67,7 @@ the recorded ones. No pending row stands (there is no signoff/pending file).
 ================
 
 ``make handoff`` wrote 100 files into build/handoff, with MANIFEST.csv naming each file's level,
-content, corner, mode, stage, commit (86b8bc8) and SHA-256, and marking as estimates the views
+content, corner, mode, stage, commit (ec9d2b5) and SHA-256, and marking as estimates the views
 that rest on the SRAMs' typical-only timing. It holds, for ``asd_bank`` and ``asd_factor``, the LEF
 abstract, Liberty at SS, TT and FF (each written in a session of its own, from constraints without
 ``set_driving_cell``), the routed netlist, SPEF, GDS and the constraint set of each mode; for
@@ -201,5 +202,5 @@ so the two columns' exchange pins face each other across the middle of the spine
 factorization partition's pins all lie on its west edge, on M4, with the ``poly_`` and ``cand_``
 pins between 0.20 and 0.67 of its height, around the band where the spine meets it (0.39 to
 0.61). The top's own pins
-lie on its west edge (M4, 15 to 70% of it) and on the west part of its south edge (M5, 1 to 21%),
+lie on its west edge (M4, 15 to 77% of it) and on the west part of its south edge (M5, 1 to 21%),
 beside the west region (doc/generated/asd_top_pins.rst). Nothing was found against the floorplan.
