@@ -75,6 +75,22 @@ factorization partition left the same survivors as the pass of 880f727 (their mu
 read). The bank's gave the same counts, and its list was emptied by the next run before it was
 read.
 
+Release runs of 1.2
+===================
+
+``signoff run signoff/LEVEL.toml --release -j 8`` then ran whole at ``asd_bank``, ``asd_factor``
+and ``asd_top``, one at a time, on a clean checkout of commit ec9d2b5 (the record of the pass
+above, with the fourth word of the failures case) with the same build, from 21:46 to 22:45 UTC.
+Each gave SIGNOFF PASS under the release bars::
+
+  SIGNOFF PASS asd_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS asd_factor: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS asd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Their ``record`` checks found every recorded figure measured again within its bar. The mutants
+checks caught 27/30 and 18/20, 29/30 and 20/20, and 29/30 and 17/20. The top's full draw now
+catches mutant 12 in the failures run, where the recorded run, without the fourth word, did not.
+
 Whole pass of commit 880f727
 ============================
 
