@@ -65,8 +65,8 @@ and early checks together take under 5 minutes.
 2 Lanes
 =======
 
-``make test`` now runs three lanes side by side at pinned thread counts, about 12 threads in
-all. The lanes and the times that the parts above give for them are listed in the following
+``make test`` ran three lanes side by side at pinned thread counts, about 12 threads in
+all, until the module proofs joined as a fourth lane (section 3). The lanes and the times that the parts above give for them are listed in the following
 table. The lane times at full thread counts are estimates (prefix plus the mutant runs scaled
 by 4 over the job count), because no run here used more than 4 threads.
 
@@ -109,6 +109,13 @@ the locked copy. The longest lane was the factorization lane, whose mutants chec
 
 3 Whole runs
 ============
+
+``.ci/run`` ran whole on a clean clone of commit 28e78fc, started with ``env -i`` so that only
+PATH and an empty HOME were set, from 22:58 to 23:17 UTC on 22 December 2026: 18 min 32 s, exit 0,
+with no other job on the machine. The module proofs now run as a fourth lane at three jobs, 15
+threads in all with the other lanes, and their list grew to 53 targets. Their lane was the
+longest, from the start of the run to its end, and every proof passed and every control failed
+as it must. The top's mutants check took 602 s in its own lane.
 
 ``.ci/run`` ran whole on a clean clone of commit 80fc448, started with ``env -i`` so that only
 PATH and an empty HOME were set, from 18:46 to 19:05 UTC on 22 December 2026: 18 min 33 s, exit 0.
