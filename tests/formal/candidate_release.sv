@@ -61,7 +61,7 @@ module candidate_release (
   end
 
   // The expansion stays finished until a restart or a reset, proved by
-  // make expand-finish-proof.
+  // make property-proof-expand_finish.
   always @(*) begin
     if (cycle < 2'd2) assume (!rst_n);
 `ifndef CONTROL
