@@ -26,13 +26,13 @@ Core clock ``clk``              830 MHz (1,204.8 ps)                         con
 APB clock ``pclk``              100 MHz (10 ns)                              constraints/asd_top.sdc
 Supply                          one domain, 0.70 V nominal                   section 6.1
 Throughput                      2,584 cycles per codeword (3.11 us)          sign-off bench, test=workload
-Power at TT, workload           158.6 mW                                     section 6.5
+Power at TT, workload           158.5 mW                                     section 6.5
 Outline and pins                generated from the routed top                section 2
 ==============================  ===========================================  ==============================
 
-Every level gave SIGNOFF PASS in one ``make signoff`` from a clean checkout of commit 6fdf7ef
+Every level gave SIGNOFF PASS in one ``make signoff`` from a clean checkout of commit 5426568
 (runs/signoff_whole.rst), and every check of ``make checks`` that it runs afterwards passed.
-The release runs of 1.0 gave SIGNOFF PASS at every level on the same build (doc/release_notes.rst).
+The release runs of 1.2 gave SIGNOFF PASS at every level on the same build (doc/release_notes.rst).
 Unless another run is named, the figures in this document come from that sign-off pass and from the
 layout that it built.
 
@@ -96,21 +96,21 @@ that crosses between them passes a two-flop synchronizer, multi-bit values cross
 under a request and acknowledge handshake, and the block bounds each crossing inside itself by one
 core period. The parent must treat the two clocks as asynchronous. The clocks are listed in the
 following table, with the mean insertion delay from the pin to the block's port registers at each
-corner (figures ``clock_arrival`` of the top's sign-off run of commit 6fdf7ef).
+corner (figures ``clock_arrival`` of the top's release run of 1.2 on that build).
 
 =========  =============  ==========  ==================================  ========================
 Clock      Functional     Scan shift  Clocks                              Insertion SS / TT / FF
 =========  =============  ==========  ==================================  ========================
-``clk``    830 MHz        100 MHz     datapath, buffers, both partitions  459.3 / 323.9 / 247.0 ps
-``pclk``   100 MHz        100 MHz     APB register file, scan chain 8     76.3 / 54.9 / 42.9 ps
+``clk``    830 MHz        100 MHz     datapath, buffers, both partitions  483.4 / 346.9 / 268.9 ps
+``pclk``   100 MHz        100 MHz     APB register file, scan chain 8     78.7 / 56.1 / 43.5 ps
 =========  =============  ==========  ==================================  ========================
 
 The port budgets of section 5 count from the mean clock arrival at the block's port registers, not
 from the clock pin. The parent's tree must therefore reach the ``clk`` and ``pclk`` pins earlier
 than its own registers by the insertion delay, which the timing views carry as clock tree path arcs
 of both pins. The top balances its own partitions in the same way (flow/asd_top/clock.tcl). The
-port registers of ``clk`` lie within 13.5 ps of their mean at SS, and those of ``pclk`` within
-1.1 ps (the same run, ``clocks`` check).
+port registers of ``clk`` lie within 10.4 ps of their mean at SS, and those of ``pclk`` within
+0.5 ps (the same run, ``port_skew`` items of its ``slack`` check).
 
 4 Resets
 ========
@@ -204,10 +204,9 @@ Every input was timed as driven by a BUFx4_ASAP7_75t_R and every output with a l
 flow and at sign-off (signoff/asd_top.toml). The timing views are written without the driving cell
 and take other drivers and loads from their tables.
 
-The symbol stream has the least margin inside the block. The worst input path of the top's
-sign-off run of commit 6fdf7ef starts at ``sym_valid`` and meets its 540.0 ps budget by 124.3 ps at
-SS (timing/func/SS/setup.rpt of that run), while the worst output path, to ``scan_out[0]``, meets by
-206.7 ps.
+The codeword stream has the least margin at the block's ports. In the flat timing of the pass
+of commit 5426568 the worst path at a port of the top starts at ``cw_ready`` and meets its
+480.0 ps budget by 140.1 ps at SS (``make flat-timing``, session func.ss).
 
 6 Power
 =======
@@ -256,11 +255,11 @@ the parent.
 ==============================  =========  =========  ==========  ======================================
 Level                           Share      VDD        VSS         Source
 ==============================  =========  =========  ==========  ======================================
-asd_top, to the partition pins  1.5%       0.880%     0.547%      top's run of commit 6fdf7ef
-asd_bank                        0.5%       0.437%     0.446%      bank's run of commit 6fdf7ef
-asd_factor                      0.5%       0.242%     0.260%      factorization's run of commit 6fdf7ef
-Top and worst partition         2.0%       1.317%     0.993%      ``make check-ir-split``, with asd_bank
-Left for the parent             \-         0.683%     1.007%      2% less the line above
+asd_top, to the partition pins  1.5%       0.879%     0.547%      top's run of commit 5426568
+asd_bank                        0.5%       0.437%     0.446%      bank's run of commit 5426568
+asd_factor                      0.5%       0.242%     0.260%      factorization's run of commit 5426568
+Top and worst partition         2.0%       1.316%     0.993%      ``make check-ir-split``, with asd_bank
+Left for the parent             \-         0.684%     1.007%      2% less the line above
 ==============================  =========  =========  ==========  ======================================
 
 The parent may therefore spend 0.68% of the supply (4.8 mV of 0.70 V) between its supply and the
@@ -280,10 +279,10 @@ placements. The memories have typical views only, so their share is an estimate 
 ==============================  =========  ===============================================
 Level                           Power      Source
 ==============================  =========  ===============================================
-asd_top, own cells and SRAMs    21.3 mW    block less the lines below
-asd_bank, four placements       112.7 mW   4 x 28.18 mW, bank's run of commit 6fdf7ef
-asd_factor                      24.6 mW    factorization's run of commit 6fdf7ef
-Block                           158.6 mW   top's run of commit 6fdf7ef
+asd_top, own cells and SRAMs    21.2 mW    block less the lines below
+asd_bank, four placements       112.7 mW   4 x 28.18 mW, bank's run of commit 5426568
+asd_factor                      24.6 mW    factorization's run of commit 5426568
+Block                           158.5 mW   top's run of commit 5426568
 ==============================  =========  ===============================================
 
 7 Routing layers and keep-outs
@@ -349,7 +348,7 @@ shifts a pattern through it in simulation.
 The sign-off mode ``shift`` holds ``scan_en`` and ``test_mode`` at 1, where a clock gate passes no
 edge to the timer. The scan paths between gated registers were therefore timed flat on the final
 parasitics with ``scan_en`` free and ``test_mode`` at 1, and every path from ``scan_en`` met by
-420.6 ps of setup and 32.8 ps of hold (``make flat-timing`` in the sign-off pass of commit 6fdf7ef,
+366.5 ps of setup and 29.5 ps of hold (``make flat-timing`` in the sign-off pass of commit 5426568,
 sessions ``shift_free``). Capture with ``test_mode`` high was timed at the shift clock only,
 and at-speed capture has not been timed.
 
@@ -373,7 +372,7 @@ TT       build/asd_top/asd_top_tt.lib         0.70 V     25 C         power, clo
 FF       build/asd_top/asd_top_ff.lib         0.77 V     0 C          hold
 =======  ===================================  =========  ===========  ===========================
 
-The views that flow/lib/abstract.tcl wrote from the layout of commit 6fdf7ef carry clock tree path
+The views that flow/lib/abstract.tcl wrote from the layout of commit 5426568 carry clock tree path
 arcs on ``clk`` and ``pclk``, setup and hold arcs at the synchronous inputs and clock-to-output
 arcs at the outputs. ``rst_n`` and ``presetn`` have a setup arc only, from the one-period bound
 inside the block, and the parent should give them an asynchronous exception of its own. ``pready``
@@ -441,7 +440,7 @@ make pin-table             doc/generated/asd_top_pins.rst, from the top's final.
 ``make bump-sources`` must follow any change of the top's outline or mesh and precede the top's
 sign-off run, because ``make signoff`` does not run it and the sources it writes are committed.
 ``make pin-table`` names the build by the checkout's commit, and ``DOC_BUILD_LABEL`` sets another
-name. ``make signoff`` was run end to end from a clean checkout of commit 6fdf7ef
+name. ``make signoff`` was run end to end from a clean checkout of commit 5426568
 (runs/signoff_whole.rst).
 
 Besides the views of section 9, the parent takes the files of the same build that are given in the
