@@ -609,3 +609,48 @@ MODULE_PROOFS += $(BANK_COEF_PROOFS)
 module-proofs: $(MODULE_PROOFS)
 
 .PHONY: module-proofs
+
+# ============================================================================
+# Renderings against the sign-off mutants
+# ============================================================================
+# make mutant-rendering-check compares each rendering of module_mutant.py
+# with the same mutant switched on in the mutated.v of the run under
+# MUTANT_RUNS/LEVEL, and the RTL with every mutant off. It needs a sign-off
+# run's mutants folder, so it stays out of make test.
+RENDERING_DIR     := $(B)/rendering_check
+RENDERING_TIMEOUT ?= 3600
+RENDERED          := asd_factor.0 asd_bank.9 asd_bank.18 asd_bank.90 asd_bank.109 \
+                     asd_top.24 asd_top.90 asd_top.97 asd_top.100
+
+# Top 24 changes the discrepancy unit of bank 1 alone.
+RENDERING_ARGS_asd_top.24 := --instance asd_bank:u_bank1 --instance asd_bank_discrepancy:u_discrepancy
+
+# The control compares the rendering of bank 9 with mutant 1, a change of
+# the same controller that a test kills.
+RENDERING_CONTROL := asd_bank.9
+RENDERING_CONTROL_NUMBER := 1
+
+# $(1) level, $(2) mutant number or none, $(3) rendering or none, $(4) work folder
+define RENDERING_RUN
+	@mkdir -p $(4)
+	@cd $(4) && /usr/bin/time -f "%e s" -o time.txt timeout $(RENDERING_TIMEOUT) \
+	    python3 $(CURDIR)/tests/formal/rendering_check.py --level $(1) --number $(2) --rendering $(3) \
+	    --mutants $(abspath $(MUTANT_RUNS))/$(1)/mutants --output . $(RENDERING_ARGS_$(1).$(2)) > result.txt 2>&1; \
+	    echo $$? > status.txt; tail -1 result.txt; cat time.txt
+endef
+
+rendering-check-%: FORCE
+	$(call RENDERING_RUN,$(call formal_level,$*),$(call formal_number,$*),$(if $(filter none,$(call \
+	    formal_number,$*)),none,$*),$(RENDERING_DIR)/$*)
+	@grep -qx 0 $(RENDERING_DIR)/$*/status.txt && grep -q "^PROVED" $(RENDERING_DIR)/$*/result.txt || \
+	    { echo "FAIL  rendering check $*: not proved, see $(RENDERING_DIR)/$*"; exit 1; }
+
+rendering-control: FORCE
+	$(call RENDERING_RUN,$(call formal_level,$(RENDERING_CONTROL)),$(RENDERING_CONTROL_NUMBER),$(RENDERING_CONTROL),$(RENDERING_DIR)/control)
+	@grep -q "^NOT PROVED .*not equivalent" $(RENDERING_DIR)/control/result.txt || \
+	    { echo "FAIL  rendering control: no counterexample, see $(RENDERING_DIR)/control"; exit 1; }
+
+mutant-rendering-check: $(foreach l,asd_bank asd_factor asd_top,rendering-check-$(l).none) \
+                        $(foreach n,$(RENDERED),rendering-check-$(n)) rendering-control
+
+.PHONY: mutant-rendering-check rendering-control
