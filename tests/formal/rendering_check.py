@@ -157,7 +157,7 @@ def main():
     proof = os.path.join(output, "proof.log")
     with open(proof, "w") as handle:
         result = subprocess.run(["yosys-abc", "-c", "read_aiger %s; print_stats; dprove" % aiger],
-                                stdout=handle, stderr=subprocess.STDOUT)
+                                cwd=output, stdout=handle, stderr=subprocess.STDOUT)
     text = open(proof).read()
     size = re.search(r"i/o\s*=\s*(\d+)/\s*(\d+)\s+lat\s*=\s*(\d+)", text)
     verdicts = re.findall(r"^Networks are (equivalent|not equivalent|undecided)", text, re.M | re.I)
@@ -166,7 +166,7 @@ def main():
         return 1
     if verdicts[0] == "equivalent":
         print("PROVED   %s mutant %s equal to %s, %s registers in the miter" %
-              (arguments.level, arguments.number, arguments.rendering or "the RTL", size.group(3)))
+              (arguments.level, arguments.number, arguments.rendering if arguments.rendering not in (None, "none") else "the RTL", size.group(3)))
         return 0
     print("NOT PROVED %s mutant %s: %s, see %s" % (arguments.level, arguments.number, verdicts[0], proof))
     return 1
