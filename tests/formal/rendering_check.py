@@ -35,13 +35,12 @@ def reading(mutants):
     return shlex.split(slang[0]), steps
 
 
-def rendered_reading(words, module, rendering, extra_top):
+def rendered_reading(words, module, rendering, beside):
     source = "rtl/%s.sv" % module
     if source not in words:
         fail("the run's reading holds no %s" % source)
-    if extra_top:
-        index = words.index("--top")
-        return words[:index] + ["--top", extra_top] + words[index:] + [rendering]
+    if beside:
+        return words + [rendering]
     return [rendering if word == source else word for word in words]
 
 
@@ -72,7 +71,6 @@ def main():
 
     # design side
     words, steps = reading(mutants)
-    hierarchy = []
     if arguments.rendering and arguments.rendering != "none":
         sys.path.insert(0, HERE)
         import module_mutant
@@ -85,21 +83,34 @@ def main():
                                  "--suffix", suffix, "--output", rendering], cwd=ROOT)
         if result.returncode:
             fail("rendering %s not written" % arguments.rendering)
-        words = rendered_reading(words, module, rendering, module + suffix if suffix else None)
+        words = rendered_reading(words, module, rendering, bool(arguments.instance))
 
         # The changed instance gets its own copy of every module above it.
         parent = arguments.level
         for depth, step in enumerate(arguments.instance):
             kind, cell = step.split(":")
-            if depth == len(arguments.instance) - 1:
-                hierarchy.append("chtype -set %s %s/%s" % (module + suffix, parent, cell))
+            last = depth == len(arguments.instance) - 1
+            target = module + suffix if last else "%s_rendered_%d" % (kind, depth)
+            source = os.path.join(ROOT, "rtl", parent + ".sv")
+            with open(source) as handle:
+                text = handle.read()
+            if depth:
+                text, count = re.subn(r"^module\s+%s\b" % re.escape(parent), "module %s" % copy, text, flags=re.M)
+                if count != 1:
+                    fail("%d module headers for %s in %s" % (count, parent, source))
+            pattern = r"^(\s*)%s\b(\s*(?:#\s*\([^;]*?\))?\s*)%s\s*\(" % (re.escape(kind), re.escape(cell))
+            text, count = re.subn(pattern, lambda found: "%s%s%s%s (" % (found.group(1), target, found.group(2), cell),
+                                  text, flags=re.M)
+            if count != 1:
+                fail("%d instances %s of %s in %s" % (count, cell, kind, source))
+            written = os.path.join(output, "%s.path%d.sv" % (parent, depth))
+            with open(written, "w") as handle:
+                handle.write(text)
+            if depth:
+                words.append(written)
             else:
-                copy = "%s_rendered_%d" % (kind, depth)
-                hierarchy.append("copy %s %s" % (kind, copy))
-                hierarchy.append("chtype -set %s %s/%s" % (copy, parent, cell))
-                parent = copy
-    if hierarchy:
-        hierarchy += ["hierarchy -top %s" % arguments.level]
+                words = [written if word == "rtl/%s.sv" % parent else word for word in words]
+            copy, parent = target, kind
 
     boxes = os.path.join(mutants, "boxes.v")
     box_kinds = re.findall(r"^module\s+(\w+)", open(boxes).read(), re.M)
@@ -107,7 +118,7 @@ def main():
     script = [
         "read_verilog -sv -lib %s" % boxes,
         " ".join(shlex.quote(word) for word in words),
-    ] + hierarchy + steps + [
+    ] + steps + [
         "rename %s gold" % arguments.level,
         "design -stash gold",
         "",
@@ -132,12 +143,13 @@ def main():
         "hierarchy -top miter",
         # Every clock, also a box's gated clock, is sampled as a signal, so
         # that a register keeps its own clock in the single-clock model. Both
-        # copies start from all registers low.
+        # copies start from all registers low, and an x bit is taken as low.
         "clk2fflogic",
         "setundef -zero -init",
         "techmap",
         "opt -fast",
         "aigmap",
+        "setundef -zero",
         "opt_clean",
         "write_aiger -zinit %s" % os.path.join(output, "miter.aig"),
     ]
