@@ -650,7 +650,8 @@ rendering-control: FORCE
 	@grep -q "^NOT PROVED .*not equivalent" $(RENDERING_DIR)/control/result.txt || \
 	    { echo "FAIL  rendering control: no counterexample, see $(RENDERING_DIR)/control"; exit 1; }
 
-mutant-rendering-check: $(foreach l,asd_bank asd_factor asd_top,rendering-check-$(l).none) \
-                        $(foreach n,$(RENDERED),rendering-check-$(n)) rendering-control
+mutant-rendering-check: rendering-control \
+                        $(foreach l,asd_bank asd_factor asd_top,rendering-check-$(l).none $(foreach \
+                          n,$(filter $(l).%,$(RENDERED)),rendering-check-$(n)))
 
 .PHONY: mutant-rendering-check rendering-control
