@@ -20,8 +20,8 @@ def fail(message):
 
 
 def reading(mutants):
-    # The run's own reading of the RTL, so that both sides name their wires
-    # and registers alike.
+    # The run's own reading of the RTL, so that the design side is elaborated
+    # with the options that the run's mutants started from.
     path = os.path.join(mutants, "read_slang.ys")
     if not os.path.isfile(path):
         fail("no %s" % path)
