@@ -110,6 +110,9 @@ the locked copy. The longest lane was the factorization lane, whose mutants chec
 3 Whole runs
 ============
 
+``.ci/run`` ran whole on a clean clone of commit 634704f the same way, from 00:06 to 00:25 UTC on
+23 December 2026: 19 min 28 s, exit 0, with the same 53 targets of the module proofs.
+
 ``.ci/run`` ran whole on a clean clone of commit 28e78fc, started with ``env -i`` so that only
 PATH and an empty HOME were set, from 22:58 to 23:17 UTC on 22 December 2026: 18 min 32 s, exit 0,
 with no other job on the machine. The module proofs now run as a fourth lane at three jobs, 15
