@@ -10,6 +10,7 @@ include mk/docs.mk
 include mk/handoff.mk
 include mk/mutants.mk
 include mk/formal.mk
+include mk/eco.mk
 
 SHELL   := /bin/bash
 B       := build
