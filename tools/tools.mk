@@ -36,7 +36,8 @@ endef
 # ============================================================================
 # Equivalence
 # ============================================================================
-# $(1) level, $(2) reference, $(3) netlist, $(4) work folder. The checker
+# $(1) level, $(2) reference, $(3) netlist, $(4) work folder, $(5) Liberty
+# of black boxes that both sides instantiate (optional). The checker
 # refuses linked paths and inputs in its own folder, so the inputs are copied
 # one folder below the real work folder. Scan is held off and scan_out, which
 # the RTL ties low and the layout drives, is taken off both sides.
@@ -45,7 +46,7 @@ EQUIV_THREADS ?= 4
 define EQUIV_RUN
 	@echo "equiv    $(1) $(3)"
 	@rm -rf $(4) && mkdir -p $(4)/in
-	@$(SYNTH_TOOL) ref --top $(1) $(foreach l,$(LIBS_SS) $(call macro_libs,$(1)),--lib $(l)) \
+	@$(SYNTH_TOOL) ref --top $(1) $(foreach l,$(LIBS_SS) $(call macro_libs,$(1)) $(5),--lib $(l)) \
 	    $(foreach m,$(MACROS_$(1)),--blackbox $(m)) --remove-port scan_out \
 	    -o $(4)/in/ref.v -f $(2) > $(4)/ref.log 2>&1 || { tail -20 $(4)/ref.log; exit 1; }
 	@python3 tools/drop_port.py scan_out < $(3) > $(4)/in/net.v
@@ -54,7 +55,7 @@ define EQUIV_RUN
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(1)'"; \
 	  echo "verilog_design2_top: '$(1)'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach l,$(LIBS_SS) $(call macro_libs,$(1)),'$(l)'))]"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach l,$(LIBS_SS) $(call macro_libs,$(1)) $(5),'$(l)'))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
