@@ -27,3 +27,90 @@ $(ECO_SRC)/design.json: $(ECO_SRC)/inputs.stamp
 	done
 
 eco-sources: $(ECO_SRC)/design.json
+
+# ============================================================================
+# Synthesis of the patched copy
+# ============================================================================
+# The reference of the ECO's equivalence and sign-off. Its layout is not
+# built from it: the layout is the released database with the ECO's edits.
+ECO_SYNTH := $(ECO_DIR)/synth
+
+$(ECO_SYNTH)/inputs.stamp: FORCE | $(ECO_SRC)/design.json
+	@flow/lib/stamp.sh $@ $$(python3 flow/lib/filelist.py $(ECO_SRC)/design.json) \
+	    $(ECO_SRC)/design.json tools/synth.tcl constraints/asd_top.sdc $(FLOW_COMMON)
+
+$(ECO_SYNTH)/files.txt: $(ECO_SYNTH)/inputs.stamp
+	@python3 flow/lib/filelist.py $(ECO_SRC)/design.json > $@
+
+$(ECO_SYNTH)/synth.v: $(ECO_SYNTH)/files.txt
+	@echo "synth    asd_top, ECO $(ECO)"
+	@$(call SYNTH_RUN,asd_top,$(ECO_SYNTH)/files.txt,constraints/asd_top.sdc,$(ECO_SYNTH),$(BLACKBOXES_asd_top))
+
+# ============================================================================
+# Layout
+# ============================================================================
+# The ECO starts from the released top's final database and writes its
+# result where the base flow keeps its own ECO round, so that the final
+# stage, the GDS merge and the views run unchanged in the variant's folder.
+ECO_LAYOUT := $(ECO_DIR)/asd_top
+ECO_START  := $(B)/asd_top/final.odb
+ECO_SCRIPT := flow/asd_top/eco_$(ECO).tcl
+
+$(ECO_LAYOUT)/11_eco.stamp: FORCE | $(ECO_START)
+	@flow/lib/stamp.sh $@ $(ECO_START) $(ECO_SCRIPT) $(ROUTE_COMMON) flow/asd_top/setup.tcl \
+	    constraints/asd_top.sdc $(FLOW_COMMON) $(PARTITION_VIEWS_asd_top) $(PORT_BUDGET_SDC_asd_top)
+
+$(ECO_LAYOUT)/11_eco.odb: $(ECO_LAYOUT)/11_eco.stamp
+	@echo "eco      layout asd_top from $(ECO_START)"
+	@LEVEL=asd_top BUILD_DIR=$(ECO_LAYOUT) ECO_START=$(ECO_START) THREADS=$(PLACE_THREADS_asd_top) \
+	  $(call KIT_ENV,asd_top) $(call PNR_RUN,$(PLACE_THREADS_asd_top)) $(ECO_SCRIPT) \
+	  > $(ECO_LAYOUT)/11_eco.log 2>&1 || { tail -40 $(ECO_LAYOUT)/11_eco.log; exit 1; }
+	@grep -E "^eco" $(ECO_LAYOUT)/11_eco.log
+
+$(ECO_LAYOUT)/final.stamp: FORCE | $(ECO_LAYOUT)/11_eco.odb
+	@flow/lib/stamp.sh $@ $(ECO_LAYOUT)/11_eco.odb $(STAGE_SCRIPT_final) $(call STAGE_INPUTS_final,asd_top) \
+	    flow/asd_top/setup.tcl constraints/asd_top.sdc $(FLOW_COMMON) $(PARTITION_VIEWS_asd_top)
+
+$(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/final.stamp
+	@echo "layout   asd_top final, ECO $(ECO)"
+	@LEVEL=asd_top BUILD_DIR=$(ECO_LAYOUT) THREADS=$(PLACE_THREADS_asd_top) $(call KIT_ENV,asd_top) \
+	  $(call PNR_RUN,$(PLACE_THREADS_asd_top)) $(STAGE_SCRIPT_final) > $(ECO_LAYOUT)/final.log 2>&1 \
+	  || { tail -40 $(ECO_LAYOUT)/final.log; exit 1; }
+	@grep -E "^(wns|tns|hold|util|corner)" $(ECO_LAYOUT)/final.log
+
+$(ECO_LAYOUT)/final.spef $(ECO_LAYOUT)/final.v: $(ECO_LAYOUT)/final.odb
+	@test -f $@ || { echo "FAIL  $@ was not written by the final stage"; exit 1; }
+
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.odb flow/lib/merge_gds.py $(PARTITION_GDS_asd_top)
+	@echo "gds      asd_top, ECO $(ECO)"
+	@$(PYTHON_EXE) flow/lib/merge_gds.py --def $(ECO_LAYOUT)/final.def --technology $(KIT_LYT) \
+	    $(foreach f,$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,asd_top) $(PARTITION_LEFS_asd_top),--lef $(abspath $(f))) \
+	    $(foreach f,$(CELL_GDS) $(PARTITION_GDS_asd_top),--gds $(f)) \
+	    --allow-empty 'fakeram*' --allow-empty 'fakeregfile*' \
+	    --output $@ > $(ECO_LAYOUT)/gds.log 2>&1 || { tail -20 $(ECO_LAYOUT)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(ECO_LAYOUT)/gds.log
+
+# Views for the parent, one corner a session as for the released top
+$(ECO_LAYOUT)/abstract.stamp: FORCE | $(ECO_LAYOUT)/final.odb
+	@flow/lib/stamp.sh $@ $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.spef flow/lib/abstract.tcl \
+	    flow/asd_top/setup.tcl constraints/asd_top.sdc $(FLOW_COMMON) \
+	    $(PARTITION_LEFS_asd_top) $(PARTITION_VIEWS_asd_top)
+
+$(ECO_LAYOUT)/asd_top.lef: $(ECO_LAYOUT)/abstract.stamp
+	@echo "views    asd_top ss tt ff, ECO $(ECO)"
+	@for corner in ss tt ff; do \
+	  LEVEL=asd_top BUILD_DIR=$(ECO_LAYOUT) ABSTRACT_STAGE=final ABSTRACT_CORNER=$$corner \
+	    $(call KIT_ENV,asd_top) $(call PNR_RUN,4) flow/lib/abstract.tcl \
+	    > $(ECO_LAYOUT)/abstract_$$corner.log 2>&1 || { tail -30 $(ECO_LAYOUT)/abstract_$$corner.log; exit 1; }; \
+	done
+
+# Synthesis of the patched copy against the ECO's netlist
+$(ECO_DIR)/equiv/report.json: $(ECO_SYNTH)/synth.v $(ECO_LAYOUT)/final.v
+	@echo "$(ECO_SYNTH)/synth.v" > $(ECO_DIR)/equiv_reference.txt
+	$(call EQUIV_RUN,asd_top,$(ECO_DIR)/equiv_reference.txt,$(ECO_LAYOUT)/final.v,$(ECO_DIR)/equiv,$(PARTITION_LIBS_asd_top))
+
+.PHONY: eco-synth eco-layout eco-views eco-equiv
+eco-synth:  $(ECO_SYNTH)/synth.v
+eco-layout: $(ECO_LAYOUT)/final.gds
+eco-views:  $(ECO_LAYOUT)/asd_top.lef
+eco-equiv:  $(ECO_DIR)/equiv/report.json
