@@ -185,7 +185,7 @@ signoff: $(foreach l,$(LEVELS),gds-$(l)) $(foreach l,$(LEVELS),abstract-$(l))
 # IR source points of the top, where its M9 straps cross the bumps, written
 # into its sign-off configuration
 bump-sources: $(B)/asd_top/final.odb
-	python3 scripts/bump_sources.py $(B)/asd_top/final.def signoff/asd_top.toml
+	python3 scripts/bump_sources.py $(B)/asd_top/final.def signoff/asd_top.common.toml
 
 .PHONY: signoff bump-sources
 
