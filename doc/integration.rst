@@ -374,8 +374,8 @@ FF       build/asd_top/asd_top_ff.lib         0.77 V     0 C          hold
 
 The views that flow/lib/abstract.tcl wrote from the layout of commit 5426568 carry clock tree path
 arcs on ``clk`` and ``pclk``, setup and hold arcs at the synchronous inputs and clock-to-output
-arcs at the outputs. ``rst_n`` and ``presetn`` have a setup arc only, from the one-period bound
-inside the block, and the parent should give them an asynchronous exception of its own. ``pready``
+arcs at the outputs. ``rst_n`` and ``presetn`` have a setup arc only, and the parent gives them the exceptions of
+section 9.5. ``pready``
 also has an arc from ``presetn`` through the test-mode reset bypass, which exists only with
 ``test_mode`` high. The views leave out the block's exceptions that are given with ``-through`` or
 ``-to``, so they may be tighter than the block.
@@ -419,6 +419,52 @@ corner (flow/lib/abstract.tcl reads ``PARTITION_LIBS_SS``, ``_TT`` or ``_FF``), 
 the paths inside the partitions at FF. The log of the FF view reads the partitions' FF Liberty only
 (build/asd_top/abstract_ff.log). The views leave out the exceptions named in section 9.1, and the
 SRAM arcs inside them rest on typical views (section 9.3).
+
+9.5 Exceptions for the parent
+-----------------------------
+
+The views leave out the exceptions of constraints/asd_top.sdc, so the parent must repeat those that
+act on paths through the block's ports. They are given in the following table, in the flow mode
+from which the views are written.
+
+========================================  ==============  ==========================================
+Exception of the block                    Ports           Paths
+========================================  ==============  ==========================================
+``set_max_delay``, resets to registers    rst_n, presetn  reset synchronizers, test-mode bypass
+``set_false_path -hold``, from resets     rst_n, presetn  as above
+``set_max_delay``, between the clocks     scan_en         into the ``pclk`` registers, and inside
+``set_false_path -hold``, between clocks  scan_en         as above
+``set_false_path``, from ``test_mode``    test_mode       every path of the port
+========================================  ==============  ==========================================
+
+Both maximum delays are one core period (1,204.8 ps) and ignore clock latency.
+
+The parent's lines for an instance ``u_decoder`` whose ``clk`` and ``pclk`` pins are on parent
+clocks of the same names are given below. They serve a parent that reads the views and one that
+times the block flat from its netlists and SPEF. ``make check-parent-views`` times its parent with
+tests/parent_views/asd_parent.sdc, and fails unless that file holds each of these lines exactly.
+
+::
+
+    set_max_delay 1204.8 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+    set_max_delay 1204.8 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+    set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+    set_max_delay 1204.8 -ignore_clock_latency -through [get_pins {u_decoder/rst_n u_decoder/presetn}]
+    set_false_path -hold -through [get_pins {u_decoder/rst_n u_decoder/presetn}]
+    set_false_path -through [get_pins u_decoder/test_mode]
+
+The crossing lines also bound the parent's own paths between the two clocks. The parent must not
+declare the clocks asynchronous with ``set_clock_groups``, which would cut the bounded paths. Each
+reset bound runs from the parent's launch register to the block's register without clock latency,
+as the block's own bound does from its pin. In the functional and shift modes the parent holds
+``scan_en`` and ``test_mode`` with ``set_case_analysis`` on the instance's pins, which on the views
+removes only the checks of those two ports.
+
+The views cannot carry the reset bound. Their setup arc at ``rst_n`` and ``presetn`` has the clock
+insertion delay taken off, which the bound ignores, so on the views the reset paths come out looser
+than in the block by about that delay (section 9.6). The parent must time its reset paths into the
+block flat, or hold them to the bound less the insertion delay of section 3.
 
 10 Rebuilding the views
 =======================
