@@ -11,6 +11,7 @@ include mk/handoff.mk
 include mk/mutants.mk
 include mk/formal.mk
 include mk/eco.mk
+include mk/views.mk
 
 SHELL   := /bin/bash
 B       := build

@@ -1,0 +1,79 @@
+# ----------------------------------------------------------------------------
+# views.mk -- the top's timing views read by a parent
+# ----------------------------------------------------------------------------
+
+B ?= build
+
+.PHONY: check-parent-views check-bad-parent-views
+
+# ============================================================================
+# Parent check
+# ============================================================================
+# A parent with one asd_top and a flop on each port bit, timed once on the
+# block's LEF and Liberty view and once on its routed netlists and SPEF, at
+# SS for setup and FF for hold. The check fails on any port whose view slack
+# exceeds its flat slack by more than VIEW_TOLERANCE. VIEW_DIR and
+# VIEW_NETLIST may name another build of the block, such as an ECO's.
+VIEW_DIR       ?= $(B)/asd_top
+VIEW_NETLIST   ?= $(VIEW_DIR)/final.v
+VIEW_SPEF      ?= $(VIEW_DIR)/final.spef
+VIEW_SS_LIB    ?= $(VIEW_DIR)/asd_top_ss.lib
+VIEW_FF_LIB    ?= $(VIEW_DIR)/asd_top_ff.lib
+VIEW_TOLERANCE ?= 5
+VIEW_SDC       := tests/parent_views/asd_parent.sdc
+PARENT_DIR     ?= $(B)/views/parent
+PARENT_CORNERS := ss ff
+
+parent_env = PARENT_NETLIST=$(1)/asd_parent.v PARENT_PORTS=$(1)/ports.txt PARENT_SDC=$(VIEW_SDC) \
+    VIEW_LEF=$(VIEW_DIR)/asd_top.lef \
+    FLAT_NETLISTS="$(VIEW_NETLIST) $(B)/asd_bank/final.v $(B)/asd_factor/final.v" \
+    FLAT_SPEF_asd_top=$(VIEW_SPEF) FLAT_SPEF_asd_bank=$(B)/asd_bank/final.spef \
+    FLAT_SPEF_asd_factor=$(B)/asd_factor/final.spef $(call KIT_ENV,asd_top)
+
+# $(1) folder, $(2) side, $(3) corner, $(4) Liberty view
+define parent_session
+@PARENT_SIDE=$(2) PARENT_CORNER=$(3) PARENT_CSV=$(1)/$(2).$(3).csv VIEW_LIB=$(4) $(call parent_env,$(1)) \
+  $(call PNR_RUN,4) scripts/parent_timing.tcl > $(1)/$(2).$(3).log 2>&1; status=$$?; \
+  grep -E "^(PASS|FAIL)  parent timing" $(1)/$(2).$(3).log \
+  || { tail -20 $(1)/$(2).$(3).log; echo "FAIL  parent timing $(2).$(3): no verdict, exit $$status"; }; \
+  exit $$status
+endef
+
+# $(1) folder, $(2) SS view, $(3) FF view
+define parent_views_run
+@mkdir -p $(1)
+@python3 scripts/parent_netlist.py $(VIEW_DIR)/asd_top.lef --output $(1)/asd_parent.v --ports $(1)/ports.txt
+$(call parent_session,$(1),view,ss,$(2))
+$(call parent_session,$(1),view,ff,$(3))
+$(call parent_session,$(1),flat,ss,)
+$(call parent_session,$(1),flat,ff,)
+@python3 scripts/parent_views.py $(1) --tolerance $(VIEW_TOLERANCE) --doc doc/integration.rst \
+  --sdc $(VIEW_SDC) > $(1)/parent_views.log; status=$$?; \
+  grep -vE "^(FAIL|pessimistic)  " $(1)/parent_views.log; \
+  grep -E "^FAIL  " $(1)/parent_views.log | head -$(VIEW_SHOWN); \
+  echo "($$(grep -cE '^FAIL  ' $(1)/parent_views.log) FAIL lines, all in $(1)/parent_views.log)"; exit $$status
+endef
+
+VIEW_SHOWN ?= 20
+
+check-parent-views:
+	$(call parent_views_run,$(PARENT_DIR),$(VIEW_SS_LIB),$(VIEW_FF_LIB))
+
+# ============================================================================
+# Failing case
+# ============================================================================
+# The SS view without the setup arc of sym_valid must fail on that port,
+# which then has a flat path and no view path.
+PARENT_BAD_DIR := $(B)/views/parent_bad
+
+check-bad-parent-views:
+	@mkdir -p $(PARENT_BAD_DIR)
+	python3 tests/cases/parent_views_bad/drop_arc.py $(VIEW_DIR)/asd_top_ss.lib sym_valid setup_rising \
+	  $(PARENT_BAD_DIR)/asd_top_ss.lib
+	! $(MAKE) --no-print-directory check-parent-views PARENT_DIR=$(PARENT_BAD_DIR) \
+	  VIEW_SS_LIB=$(PARENT_BAD_DIR)/asd_top_ss.lib > $(PARENT_BAD_DIR)/check.log 2>&1
+	grep -E "^FAIL  sym_valid \(ss setup: a path on the flat side alone, view none" \
+	  $(PARENT_BAD_DIR)/parent_views.log
+	@echo "parent views: the view without one arc failed"
+
+check-bad-own: check-bad-parent-views
