@@ -173,7 +173,7 @@ def main():
 
     output = Path(args.output) if args.output else folder / "parent_views.csv"
     with open(output, "w", newline="") as handle:
-        writer = csv.DictWriter(handle, fieldnames=list(rows[0]))
+        writer = csv.DictWriter(handle, fieldnames=list(rows[0]), lineterminator="\n")
         writer.writeheader()
         writer.writerows(rows)
 
