@@ -466,6 +466,28 @@ insertion delay taken off, which the bound ignores, so on the views the reset pa
 than in the block by about that delay (section 9.6). The parent must time its reset paths into the
 block flat, or hold them to the bound less the insertion delay of section 3.
 
+9.6 Views read by a parent
+--------------------------
+
+``make check-parent-views`` times a parent with a register on every port bit of the block, once on
+the views and once with the block flat from its netlists and SPEF, at SS for setup and FF for hold,
+and fails on any port whose slack on the views exceeds its flat slack by more than 5 ps. On the
+views of release 1.2 it failed. The ports on which the views are optimistic are given in the
+following table (runs/parent_views.rst, which explains each group).
+
+========================================================  ==========  =============================
+Ports                                                     Corner      Views optimistic by at most
+========================================================  ==========  =============================
+rst_n                                                     SS setup    420.5 ps
+presetn                                                   SS setup    58.5 ps
+other inputs                                              SS setup    21.8 ps
+outputs on ``clk``                                        FF hold     10.3 ps
+paddr                                                     FF hold     18.8 ps
+========================================================  ==========  =============================
+
+Until the views are mended, a parent that times the block on its views must keep these margins at
+the block's ports, or time the block flat.
+
 10 Rebuilding the views
 =======================
 
