@@ -130,8 +130,14 @@ Not run
 
 * The TT view, and the functional and shift modes. The parent times the flow mode from which the
   views were written, with ``scan_en`` free and ``test_mode`` cut.
-* The views of the ``reset_stretch`` ECO (``VIEW_DIR=build/eco/asd_top``), which had not been
-  built in this build folder.
+* The views of the ``reset_stretch`` ECO (``VIEW_DIR=build/eco/asd_top``), which do not exist
+  yet. That folder of the release build holds only 11_eco.def.
+* At an input, the view side takes the worst path that ends at the view's pin, and the flat side
+  the worst through the pin, which also takes paths through the block to an output (the
+  test-mode bypass from ``presetn`` to ``pready``). At ``presetn`` the flat worst path ended at a
+  register, so both sides timed the same kind of path here.
+* The clock of each port is a table in scripts/parent_netlist.py that repeats
+  constraints/asd_top.sdc, and is not read from it.
 * A parent clock tree. The parent's clocks are ideal, so every slack counts the block's whole
   insertion delay, the same on both sides. The parent's own nets have no parasitics.
 * ``make check-parent-views`` is not part of ``make checks``, because it fails on the release
