@@ -5,11 +5,13 @@
 #
 # tools/poppy_bench.sh                     every run of the bench in design.json
 # tools/poppy_bench.sh +test=rst_core ...  one run with these plusargs
+# BENCH_DESIGN and BENCH_OUT name another design description and folder.
 
 set -u
 cd "$(dirname "$0")/.."
 
-OUT=build/bench/poppy
+OUT=${BENCH_OUT:-build/bench/poppy}
+DESIGN=${BENCH_DESIGN:-design.json}
 mkdir -p "$OUT"
 
 KIT_CELLS=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -17,21 +19,21 @@ THREADS=${THREADS:-2}
 SEED=${SEED:-1}
 
 # File list and runs from the design description
-python3 - > "$OUT/files.f" <<'EOF'
-import glob, json
-design = json.load(open("design.json"))
+DESIGN="$DESIGN" python3 - > "$OUT/files.f" <<'EOF'
+import glob, json, os
+design = json.load(open(os.environ["DESIGN"]))
 for pattern in design["files"] + design["bench"]["files"]:
     for path in sorted(glob.glob(pattern)):
         print(path)
 for path in sorted(glob.glob("models/*.v")):
     print(path)
 EOF
-PERIOD=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+PERIOD=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$DESIGN")
 
 if [ $# -gt 0 ]; then
   RUNS=("$*")
 else
-  mapfile -t RUNS < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+  mapfile -t RUNS < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$DESIGN")
 fi
 
 # Record times come from Verilator, the sign-off's bench simulator, and Poppy
