@@ -120,14 +120,16 @@ port registers of ``clk`` lie within 10.4 ps of their mean at SS, and those of `
 
 ``rst_n`` and ``presetn`` are asynchronous and active low, and each is synchronized in its own
 domain. Every functional flop resets synchronously, so a reset takes effect only while its clock
-runs, and a pulse must stay low for at least two rising edges of its clock to be seen. The latency
+runs. A low level that a rising edge of the port's clock samples resets the whole domain, and
+in the core every unit stays in reset for at least two cycles (doc/interface.rst, section 3.2).
+The latency
 of each port is given in the following table, in rising edges of its clock. doc/interface.rst,
 sections 3 and 8, gives the full behaviour.
 
 =========  ======  ==============  ==============  ======================================
 Port       Clock   Enters reset    Leaves reset    Logic reset
 =========  ======  ==============  ==============  ======================================
-rst_n      clk     4 edges         4 edges         core logic, partitions, counters
+rst_n      clk     3 edges         4 edges         core logic, partitions, counters
 presetn    pclk    2 edges         2 edges         APB register file, CONFIG
 =========  ======  ==============  ==============  ======================================
 
@@ -163,7 +165,7 @@ The sign-off testbench starts every run with the following sequence (tb/asd_tb.s
    pending. ``sym_ready`` rises when the configuration reaches the core, at most 5 ``pclk`` periods
    and 5 ``clk`` cycles after the core leaves reset (doc/interface.rst, section 7.1).
 
-Until the reset has reached the logic, 4 ``clk`` edges and 2 ``pclk`` edges after the clocks start,
+Until the reset has reached the logic, 3 ``clk`` edges and 2 ``pclk`` edges after the clocks start,
 ``sym_ready``, ``cw_valid`` and ``pready`` come from flops that hold no defined value, so the
 parent must not act on them in that time. ``sym_ready`` stays low until both domains are out of
 reset, because the core waits for a configuration from the APB side.

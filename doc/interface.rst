@@ -86,13 +86,14 @@ cross only as held data under a request and acknowledge handshake (section 7).
 two flops, so that both its assertion and its release reach the logic on a clock edge. Every
 functional flop of the block has a synchronous reset or none. The synchronized core reset passes
 two more register stages before it reaches the units of the top and the ``rst_n`` ports of the
-banks and the factorization partition. The latencies are given in the following table, counted
-in rising edges of the named clock after the port changes.
+banks and the factorization partition. The last stage takes the stage before it and that stage's
+input together, so it asserts one edge early and releases with the stage. The latencies are given
+in the following table, counted in rising edges of the named clock after the port changes.
 
 =================================================  ==========  =============
 Event                                              Clock       Latency
 =================================================  ==========  =============
-rst_n falls, core logic enters reset               clk         4 edges
+rst_n falls, core logic enters reset               clk         3 edges
 rst_n rises, core logic leaves reset               clk         4 edges
 rst_n rises, STATUS[0] clears                      pclk        2 or 3 edges
                                                                after the core
@@ -100,8 +101,20 @@ presetn falls, APB logic enters reset              pclk        2 edges
 presetn rises, APB logic leaves reset              pclk        2 edges
 =================================================  ==========  =============
 
-A reset pulse on either port must stay low for at least two rising edges of its clock to be
-seen.
+A low level on either port that a rising edge of its clock samples is a full reset of its
+domain, and is never filtered out. In the core, a level sampled by k edges holds every unit in
+reset for k + 1 cycles, so a pulse of one edge gives two cycles. Two cycles is what every unit
+needs, because the banks' exchange input registers and the expansion unit's conversion flag take
+their reset value only in the second cycle of a reset. In the APB logic every register takes its
+reset value in the first cycle, so a pulse of one ``pclk`` edge resets it for one cycle, which is
+its full reset. The block does not filter short pulses, because a pulse that the synchronizer has
+sampled cannot be told from a reset that the parent asked for. A parent that must ignore glitches
+filters them before the port. A pulse that spans no rising edge may be seen or not, and when it is
+seen it is a full reset.
+
+Release 1.2 differs here. Its last stage follows the stage before it alone, so a pulse of one
+edge reaches the units as a reset of one cycle, which can leave a held exchange beat and a running
+conversion behind it.
 
 3.3 Handshake outputs during reset
 ----------------------------------
@@ -109,7 +122,7 @@ seen.
 ``sym_ready`` and ``cw_valid`` are gated by the core reset that the receiver and the transmitter
 see, and ``pready`` by the synchronized APB reset. Each falls in the same cycle in which the
 logic behind it enters reset, so no transfer completes on a port whose logic is in reset. Note
-that up to four ``clk`` edges (two ``pclk`` edges for APB) separate the port's fall from that
+that up to three ``clk`` edges (two ``pclk`` edges for APB) separate the port's fall from that
 cycle. Transfers completed in that window belong to the traffic that the reset drops.
 
 3.4 Test mode

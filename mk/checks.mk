@@ -9,7 +9,7 @@ RESET_XCHECK ?= tools/reset_xcheck.sh
 .PHONY: checks check-slvt check-utilization check-channels check-scan check-reset-x flat-timing \
         check-bad-own check-bad-slvt check-bad-utilization check-bad-channels check-bad-scan \
         check-bad-reset-x check-bad-flat-timing check-bad-flat-timing-slack \
-        check-bad-flat-timing-clock flat-sessions
+        check-bad-flat-timing-clock check-bad-flat-hold-margin flat-sessions
 
 checks: check-slvt check-utilization check-channels check-scan check-reset-x flat-timing port-budget \
         clock-report check-ir-split
@@ -62,6 +62,7 @@ FLAT_SESSIONS   := $(foreach m,$(FLAT_MODES),$(m).ss $(m).ff)
 FLAT_JOBS       ?= 2
 FLAT_PARASITICS ?= extracted
 FLAT_LEVELS     := asd_top asd_bank asd_factor
+FLAT_HOLD_MARGIN ?=
 
 $(foreach l,$(FLAT_LEVELS),$(eval FLAT_NETLIST_$(l) ?= $(B)/$(l)/final.v))
 $(foreach l,$(FLAT_LEVELS),$(eval FLAT_SPEF_$(l) ?= $(B)/$(l)/final.spef))
@@ -93,7 +94,8 @@ flat-sessions: $(FLAT_SESSIONS:%=$(FLAT_DIR)/%.summary.csv)
 
 flat-timing: $(FLAT_INPUTS)
 	@$(MAKE) --no-print-directory -k -j$(FLAT_JOBS) flat-sessions; status=$$?; \
-	  python3 scripts/flat_summary.py $(FLAT_DIR) $(FLAT_SESSIONS) | tee $(FLAT_DIR)/flat_timing.log; \
+	  python3 scripts/flat_summary.py $(if $(FLAT_HOLD_MARGIN),--hold-margin $(FLAT_HOLD_MARGIN)) \
+	    $(FLAT_DIR) $(FLAT_SESSIONS) | tee $(FLAT_DIR)/flat_timing.log; \
 	  grep -qE "^PASS  flat timing" $(FLAT_DIR)/flat_timing.log && exit $$status; \
 	  grep -qE "^FAIL  flat timing" $(FLAT_DIR)/flat_timing.log || echo "FAIL  flat timing: no verdict"; exit 1
 
@@ -145,8 +147,8 @@ check-bad-reset-x:
 # fail on its registers without a clock.
 FLAT_BAD_DIR := $(CHECKS_DIR)/flat_bad
 
-check-bad-flat-timing: check-bad-flat-timing-slack check-bad-flat-timing-clock
-	@echo "flat timing: both failing cases failed"
+check-bad-flat-timing: check-bad-flat-timing-slack check-bad-flat-timing-clock check-bad-flat-hold-margin
+	@echo "flat timing: every failing case failed"
 
 check-bad-flat-timing-slack: $(FLAT_INPUTS) $(FLAT_SOURCES)
 	@mkdir -p $(FLAT_BAD_DIR)
@@ -162,6 +164,13 @@ check-bad-flat-timing-clock: $(FLAT_INPUTS) $(FLAT_SOURCES)
 	  $(call PNR_RUN,4) scripts/flat_timing.tcl > $(FLAT_BAD_DIR)/clock.log 2>&1
 	grep -E "^FAIL  flat session shift_free.ss: .*[1-9][0-9]* register clock pins without a clock" \
 	  $(FLAT_BAD_DIR)/clock.log
+
+# The summary held to a hold margin above any hold that the design has
+check-bad-flat-hold-margin: $(FLAT_SESSIONS:%=$(FLAT_DIR)/%.summary.csv)
+	@mkdir -p $(FLAT_BAD_DIR)
+	! python3 scripts/flat_summary.py --hold-margin 1000 $(FLAT_DIR) $(FLAT_SESSIONS) \
+	  > $(FLAT_BAD_DIR)/hold_margin.log 2>&1
+	grep -E "^FAIL  flat timing: .*worst hold [-+0-9.]+ ps under the 1000.0 ps margin" $(FLAT_BAD_DIR)/hold_margin.log
 
 # ============================================================================
 # Port budgets

@@ -114,3 +114,61 @@ eco-synth:  $(ECO_SYNTH)/synth.v
 eco-layout: $(ECO_LAYOUT)/final.gds
 eco-views:  $(ECO_LAYOUT)/asd_top.lef
 eco-equiv:  $(ECO_DIR)/equiv/report.json
+
+# ============================================================================
+# Whole pass
+# ============================================================================
+# The ECO's layout and views, its equivalence, the sign-off command on its
+# configuration, then the project's own checks on its layout. The top's
+# levels check reads the partitions' runs, which make signoff leaves in the
+# build; they are run here only where missing.
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
+ECO_CHECK_VARS := CHECKS_DIR=$(ECO_CHECKS_DIR) FLAT_NETLIST_asd_top=$(ECO_LAYOUT)/final.v \
+    FLAT_SPEF_asd_top=$(ECO_LAYOUT)/final.spef FLAT_HOLD_MARGIN=10 \
+    VIEW_DIR=$(ECO_LAYOUT)
+
+$(foreach p,$(PARTITIONS),$(B)/signoff/$(p)/report.json): $(B)/signoff/%/report.json: | gds-% abstract-%
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) > $(B)/signoff_$*.log 2>&1; tail -1 $(B)/signoff_$*.log
+
+eco-signoff: eco-layout eco-views eco-equiv $(foreach p,$(PARTITIONS),$(B)/signoff/$(p)/report.json)
+	signoff run signoff/asd_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
+	  > $(B)/signoff_asd_top_eco.log 2>&1; echo $$? > $(ECO_DIR)/signoff.status; \
+	  tail -1 $(B)/signoff_asd_top_eco.log
+	$(MAKE) -k eco-checks; status=$$?; test $$status = 0 && test "$$(cat $(ECO_DIR)/signoff.status)" = 0
+
+eco-checks:
+	@$(MAKE) --no-print-directory -k $(ECO_CHECK_VARS) flat-timing port-budget eco-clock-report eco-ir-split \
+	  eco-scan eco-reset-x eco-case check-parent-views
+
+# Exchange registers of the banks against the top's spine registers, on the
+# ECO's database and flat arrivals
+eco-clock-report: $(ECO_CHECKS_DIR)/flat/func.ss.summary.csv $(ECO_CHECKS_DIR)/flat/func.ff.summary.csv
+	@mkdir -p $(ECO_CHECKS_DIR)/clocks
+	@status=0; for corner in ss ff; do \
+	  log=$(ECO_CHECKS_DIR)/clocks/asd_top_$$corner.log; \
+	  LEVEL=asd_top BUILD_DIR=$(ECO_LAYOUT) CLOCK_CORNER=$$corner CLOCK_DIR=$(ECO_CHECKS_DIR)/clocks \
+	    CLOCK_FLAT_DIR=$(ECO_CHECKS_DIR)/flat $(call KIT_ENV,asd_top) $(call PNR_RUN,4) scripts/clock_report.tcl \
+	    > $$log 2>&1 || status=1; \
+	  grep -E "^(fault|exchange|DONE|PASS|FAIL)" $$log; \
+	  grep -qE "^(DONE|PASS|FAIL)  clock report" $$log || { echo "FAIL  clock report asd_top $$corner: no summary in $$log"; status=1; }; \
+	  grep -qE "^FAIL" $$log && status=1; \
+	done; exit $$status
+
+eco-ir-split:
+	python3 scripts/check_ir_split.py \
+	  $(foreach p,$(PARTITIONS),--report $(p)=$(B)/signoff/$(p)/report.json --layout $(p)=$(B)/$(p)/final.def) \
+	  --report asd_top=$(B)/signoff/asd_top_eco/report.json --layout asd_top=$(ECO_LAYOUT)/final.def
+
+# The ECO's routed netlist, with the partitions' stitched netlists
+eco-scan: $(ECO_LAYOUT)/final.v $(B)/asd_bank/5_dplace.odb $(B)/asd_factor/5_dplace.odb
+	SCAN_SIM=$(SCAN_SIM) tests/scan/run_scan.sh asd_top $(ECO_CHECKS_DIR)/scan/asd_top \
+	  $(ECO_LAYOUT)/final.v $(B)/asd_bank/5_dplace.v $(B)/asd_factor/5_dplace.v
+
+eco-reset-x: $(ECO_SRC)/design.json
+	$(RESET_XCHECK) $(ECO_CHECKS_DIR)/reset_x $(ECO_SRC)/rtl/*.sv models/*.v
+
+# The reset pulse case in the four-state simulator, on the patched RTL
+eco-case: $(ECO_SRC)/design.json
+	BENCH_DESIGN=$(ECO_SRC)/design.json BENCH_OUT=$(ECO_CHECKS_DIR)/bench tools/poppy_bench.sh +test=reset_pulse +seed=8
+
+.PHONY: eco-signoff eco-checks eco-clock-report eco-ir-split eco-scan eco-reset-x eco-case

@@ -66,10 +66,15 @@ def text(value, estimate=False):
 
 
 def main():
-    if len(sys.argv) < 3:
-        sys.exit("usage: flat_summary.py FOLDER MODE.CORNER ...")
-    folder = Path(sys.argv[1])
-    sessions = sys.argv[2:]
+    arguments = sys.argv[1:]
+    hold_margin = None
+    if arguments[:1] == ["--hold-margin"] and len(arguments) > 1:
+        hold_margin = float(arguments[1])
+        arguments = arguments[2:]
+    if len(arguments) < 2:
+        sys.exit("usage: flat_summary.py [--hold-margin PS] FOLDER MODE.CORNER ...")
+    folder = Path(arguments[0])
+    sessions = arguments[1:]
     faults = []
     summaries = {}
     ports = {}
@@ -165,6 +170,13 @@ def main():
         if summary["check"] not in worst or value < worst[summary["check"]]:
             worst[summary["check"]] = value
     figures = ", ".join(f"worst {check} {value:+.1f} ps" for check, value in sorted(worst.items(), reverse=True))
+
+    # An ECO must leave flat hold at the repair margin, not only positive
+    if hold_margin is not None:
+        if "hold" not in worst:
+            faults.append("no hold session to hold to the margin")
+        elif worst["hold"] < hold_margin:
+            faults.append(f"worst hold {worst['hold']:+.1f} ps under the {hold_margin:.1f} ps margin")
     parasitics = {summary["parasitics"] for summary in summaries.values()}
     verdict = "FAIL" if faults or len(summaries) != len(sessions) else "PASS"
     print(f"{verdict}  flat timing: {len(summaries)} of {len(sessions)} sessions, {figures or 'no figures'}, "
