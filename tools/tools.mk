@@ -37,7 +37,9 @@ endef
 # Equivalence
 # ============================================================================
 # $(1) level, $(2) reference, $(3) netlist, $(4) work folder, $(5) Liberty
-# of black boxes that both sides instantiate (optional). The checker
+# of black boxes that both sides instantiate (optional), $(6) clocks (clk
+# if not given; with several, the checker's rule on control pins is off,
+# as for the mutants). The checker
 # refuses linked paths and inputs in its own folder, so the inputs are copied
 # one folder below the real work folder. Scan is held off and scan_out, which
 # the RTL ties low and the layout drives, is taken off both sides.
@@ -59,7 +61,8 @@ define EQUIV_RUN
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
-	  echo "clock: ['clk']"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(foreach c,$(or $(6),clk),'$(c)'))]"; \
+	  $(if $(word 2,$(6)),echo "control_rule: off";) \
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'equiv.log'"; \
