@@ -104,10 +104,19 @@ $(ECO_LAYOUT)/asd_top.lef: $(ECO_LAYOUT)/abstract.stamp
 	    > $(ECO_LAYOUT)/abstract_$$corner.log 2>&1 || { tail -30 $(ECO_LAYOUT)/abstract_$$corner.log; exit 1; }; \
 	done
 
-# Synthesis of the patched copy against the ECO's netlist
-$(ECO_DIR)/equiv/report.json: $(ECO_SYNTH)/synth.v $(ECO_LAYOUT)/final.v
-	@echo "$(ECO_SYNTH)/synth.v" > $(ECO_DIR)/equiv_reference.txt
-	$(call EQUIV_RUN,asd_top,$(ECO_DIR)/equiv_reference.txt,$(ECO_LAYOUT)/final.v,$(ECO_DIR)/equiv,$(PARTITION_LIBS_asd_top))
+# Synthesis of the patched copy against the ECO's netlist. The partitions'
+# scan_in pins are left open on both sides: the RTL ties them to the ports
+# and chain stitching rewires them, behind scan inputs that scan_en = 0
+# deselects. The checker runs in its own folder, so the partitions' views go
+# by their real paths, which the recipe takes once they are built.
+ECO_EQUIV_INPUT := $(ECO_DIR)/equiv_input
+
+$(ECO_DIR)/equiv/report.json: $(ECO_SYNTH)/synth.v $(ECO_LAYOUT)/final.v scripts/cut_pins.py
+	@mkdir -p $(ECO_EQUIV_INPUT)
+	@python3 scripts/cut_pins.py scan_in asd_bank asd_factor < $(ECO_SYNTH)/synth.v > $(ECO_EQUIV_INPUT)/reference.v
+	@python3 scripts/cut_pins.py scan_in asd_bank asd_factor < $(ECO_LAYOUT)/final.v > $(ECO_EQUIV_INPUT)/layout.v
+	@echo "$(ECO_EQUIV_INPUT)/reference.v" > $(ECO_EQUIV_INPUT)/reference.txt
+	$(call EQUIV_RUN,asd_top,$(ECO_EQUIV_INPUT)/reference.txt,$(ECO_EQUIV_INPUT)/layout.v,$(ECO_DIR)/equiv,$(realpath $(PARTITION_LIBS_asd_top)),clk pclk)
 
 .PHONY: eco-synth eco-layout eco-views eco-equiv
 eco-synth:  $(ECO_SYNTH)/synth.v
