@@ -117,7 +117,8 @@ all: $(foreach l,$(LEVELS),place-$(l))
 # pinned thread counts, 15 threads in all: the top's function checks; the
 # bank's function checks, its flow and then the top's synthesis and early
 # checks; the factorization partition's function checks, synthesis and early
-# checks; and the module proofs. The top's mutants check is the longest
+# checks, then the bench of the top's ECO on its patched copy; and the module
+# proofs. The top's mutants check is the longest
 # part, so its lane gets the most threads.
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS     ?= 8
@@ -152,6 +153,8 @@ test-factor:
 	$(MAKE) --no-print-directory synth-asd_factor || status=1; \
 	signoff run signoff/asd_factor.toml --early $(B)/asd_factor/synth/synth.v -j $(TEST_JOBS_asd_factor) \
 	  || status=1; \
+	$(MAKE) --no-print-directory eco-sources || status=1; \
+	signoff run signoff/asd_top_eco.toml --only lock,design,bench -j $(TEST_JOBS_asd_factor) || status=1; \
 	exit $$status
 
 # The longest proofs take five minutes alone and up to twice that beside

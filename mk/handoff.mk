@@ -17,5 +17,8 @@ HANDOFF_DIR := $(B)/handoff
 # layouts come first (make signoff, abstract-asd_top and port-budget).
 HANDOFF_SRAM_LEVELS = $(foreach l,$(LEVELS),$(if $(MACROS_$(l)),$(l)))
 
+# Release 1.3, the ECO of the top, stands beside release 1.2 under
+# release_1.3/, each file naming the ECO and its start database.
 handoff:
-	python3 scripts/handoff.py --build $(B) --output $(HANDOFF_DIR) --sram-levels $(HANDOFF_SRAM_LEVELS)
+	python3 scripts/handoff.py --build $(B) --output $(HANDOFF_DIR) --sram-levels $(HANDOFF_SRAM_LEVELS) \
+	  --eco $(ECO)=1.3 --eco-folder $(ECO_LAYOUT) --eco-checks $(ECO_CHECKS_DIR) --eco-start $(ECO_START)

@@ -38,8 +38,8 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def stamp(build, level, name):
-    path = os.path.join(build, level, f"{name}.stamp")
+def stamp(folder, name):
+    path = os.path.join(folder, f"{name}.stamp")
     if not os.path.exists(path):
         return name
     with open(path) as handle:
@@ -76,27 +76,31 @@ class Handoff:
                                  corner=corner, mode=mode, stage=stage, commit=commit,
                                  estimate="yes" if estimate else "no", note=note))
 
-    def level(self, level, partitions=()):
-        folder = os.path.join(self.build, level)
+    def level(self, level, partitions=(), folder=None, prefix=None, release=""):
+        folder = folder or os.path.join(self.build, level)
+        prefix = prefix or level
         layout = os.path.join(folder, "final.odb")
         sram = level in self.sram_levels or any(p in self.sram_levels for p in partitions)
-        final = stamp(self.build, level, "final")
-        views = stamp(self.build, level, "abstract")
+        final = stamp(folder, "final")
+        views = stamp(folder, "abstract")
+
+        def noted(text):
+            return "; ".join(part for part in (release, text) if part)
 
         if not log_has(os.path.join(folder, "final.log"), f"stage    {level} final"):
             self.problems.append(f"{folder}/final.log shows no final stage of {level}")
         inner = " and ".join(f"{p}/" for p in partitions)
-        self.add(os.path.join(folder, "final.v"), f"{level}/{level}.v", level, "routed netlist",
-                 final, [layout], note=f"partitions as macros, their own in {inner}" if partitions else "")
-        self.add(os.path.join(folder, "final.spef"), f"{level}/{level}.spef", level, "parasitics",
-                 final, [layout], corner="ss tt ff", note=ONE_SPEF)
-        self.add(os.path.join(folder, "final.gds"), f"{level}/{level}.gds", level, "GDS", "gds",
+        self.add(os.path.join(folder, "final.v"), f"{prefix}/{level}.v", level, "routed netlist",
+                 final, [layout], note=noted(f"partitions as macros, their own in {inner}" if partitions else ""))
+        self.add(os.path.join(folder, "final.spef"), f"{prefix}/{level}.spef", level, "parasitics",
+                 final, [layout], corner="ss tt ff", note=noted(ONE_SPEF))
+        self.add(os.path.join(folder, "final.gds"), f"{prefix}/{level}.gds", level, "GDS", "gds",
                  [layout] + [os.path.join(self.build, p, "final.gds") for p in partitions],
-                 note="partitions merged in" if partitions else "")
+                 note=noted("partitions merged in" if partitions else ""))
 
         partition_lefs = [os.path.join(self.build, p, f"{p}.lef") for p in partitions]
-        self.add(os.path.join(folder, f"{level}.lef"), f"{level}/{level}.lef", level, "LEF abstract",
-                 views, [layout] + partition_lefs)
+        self.add(os.path.join(folder, f"{level}.lef"), f"{prefix}/{level}.lef", level, "LEF abstract",
+                 views, [layout] + partition_lefs, note=noted(""))
         for corner in CORNERS:
             log = os.path.join(folder, f"abstract_{corner}.log")
             if not log_has(log, f"abstract {level} {corner} from final"):
@@ -104,22 +108,24 @@ class Handoff:
             partition_libs = [os.path.join(self.build, p, f"{p}_{corner}.lib") for p in partitions]
             note = "session of its own corner, SDC without driving cell"
             if partitions:
-                note += "; the SDC's exceptions with -to (crossing and reset bounds) are not in it"
-            self.add(os.path.join(folder, f"{level}_{corner}.lib"), f"{level}/{level}_{corner}.lib",
+                note += ("; the SDC's exceptions with -to (crossing and reset bounds) are not in it,"
+                         " the parent's lines are in doc/integration.rst 9.5")
+            self.add(os.path.join(folder, f"{level}_{corner}.lib"), f"{prefix}/{level}_{corner}.lib",
                      level, "Liberty view", views, [layout] + partition_libs, corner=corner,
-                     estimate=sram, note=note)
+                     estimate=sram, note=noted(note))
 
         placements = "; the one set of all four placements" if level == "asd_bank" else ""
         base = f"layout constraints, sourced by both modes{placements}; needs /opt/signoff/sdc.tcl"
         for mode, suffix, note in (("flow", "", base), ("func", ".func", ""), ("shift", ".shift", "")):
             name = f"{level}{suffix}.sdc"
-            self.add(os.path.join("constraints", name), f"{level}/{name}", level, "constraints",
-                     "checkout", mode=mode, note=note, built=False)
+            self.add(os.path.join("constraints", name), f"{prefix}/{name}", level, "constraints",
+                     "checkout", mode=mode, note=noted(note), built=False)
 
-    def checks(self, levels):
-        flat = os.path.join(self.build, "checks", "flat")
-        layouts = [os.path.join(self.build, level, name) for level in levels
-                   for name in ("final.v", "final.spef")]
+    def checks(self, levels, checks=None, prefix="", release="", top_folder=None):
+        checks = checks or os.path.join(self.build, "checks")
+        flat = os.path.join(checks, "flat")
+        layouts = [os.path.join(top_folder if top_folder and level == TOP else os.path.join(self.build, level), name)
+                   for level in levels for name in ("final.v", "final.spef")]
         names = sorted(os.listdir(flat)) if os.path.isdir(flat) else []
         for required in [f"{session}.summary.csv" for session in FLAT_SESSIONS] + ["flat_timing.log"]:
             if required not in names:
@@ -128,15 +134,17 @@ class Handoff:
         for name in names:
             mode = name.split(".")[0]
             timing = not name.endswith((".sdc", ".annotation.rpt"))
-            self.add(os.path.join(flat, name), f"flat/{name}", "flat", "flat timing", "flat-timing",
+            self.add(os.path.join(flat, name), f"{prefix}flat/{name}", "flat", "flat timing", "flat-timing",
                      layouts, mode=mode if mode in ("func", "shift", "shift_free") else "",
-                     estimate=sram and timing)
+                     estimate=sram and timing, note=release)
 
-        budget = os.path.join(self.build, "checks", "budget", "port_budget.csv")
+        budget = os.path.join(checks, "budget", "port_budget.csv")
         summaries = [os.path.join(flat, f"{session}.summary.csv") for session in FLAT_SESSIONS]
-        self.add(budget, "budget/port_budget.csv", "partitions", "port budget table", "port-budget",
+        self.add(budget, f"{prefix}budget/port_budget.csv", "partitions", "port budget table", "port-budget",
                  summaries + [os.path.join(self.build, p, "final.spef") for p in PARTITIONS],
-                 estimate=sram)
+                 estimate=sram, note=release)
+        if prefix:
+            return
         for path in REBUDGET_RECORD:
             self.add(path, f"budget/{os.path.basename(path)}", "partitions", "rebudget record",
                      "checkout", estimate=sram, built=False)
@@ -163,6 +171,10 @@ def main():
     parser.add_argument("--output", default="build/handoff")
     parser.add_argument("--sram-levels", nargs="*", default=[],
                         help="levels whose own layout holds an SRAM")
+    parser.add_argument("--eco", help="an ECO of the top, as NAME=RELEASE")
+    parser.add_argument("--eco-folder", help="the ECO's layout folder")
+    parser.add_argument("--eco-checks", help="the ECO's own checks folder")
+    parser.add_argument("--eco-start", help="the released database that the ECO starts from")
     args = parser.parse_args()
 
     handoff = Handoff(args.build, args.sram_levels)
@@ -170,6 +182,23 @@ def main():
         handoff.level(partition)
     handoff.level(TOP, PARTITIONS)
     handoff.checks((TOP,) + PARTITIONS)
+
+    # The ECO's top beside the released one, each file naming the ECO and
+    # the database it starts from
+    if args.eco:
+        name, release = args.eco.split("=", 1)
+        if not (args.eco_folder and args.eco_checks and args.eco_start):
+            sys.exit("handoff: --eco needs --eco-folder, --eco-checks and --eco-start")
+        if os.path.exists(args.eco_start):
+            start = f"{args.eco_start} sha256 {sha256(args.eco_start)[:16]}"
+        else:
+            start = args.eco_start
+            handoff.problems.append(f"{args.eco_start}, the ECO's start database, is missing")
+        note = f"release {release}, ECO {name} on {start}"
+        prefix = f"release_{release}"
+        handoff.level(TOP, PARTITIONS, folder=args.eco_folder, prefix=f"{prefix}/{TOP}", release=note)
+        handoff.checks((TOP,) + PARTITIONS, checks=args.eco_checks, prefix=f"{prefix}/",
+                       release=note, top_folder=args.eco_folder)
 
     if handoff.problems:
         for problem in handoff.problems:
