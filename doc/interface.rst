@@ -101,16 +101,19 @@ presetn falls, APB logic enters reset              pclk        2 edges
 presetn rises, APB logic leaves reset              pclk        2 edges
 =================================================  ==========  =============
 
-A low level on either port that a rising edge of its clock samples is a full reset of its
-domain, and is never filtered out. In the core, a level sampled by k edges holds every unit in
-reset for k + 1 cycles, so a pulse of one edge gives two cycles. Two cycles is what every unit
+A pulse that stays low across two rising edges of its clock, one period with the first flop's
+setup and hold, is always seen. A shorter pulse that a rising edge samples may or may not be seen,
+because the first synchronizer flop can settle either way, and when it is seen it is a full reset
+of its domain. The block never filters a pulse out. In the core, a level sampled by k edges holds
+every unit in reset for k + 1 cycles, so a pulse of one edge gives two cycles. Two cycles is what every unit
 needs, because the banks' exchange input registers and the expansion unit's conversion flag take
 their reset value only in the second cycle of a reset. In the APB logic every register takes its
 reset value in the first cycle, so a pulse of one ``pclk`` edge resets it for one cycle, which is
 its full reset. The block does not filter short pulses, because a pulse that the synchronizer has
 sampled cannot be told from a reset that the parent asked for. A parent that must ignore glitches
 filters them before the port. A pulse that spans no rising edge may be seen or not, and when it is
-seen it is a full reset.
+seen it is a full reset. Two pulses whose sampled edges are one edge apart hold the units in reset
+without a break.
 
 Release 1.2 differs here. Its last stage follows the stage before it alone, so a pulse of one
 edge reaches the units as a reset of one cycle, which can leave a held exchange beat and a running
@@ -130,7 +133,9 @@ cycle. Transfers completed in that window belong to the traffic that the reset d
 
 With ``test_mode`` high, each reset port drives its logic directly and the synchronizer is
 bypassed, because the synchronizer flops are kept out of the scan chains. The two register stages
-of the core reset remain. ``test_mode`` and ``scan_en`` must be low in functional operation.
+of the core reset remain, and the last one takes the port and the stage before it, so the core
+units enter reset on the first ``clk`` edge after ``rst_n`` falls and leave it on the second
+edge after it rises. ``test_mode`` and ``scan_en`` must be low in functional operation.
 ``scan_en`` also opens every clock gate.
 
 The scan chains are stitched in layout. ``scan_in[3:0]`` feeds the chain inputs of the four banks
@@ -366,7 +371,12 @@ acknowledge and drops its request. A new request waits until the previous acknow
 -----------------
 
 A flop in ``clk`` that follows the synchronized core reset is synchronized to ``pclk`` and gives
-STATUS[0]. It lets counter reads complete without the core (section 6.6).
+STATUS[0]. It lets counter reads complete without the core (section 6.6). The flop takes the stage
+before the units' last reset stage, so it rises one cycle after the units enter reset and falls
+when they leave it. A core reset shorter than about one ``pclk`` period can pass without STATUS[0]
+being seen, and two pulses one edge apart show as two in it while the units stay in reset. A
+counter read that waits across such a reset completes when the core has left reset, with
+pslverr = 0 and the counts that the core holds then, which are those taken after the reset.
 
 8 Reset behaviour
 =================
@@ -393,7 +403,10 @@ The first accesses after each reset ends behave as follows.
 
 * After rst_n: a symbol beat presented in the first cycle is held until ``sym_ready`` rises, which
   happens once the configuration has arrived (section 7.1). The first frame after the reset uses
-  the value CONFIG holds. No codeword is output until a new frame has been decoded.
+  the value that the core has taken when the frame starts. This is the value CONFIG holds, unless
+  a CONFIG write was still waiting behind a transfer in flight when the reset came. The core then
+  first takes the transfer in flight again, and the written value follows as section 9 gives it.
+  No codeword is output until a new frame has been decoded.
 * After rst_n: an APB counter read completes with pslverr = 1 while STATUS[0] is still set, and
   with the cleared counter values after it has cleared.
 * After presetn: a transfer whose setup phase falls in the first ``pclk`` cycle completes normally
