@@ -198,6 +198,69 @@ marked *planned* names a test or run that does not exist yet.
 The rows C1 to C3 come from a third review, of the routed layouts at closure, which worked the
 flat timing, clock arrivals and placed utilization of the whole design through the plan.
 
+The reset stretch ECO of release 1.3 changes the reset scheme, so it had the same kind of review,
+which worked one-edge pulses against both clocks, the crossings, test mode and the documents'
+latencies through the changed scheme, in simulations of the reset logic with the crossing units.
+Its findings are given in the following table. E3 and E5 hold for release 1.2 as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - STATUS[0] follows the stage before the units' last reset stage. After a one-edge pulse the
+       units are in reset a cycle before the flag rises, and pulses sampled low, high, low on three
+       edges hold the units in reset for four cycles while the flag goes 0, 1, 0, 1.
+     - minor
+     - None in the RTL, because it would cost a second cell, and the flag's one use, counter
+       reads, must already handle resets shorter than a ``pclk`` period. doc/interface.rst 7.3
+       gives the flag's timing.
+     - Run ``reset_pulse`` (a DECODED read right after each core pulse).
+   * - E2
+     - A counter read waiting across a one-edge core pulse completed with pslverr = 0 and prdata
+       = 0 in 34 of 42 phases, where section 6.6 gave pslverr = 1.
+     - minor
+     - doc/interface.rst 7.3 gives the outcome of a reset too short for ``pclk``.
+     - Run ``reset_pulse``, which accepts either outcome.
+   * - E3
+     - A core reset whose first edge falls in the ``pclk`` cycle before the APB side captures a
+       counter snapshot clears ``snapshot_data`` under a raised acknowledge, so the read can take
+       mixed bits.
+     - minor
+     - None in release 1.3: removing the snapshot's reset changes the inputs of 128 flops, beyond
+       the ECO. Listed open in the README.
+     - None. A directed run that places the counters' reset there is planned.
+   * - E4
+     - A pulse that falls inside the first synchronizer flop's setup window and rises before the
+       next edge can settle high and reset nothing, where the new text said every sampled low is
+       a reset.
+     - minor
+     - doc/interface.rst 3.2 gives the width that is always seen, two edges.
+     - None in simulation, which does not model metastability.
+   * - E5
+     - A CONFIG write waiting behind a transfer in flight when a one-edge core pulse comes: the
+       core takes the older value again, so a first frame before the newer one lands uses it,
+       where section 8 said the first frame uses the value CONFIG holds.
+     - minor
+     - doc/interface.rst section 8 gives the order.
+     - None. The sequence with the first frame's context word is planned.
+   * - E6
+     - With ``test_mode`` high, the stretched stage takes the reset port straight from the
+       bypass, so the units enter reset one edge after the fall and leave it two edges after the
+       rise, where section 3.4 said the two stages remain.
+     - minor
+     - doc/interface.rst 3.4 gives the test-mode latencies.
+     - None. The testbench has no test-mode run, and the scan shift holds both resets high.
+
+The review found that two cycles of reset clear every core unit, including the pipelines whose
+registers have no reset and load from registers that have one, and that a one-edge pulse on
+``presetn`` resets every APB register.
+
 The second review found the steady period with two buffers to be the larger of I and (I + B)/2,
 where I is interpolation and B the rest of the chain. The specification uses that form.
 
