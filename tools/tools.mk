@@ -17,6 +17,9 @@ SCAN_SIM := tools/scan_sim.sh
 # from the environment.
 PNR_RUN = $(PNR_TOOL) -no_init -no_splash -exit -threads $(1)
 
+# Timer setting of the parent view check's second flat timing
+PARENT_APART_HOOK := tools/inputs_apart.tcl
+
 # ============================================================================
 # Synthesis
 # ============================================================================
