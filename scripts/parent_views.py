@@ -5,11 +5,16 @@
 """Compare the port slacks of asd_top in its parent, on the views and flat.
 
 Each corner has a view table and a flat table from scripts/parent_timing.tcl.
-A port fails where the view's slack exceeds the flat slack by more than the
-tolerance, where it is missing from a table, where its slack does not parse,
-or where one side has a path and the other none. A port without a path on
-both sides is listed and passes. The exceptions of doc/integration.rst,
-section 9.5, must stand in the parent's SDC line for line.
+A port whose view slack exceeds the flat slack by more than the tolerance
+passes only where a cause found on its flat path accounts for the excess to
+within RESIDUAL_PS: the flat path's loss to inputs switching together, which
+a view characterized port by port cannot hold, and on a port whose bound
+ignores clock latency the block's clock arrival at the register, which the
+view's check arc takes off. A port also fails where it is missing from a
+table, where a value does not parse, or where one side has a path and the
+other none. A port without a path on both sides is listed and passes. The
+exceptions of doc/integration.rst, section 9.5, must stand in the parent's
+SDC line for line.
 """
 
 import argparse
@@ -19,8 +24,11 @@ import sys
 from pathlib import Path
 
 CORNERS = {"ss": "setup", "ff": "hold"}
+INSTANCE = "u_decoder"
+RESIDUAL_PS = 1.0
 MODE = "flow"
-FIELDS = ["port", "direction", "clock", "side", "corner", "check", "slack_ps", "startpoint", "endpoint"]
+FIELDS = ["port", "direction", "clock", "side", "corner", "check", "slack_ps", "startpoint", "endpoint",
+          "data_ps", "clock_ps", "apart_slack_ps"]
 
 
 class Fault(Exception):
@@ -40,7 +48,7 @@ def read_ports(path):
 
 
 def read_table(path, side, corner):
-    """{port: slack or None}, and the unparsed or repeated ports."""
+    """{port: slack or None}, the flat path's shares by port, and the unparsed or repeated ports."""
     if not Path(path).is_file():
         raise Fault(f"no table {path}")
     with open(path, newline="") as handle:
@@ -48,9 +56,11 @@ def read_table(path, side, corner):
         if reader.fieldnames != FIELDS:
             raise Fault(f"{path}: header {reader.fieldnames}, expected {FIELDS}")
         slacks = {}
+        extras = {}
         bad = []
         for row in reader:
             port = row["port"]
+            extras.setdefault(port, {})
             if row["side"] != side or row["corner"] != corner or row["check"] != CORNERS[corner]:
                 bad.append(f"{port} ({side}.{corner}: row says {row['side']}.{row['corner']} {row['check']})")
                 continue
@@ -66,7 +76,16 @@ def read_table(path, side, corner):
             except ValueError:
                 bad.append(f"{port} ({side}.{corner}: slack '{text}' unparsed)")
                 slacks[port] = "unparsed"
-        return slacks, bad
+                continue
+            for field in ("data_ps", "clock_ps", "apart_slack_ps"):
+                value = row[field]
+                try:
+                    extras[port][field] = None if value == "" else float(value)
+                except ValueError:
+                    bad.append(f"{port} ({side}.{corner}: {field} '{value}' unparsed)")
+                    slacks[port] = "unparsed"
+                    break
+        return slacks, extras, bad
 
 
 def literal_exceptions(doc):
@@ -82,23 +101,50 @@ def literal_exceptions(doc):
     return [line for line in lines if line and not line.startswith("#")]
 
 
+def latency_free_ports(path):
+    """Ports of the instance under a bound that ignores clock latency."""
+    ports = set()
+    for line in Path(path).read_text().splitlines():
+        if "-ignore_clock_latency" in line and "-through" in line:
+            ports.update(re.findall(rf"\b{INSTANCE}/(\w+(?:\[\d+\])?)", line))
+    return ports
+
+
+def explain(port, shares, latency_free):
+    """Causes of a view's excess slack on this port, their share and the bound."""
+    causes = []
+    apart = shares.get("apart_slack_ps")
+    flat = shares.get("slack_ps")
+    if apart is not None and apart > flat:
+        causes.append(("inputs switching together", round(apart - flat, 1)))
+    if port in latency_free:
+        clock = shares.get("clock_ps")
+        if clock is None:
+            return causes, None, "no clock arrival at the register of its bound"
+        causes.append(("clock latency ignored by the bound", clock))
+    bound = round(sum(share for _, share in causes) + RESIDUAL_PS, 1)
+    return causes, bound, None
+
+
 def sdc_lines(path):
     return {re.sub(r"\s+", " ", line.strip()) for line in Path(path).read_text().splitlines()}
 
 
-def compare(folder, ports, tolerance):
+def compare(folder, ports, tolerance, latency_free):
     rows = []
     faults = []
+    notes = []
     for corner, check in CORNERS.items():
-        view, view_bad = read_table(folder / f"view.{corner}.csv", "view", corner)
-        flat, flat_bad = read_table(folder / f"flat.{corner}.csv", "flat", corner)
+        view, _, view_bad = read_table(folder / f"view.{corner}.csv", "view", corner)
+        flat, flat_extras, flat_bad = read_table(folder / f"flat.{corner}.csv", "flat", corner)
         faults.extend(f"{entry}" for entry in view_bad + flat_bad)
         known = {p for p, _, _ in ports}
         for extra in sorted((set(view) | set(flat)) - known):
             faults.append(f"{extra} ({corner}: in a table but not a port of the view)")
         for port, direction, clock in ports:
             row = {"port": port, "direction": direction, "clock": clock, "mode": MODE, "corner": corner,
-                   "check": check, "view_slack_ps": "", "flat_slack_ps": "", "difference_ps": "", "result": ""}
+                   "check": check, "view_slack_ps": "", "flat_slack_ps": "", "difference_ps": "", "result": "",
+                   "bound_ps": "", "causes": "", "flat_data_ps": "", "flat_clock_ps": "", "flat_apart_slack_ps": ""}
             missing = [side for side, table in (("view", view), ("flat", flat)) if port not in table]
             if missing:
                 row["result"] = "missing"
@@ -106,6 +152,9 @@ def compare(folder, ports, tolerance):
                 rows.append(row)
                 continue
             a, b = view[port], flat[port]
+            for field in ("data_ps", "clock_ps", "apart_slack_ps"):
+                value = flat_extras.get(port, {}).get(field)
+                row[f"flat_{field}"] = "" if value is None else value
             row["view_slack_ps"] = "" if a is None else a
             row["flat_slack_ps"] = "" if b is None else b
             if "unparsed" in (a, b):
@@ -120,15 +169,33 @@ def compare(folder, ports, tolerance):
                 difference = round(a - b, 1)
                 row["difference_ps"] = f"{difference:.1f}"
                 if difference > tolerance:
-                    row["result"] = "optimistic"
-                    faults.append(f"{port} ({corner} {check}: view {a:.1f} ps, flat {b:.1f} ps, "
-                                  f"view optimistic by {difference:.1f} ps)")
+                    shares = dict(flat_extras.get(port, {}), slack_ps=b)
+                    causes, bound, missing = explain(port, shares, latency_free)
+                    text = " + ".join(f"{name} {share:.1f} ps" for name, share in causes)
+                    row["causes"] = "; ".join(f"{name} {share:.1f}" for name, share in causes)
+                    head = (f"{port} ({corner} {check}: view {a:.1f} ps, flat {b:.1f} ps, "
+                            f"view optimistic by {difference:.1f} ps")
+                    if missing:
+                        row["result"] = "optimistic"
+                        faults.append(f"{head}, {missing})")
+                    elif not causes:
+                        row["result"] = "optimistic"
+                        row["bound_ps"] = f"{bound:.1f}"
+                        faults.append(f"{head}, no cause found on the flat path)")
+                    elif difference > bound:
+                        row["result"] = "optimistic"
+                        row["bound_ps"] = f"{bound:.1f}"
+                        faults.append(f"{head}, beyond {bound:.1f} ps = {text} + {RESIDUAL_PS:g} ps)")
+                    else:
+                        row["result"] = "explained"
+                        row["bound_ps"] = f"{bound:.1f}"
+                        notes.append(f"{head}, within {bound:.1f} ps = {text} + {RESIDUAL_PS:g} ps)")
                 elif difference < -tolerance:
                     row["result"] = "pessimistic"
                 else:
                     row["result"] = "agrees"
             rows.append(row)
-    return rows, faults
+    return rows, faults, notes
 
 
 def summary(rows, tolerance):
@@ -161,7 +228,8 @@ def main():
 
     try:
         ports = read_ports(folder / "ports.txt")
-        rows, faults = compare(folder, ports, args.tolerance)
+        latency_free = latency_free_ports(args.sdc) if args.sdc else set()
+        rows, faults, notes = compare(folder, ports, args.tolerance, latency_free)
         if args.doc and args.sdc:
             present = sdc_lines(args.sdc)
             for line in literal_exceptions(args.doc):
@@ -183,6 +251,8 @@ def main():
         if row["result"] == "pessimistic":
             print(f"pessimistic  {row['port']} ({row['corner']} {row['check']}): view {row['view_slack_ps']} ps, "
                   f"flat {row['flat_slack_ps']} ps, {row['difference_ps']} ps")
+    for note in notes:
+        print(f"explained  {note}")
     for fault in faults:
         print(f"FAIL  {fault}")
     verdict = "FAIL" if faults else "PASS"

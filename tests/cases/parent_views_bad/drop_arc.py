@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# drop_arc.py -- copy of a Liberty view with one arc removed
+# drop_arc.py -- copy of a Liberty view with one arc removed or moved
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -28,6 +28,7 @@ def main():
     parser.add_argument("pin")
     parser.add_argument("timing_type")
     parser.add_argument("output")
+    parser.add_argument("--lower", type=float, help="keep the group, with every table value lowered by this")
     args = parser.parse_args()
 
     text = Path(args.lib).read_text()
@@ -55,9 +56,23 @@ def main():
 
     start, end = removed[0]
     Path(args.output).parent.mkdir(parents=True, exist_ok=True)
-    Path(args.output).write_text(text[:start] + text[end:])
-    print(f"drop arc: {args.output} is {args.lib} without the {args.timing_type} arc of {args.pin} "
-          f"({text[start:end].count(chr(10))} lines)")
+    if args.lower is None:
+        Path(args.output).write_text(text[:start] + text[end:])
+        print(f"drop arc: {args.output} is {args.lib} without the {args.timing_type} arc of {args.pin} "
+              f"({text[start:end].count(chr(10))} lines)")
+        return 0
+
+    def lower_values(match):
+        numbers = re.sub(r"-?\d+(\.\d+)?(e-?\d+)?", lambda n: f"{float(n.group(0)) - args.lower:g}", match.group(1))
+        return f"values({numbers})"
+
+    group, count = re.subn(r"values\(([^()]*)\)", lower_values, text[start:end])
+    if count == 0:
+        print(f"FAIL  drop arc: no table in the {args.timing_type} arc of {args.pin}")
+        return 1
+    Path(args.output).write_text(text[:start] + group + text[end:])
+    print(f"drop arc: {args.output} is {args.lib} with the {args.timing_type} arc of {args.pin} "
+          f"lowered by {args.lower:g} ps ({count} tables)")
     return 0
 
 
