@@ -1,11 +1,11 @@
 ..
    ----------------------------------------------------------------------------
-   parent_views.rst -- release 1.2 views read by a parent
+   parent_views.rst -- top views of release 1.2 and the ECO read by a parent
    ----------------------------------------------------------------------------
 
-=========================================
-Top: release 1.2 views read by a parent
-=========================================
+===========================================
+Top: views of release 1.2 read by a parent
+===========================================
 
 The top's hand-off views of release 1.2 (build of commit ec9d2b5, asd_top_ss.lib with sha256
 fe4af65d...) were read by a small parent and set beside the same parent with the block flat.
@@ -17,131 +17,182 @@ uncertainty (36 ps setup, 8 ps hold), its derate of 1.05 late and 0.95 early on 
 the view instance included, and the exception lines of doc/integration.rst, section 9.5
 (tests/parent_views/asd_parent.sdc).
 
-``make check-parent-views`` ran the four sessions at four threads in 16 s: the view at SS (setup)
+``make check-parent-views`` ran the four sessions at four threads in 29 s: the view at SS (setup)
 and FF (hold) from asd_top.lef and asd_top_ss.lib or asd_top_ff.lib, and the flat design at the
-same corners from build/asd_top/final.v, the partitions' final.v and each level's SPEF read with
-``-path`` under ``u_decoder``, as scripts/flat_timing.tcl links them. The flat sessions found
-13,151 drivers without parasitics, none of them loaded except the parent's own ``seed`` net. An
-input's path is found with ``-to`` at the view's pin and with ``-through`` at the flat design's
-hierarchical pin, and an output's with ``-through`` on both sides.
+same corners from the top's final.v, the partitions' final.v and each level's SPEF read with
+``-path`` under ``u_decoder``, as scripts/flat_timing.tcl links them. The release files were read
+from the hand-off copies of /var/cache/asd-pass/handoff, because the release build folder was being
+rebuilt during the run (the copies of final.v and the SS view are byte for byte those of the
+release, the SPEF bears the release's date line). An input's path is found with ``-to`` at the
+view's pin and with ``-through`` at the flat design's hierarchical pin, and an output's with
+``-through`` on both sides.
+
+Port nets of the flat parent
+============================
+
+The first run of the check failed with 200 faults, and every ``clk`` port was off by a similar
+amount: inputs optimistic by 11.1 ps at SS, outputs optimistic by 10.2 to 10.3 ps at FF. A report
+of ``sym_data[0]`` showed the cause on the flat side. The ``clk`` pin reached the output of the
+root buffer ``clkbuf_0_clk`` after 20.2 ps in the flat parent and after 31.4 ps in a session of
+the block alone with the SDC of the views, because the top's SPEF, read under the instance, did
+not reach the ``clk`` net, which the parent drives (10.3 fF and 894 ohm from the pin to the root
+buffer). The views count that wire in
+their arcs. scripts/parent_spef.py now writes each port net of the top's SPEF as the parent net on
+that port, with the parent's flop pin or clock input in place of the port node and coupling
+grounded, and the flat sessions read it after the levels' SPEF. The count of each result is given
+in the following table, before and after that change, with the same views.
+
+=========  =======  =====  ===============================  ===================================
+Corner     Ports    Bits   Before: agrees, optimistic,      After: agrees, explained,
+                           pessimistic, untimed             untimed
+=========  =======  =====  ===============================  ===================================
+SS setup   inputs   167    15, 130, 0, 22                   131, 14, 22
+SS setup   outputs  94     35, 0, 59, 0                     94, 0, 0
+FF hold    inputs   167    18, 10, 115, 24                  132, 11, 24
+FF hold    outputs  94     35, 59, 0, 0                     94, 0, 0
+=========  =======  =====  ===============================  ===================================
+
+After the change the differences of the ports that agree run from -1.4 ps (``scan_in[0]``,
+``cw_valid``) to +4.5 ps (``penable``) at SS and from -0.1 ps to +3.3 ps (``psel``) at FF. No port
+is pessimistic by more than 5 ps.
 
 Rules of the comparison
 =======================
 
-The difference is the view's slack less the flat slack. The rules that
-scripts/parent_views.py applies to each port bit and corner are given in the following table.
+The difference is the view's slack less the flat slack. A port whose view is optimistic by more
+than 5 ps passes only where a cause that scripts/parent_views.py finds on its flat path covers the
+excess to within 1 ps. The causes are the following.
+
+* Inputs switching together. The timer counts the inputs of a gate that switch on one clock edge as
+  switching together, and the parent's launch flops of one bus do so. Each port of a view is
+  characterized alone, so the view cannot hold it. The flat sessions time every port a second time
+  with the inputs of each gate apart (tools/inputs_apart.tcl), and the share is the flat slack so
+  timed less the flat slack.
+* Clock latency ignored by the bound. The reset bounds of section 9.5 ignore clock latency, and the
+  view's setup arc at ``rst_n`` and ``presetn`` has the early clock arrival at the synchronizer's
+  register taken off. The share is that arrival, read from the flat design. It applies only to the
+  ports that the parent SDC names in a ``-ignore_clock_latency -through`` line.
+
+The verdict of each case is given in the following table.
 
 ==========================================  ===========  ==========================================
 Case                                        Result       Verdict
 ==========================================  ===========  ==========================================
-Difference above 5 ps                       optimistic   fails
 Difference from -5 ps to 5 ps               agrees       passes
 Difference below -5 ps                      pessimistic  passes, listed
+Above 5 ps, within the causes' share + 1    explained    passes, listed with each share
+Above 5 ps, beyond it or with no cause      optimistic   fails
 No path on either side                      untimed      passes, listed
 A path on one side only                     view only,   fails
                                             flat only
 Port missing from a table, or unparsed      missing,     fails
                                             unparsed
+Reset port without a clock arrival          optimistic   fails
 SDC without a line of section 9.5           \-           fails
 ==========================================  ===========  ==========================================
 
-A probe on a copy of the tables, with one slack changed to ``21x7.4`` and ``pslverr`` deleted
-from the flat FF table, gave ``FAIL  cw_valid (view.ss: slack '21x7.4' unparsed)`` and ``FAIL
-pslverr (ff: missing from the flat table)``. The probe is not a make target.
+A probe on a copy of the tables, with the second flat slack of ``paddr[5]`` changed to ``94x3.8``
+and the clock arrival of ``rst_n`` deleted, gave ``FAIL  paddr[5] (flat.ss: apart_slack_ps
+'94x3.8' unparsed)`` and ``FAIL  rst_n (ss setup: ... no clock arrival at the register of its
+bound)``. The probe is not a make target.
 
-Results
-=======
+Results of release 1.2
+======================
 
-The check failed with 200 faults. The counts of each result are given in the following table.
+The check passed with 0 faults::
 
-=========  ==========  =====  ======  ===========  ===========  =======  ===========================
-Corner     Ports       Bits   Agrees  Optimistic   Pessimistic  Untimed  Difference, least to most
-=========  ==========  =====  ======  ===========  ===========  =======  ===========================
-SS setup   inputs      167    15      130          0            22       +0.7 to +420.5 ps
-SS setup   outputs     94     35      0            59           0        -14.6 to -0.4 ps
-FF hold    inputs      167    18      10           115          24       -12.0 to +18.8 ps
-FF hold    outputs     94     35      59           0            0        +0.9 to +10.3 ps
-=========  ==========  =====  ======  ===========  ===========  =======  ===========================
+  parent views ss setup: 261 port bits, 225 agrees, 14 explained, 22 untimed
+  parent views ss setup: difference from -1.4 ps (cw_valid) to 420.4 ps (rst_n), tolerance 5 ps
+  parent views ff hold: 261 port bits, 226 agrees, 11 explained, 24 untimed
+  parent views ff hold: difference from -0.1 ps (cw_data[1]) to 20.1 ps (paddr[10]), tolerance 5 ps
+  PASS  parent views: 0 faults, table build/views/parent/parent_views.csv
 
-The untimed ports agree on both sides: ``pwdata[31:13]``, ``pwdata[11:10]`` and ``test_mode`` at
-both corners, whose inputs have no load inside the block or are cut by section 9.5, and ``rst_n``
-and ``presetn`` at FF, whose hold is cut. No port had a path on one side only.
+The untimed ports have no path on either side: ``pwdata[31:13]``, ``pwdata[11:10]`` and
+``test_mode`` at both corners, whose inputs have no load inside the block or are cut by section
+9.5, and ``rst_n`` and ``presetn`` at FF, whose hold is cut.
 
-Differences over 5 ps
-=====================
+The 25 ports over 5 ps are given in the following table, with the shares found on their flat
+paths.
 
-The optimistic ports fall into four groups, which are given in the following table.
+======  ===============  ==============  =================  ==================  ==========
+Corner  Ports            Optimistic by   Inputs switching   Clock latency       Bound
+                                         together           ignored
+======  ===============  ==============  =================  ==================  ==========
+SS      rst_n            420.4 ps        7.3 ps             413.3 ps            421.6 ps
+SS      presetn          58.5 ps         0.4 ps             58.7 ps             60.1 ps
+SS      paddr[11:0]      7.8 to 20.7 ps  17.0 to 30.0 ps    \-                  18.0 to 31.0 ps
+FF      paddr, 10 bits   6.8 to 20.1 ps  7.0 to 20.2 ps     \-                  8.0 to 21.2 ps
+FF      penable          5.7 ps          5.6 ps             \-                  6.6 ps
+======  ===============  ==============  =================  ==================  ==========
 
-======  =====  ================  =============================================================
-Corner  Count  Optimistic by     Ports
-======  =====  ================  =============================================================
-SS      1      420.5 ps          rst_n
-SS      1      58.5 ps           presetn
-SS      128    5.5 to 21.8 ps    sym_data, sym_valid, sym_last, cw_ready, scan_in[7:1], scan_en,
-                                 paddr, penable
-FF      59     10.2 to 10.3 ps   cw_data, cw_last, cw_valid, sym_ready, scan_out[7:0]
-FF      10     5.5 to 18.8 ps    paddr
-======  =====  ================  =============================================================
+**Reset bounds.** At ``rst_n`` the flat path runs 125.5 ps inside the block to
+``core_reset_stage_n``, whose early clock arrival is 413.3 ps at SS. The bound of section 9.5
+ignores that arrival, and the view's arc has it taken off, so the view reads 420.4 ps looser than
+the block. ``presetn`` shows the same with the short ``pclk`` tree (58.7 ps to
+``u_apb_regs.prdata_q[24]``).
 
-**Reset bounds.** The view's setup arc at ``rst_n`` is -268.6 ps, while the flat path runs 125.5 ps
-inside the block to ``core_reset_stage_n`` and adds 26.3 ps of setup. The arc has the clock
-insertion delay at that register taken off, and the bound of section 9.5 ignores clock latency, so
-the view is looser by that delay. ``presetn`` shows the same with the short ``pclk`` tree. Its view
-arc is 376.8 ps, against 399.0 ps inside and 36.3 ps of setup to ``u_apb_regs.prdata_q[24]`` in the
-flat design, and the ``pclk`` tree reaches ``u_apb_regs.pslverr_q`` 57.6 ps after the pin at SS. A
-Liberty arc cannot hold a bound that ignores latency, so section 9.5 tells the parent to time the
-reset paths flat or hold them to the bound less the insertion delay.
+**APB inputs.** The ``paddr`` bits meet at OR4 gates of the address decoder (``_37039_``,
+``_37052_``), where the parent's launch flops switch on one ``pclk`` edge. The timer added 6.5 ps
+at the B pin of ``_37039_`` and 8.2 ps at the C pin of ``_37052_`` for inputs switching together
+at SS. At ``paddr[5]`` the flat setup slack is 9,466.1 ps, 9,493.8 ps with the inputs apart, and
+the view gives 9,484.5 ps. At FF the same gates take the hold paths to
+``u_apb_regs.counter_wait_q``, where the view is optimistic by up to 20.1 ps and the inputs apart
+account for 20.2 ps.
 
-**Input checks at SS.** The parent's derate acts on the view's delay arcs but not on its setup
-and hold arcs, and those arcs hold only part of the block's derate. At ``paddr[5]`` the flat path
-amounts to a setup arc of 404.7 ps without derate and 429.9 ps with it, and the view's arc is
-410.2 ps. A probe session that derated the view's check arcs as well (``set_timing_derate -late
-1.05 -cell_check`` and ``-early 0.95`` on the view's cell) left 5 optimistic ports at SS:
-``rst_n`` (407.0 ps), ``presetn`` (39.7 ps), ``sym_last`` (9.0 ps), ``sym_valid`` (8.6 ps) and
-``cw_ready`` (5.6 ps). The last three are not explained. The probe's SDC was not kept.
+Derate in the views
+===================
 
-**Clock outputs at FF.** Every ``clk`` output is optimistic by the same 10.2 to 10.3 ps, and every
-``pclk`` output agrees, so the offset lies in the ``clk`` tree that those paths share. At
-``cw_data[10]`` the view's early clock-to-output arc is 318.7 ps, which the parent derates to
-302.8 ps. The flat path is 308.0 ps without derate and 292.6 ps with it, 227.4 ps of which is
-the tree to ``u_tx.out_data_q[10]``. The early arc thus holds less than the early derate of the
-tree. This cause is read from the figures and was not confirmed in the timer.
+flow/lib/abstract.tcl reads constraints/asd_top.sdc before ``write_timing_model``, so the views are
+written with the block's derate of 1.05 late and 0.95 early on every cell and net. A copy of the
+script, run on the release's final.odb and SPEF at SS, wrote a view byte for byte equal to the
+release's asd_top_ss.lib, and a second copy that unset the derates just before writing gave a view
+that differs only in its ``setup_rising``, ``hold_rising``, ``min_pulse_width`` and
+``minimum_period`` groups. The delay arcs are the same in both, and the parent's derate scales
+them. The setup arc of ``paddr[5]`` at the first table point was 379.71 ps with the derate and
+357.49 ps without. Timed in the parent against the same flat tables, the view without the derate
+failed on 145 inputs at SS, where the excess grew by 6.9 to 40.6 ps (median 29.8 ps) over the
+release view's, for example:
 
-**paddr hold at FF.** The ten optimistic ``paddr`` bits end at ``u_apb_regs.counter_wait_q``. They
-are hold arcs of the view, which the parent does not derate, as at SS. With the probe's derate of
-the check arcs, 7 of them stayed above 5 ps (up to 16.1 ps), which is not explained.
+  FAIL  sym_data[0] (ss setup: view 1358.5 ps, flat 1328.7 ps, view optimistic by 29.8 ps, no cause found on the flat path)
+  FAIL  cw_ready (ss setup: view 1026.8 ps, flat 987.6 ps, view optimistic by 39.2 ps, no cause found on the flat path)
 
-The pessimistic ports are the ``clk`` outputs at SS (down to -14.6 ps at ``cw_valid``) and the
-``clk`` inputs at FF (down to -12.0 ps at ``sym_data[41]``). The parent's derate falls on view
-arcs that already hold part of the block's derate.
+The views thus carry the derate, abstract.tcl needs no change, and the check keeps no derate
+cause. The scripts of this probe were kept in the build folder, not in the project.
 
-Failing case
-============
+Failing cases
+=============
 
-``make check-bad-parent-views`` removed the setup arc of ``sym_valid`` from a copy of the SS
-view and ran the check on it, which failed as it must::
+``make check-bad-parent-views`` runs the check on two copies of the SS view, which both failed as
+they must::
 
   drop arc: build/views/parent_bad/asd_top_ss.lib is build/asd_top/asd_top_ss.lib without the setup_rising arc of sym_valid (24 lines)
-  FAIL  sym_valid (ss setup: a path on the flat side alone, view none, flat 1051.5)
-  parent views: the view without one arc failed
+  FAIL  sym_valid (ss setup: a path on the flat side alone, view none, flat 1060.8)
+  drop arc: build/views/parent_low/asd_top_ss.lib is build/asd_top/asd_top_ss.lib with the setup_rising arc of paddr[5] lowered by 40 ps (2 tables)
+  FAIL  paddr[5] (ss setup: view 9524.5 ps, flat 9466.1 ps, view optimistic by 58.4 ps, beyond 28.7 ps = inputs switching together 27.7 ps + 1 ps)
+  parent views: the view without one arc and the view with one arc lowered failed
 
-Not run
-=======
+Views of the ECO
+================
+
+The views of the ``reset_stretch`` ECO (build/eco/asd_top) were being rebuilt when release 1.2
+was checked, and were not yet read.
+
+Not run and open points
+=======================
 
 * The TT view, and the functional and shift modes. The parent times the flow mode from which the
   views were written, with ``scan_en`` free and ``test_mode`` cut.
-* The views of the ``reset_stretch`` ECO (``VIEW_DIR=build/eco/asd_top``), which do not exist
-  yet. That folder of the release build holds only 11_eco.def.
 * At an input, the view side takes the worst path that ends at the view's pin, and the flat side
-  the worst through the pin, which also takes paths through the block to an output (the
-  test-mode bypass from ``presetn`` to ``pready``). At ``presetn`` the flat worst path ended at a
-  register, so both sides timed the same kind of path here.
+  the worst through the pin, which also takes paths through the block to an output. At ``presetn``
+  the flat worst path ended at a register, so both sides timed the same kind of path.
 * The clock of each port is a table in scripts/parent_netlist.py that repeats
   constraints/asd_top.sdc, and is not read from it.
-* A parent clock tree. The parent's clocks are ideal, so every slack counts the block's whole
-  insertion delay, the same on both sides. The parent's own nets have no parasitics.
-* ``make check-parent-views`` is not part of ``make checks``, because it fails on the release
-  views. The views and flow/lib/abstract.tcl were not changed. ``make check-bad-parent-views``
-  joins ``make check-bad-own``.
-* The reason why the views hold only part of the derate was not found. The figures above show
-  where it lies, not how the views are written.
+* The parent's clocks are ideal and its own nets have no wire beyond the block's port nets, so
+  every slack counts the block's whole insertion delay, the same on both sides.
+* The clock arrival at a register is read from the JSON report of a path that the register starts,
+  since path objects give none. The clock-gating end of ``sym_valid`` has no such path and no
+  arrival, which only matters if that port is over 5 ps.
+* The share of inputs switching together is taken from the flat design with the same parent. A
+  parent whose launch registers differ in drive or clock arrival will see another share.
+* ``make check-parent-views`` is not part of ``make checks``. flow/lib/abstract.tcl and the views
+  were not changed.
