@@ -99,7 +99,7 @@ def node_name(node, names, net, parent_net, port_node, instance):
         head, _, tail = node[1:].partition(":")
         mapped = names.get(f"*{head}")
         if mapped is None:
-            raise Fault(f"net {net}: node {node} not in the name map")
+            raise Fault(f"net {net['name']}: node {node} not in the name map")
         if f"*{head}" == net["index"]:
             return f"{parent_net}:{tail}"
         return f"{instance}/{mapped}:{tail}"
