@@ -471,16 +471,19 @@ block flat, or hold them to the bound less the insertion delay of section 3.
 
 ``make check-parent-views`` times a parent with a register on every port bit of the block, once on
 the views and once with the block flat from its netlists and SPEF, at SS for setup and FF for hold.
-The flat parent carries the wires of the block's port nets as its own. A port fails where its slack
-on the views exceeds its flat slack by more than 5 ps, unless a cause found on its flat path covers
-the excess to within 1 ps (runs/parent_views.rst). On the views of release 1.2 the check passed,
-with every port but 14 at SS and 11 at FF within 5 ps of the flat block. The views carry the block's
+The flat parent carries the wires of the block's port nets as its own. ``VIEW_DIR`` names the build
+of the views, whose final.v and final.spef the flat side reads, so the same target times the
+release or the ECO. A port fails where its slack on the views exceeds its flat slack by more than
+5 ps, unless a cause found on its flat path covers the excess to within 1 ps
+(runs/parent_views.rst). On the views of release 1.2 the check passed, with every port but 14 at SS
+and 11 at FF within 5 ps of the flat block. The views carry the block's
 derate in their setup and hold arcs, and the parent's own derate scales their delay arcs, so the
 parent derates the instance's cells (``-cell_delay``) but not its checks (``-cell_check``).
 
 Two effects remain that the views cannot hold. The margins that a parent which times the block on
 its views must keep at the ports concerned are given in the following table. Each is the largest
-excess of view slack over flat slack that the check found on the views of release 1.2.
+excess of view slack over flat slack that the check found on the views of release 1.2. The views of
+the ``reset_stretch`` ECO gave the same figures, except 420.9 ps at ``rst_n``.
 
 ===========================  ==========  =========  ===============================================
 Ports                        Corner      Margin     Cause
@@ -492,9 +495,9 @@ paddr                        FF hold     20.1 ps    inputs switching together at
 penable                      FF hold     5.7 ps     inputs switching together
 ===========================  ==========  =========  ===============================================
 
-A reset margin is mostly the early clock arrival at the synchronizer's first register (413.3 ps at
-``core_reset_stage_n``, 58.7 ps at ``u_apb_regs.prdata_q[24]``), which the view's setup arc takes
-off. The ``paddr`` margins apply where the parent launches the address bits from registers on one
+A reset margin is mostly the early clock arrival at the register that ends the worst reset path
+(413.3 ps at ``core_reset_stage_n``, 58.7 ps at ``u_apb_regs.prdata_q[24]``), which the view's
+setup arc takes off. The ``paddr`` margins apply where the parent launches the address bits from registers on one
 ``pclk`` edge, which the timer counts as switching together at the block's OR gates, while each
 view arc is characterized one port at a time. Every other port needs no margin beyond the check's
 5 ps.

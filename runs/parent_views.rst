@@ -69,8 +69,9 @@ excess to within 1 ps. The causes are the following.
   with the inputs of each gate apart (tools/inputs_apart.tcl), and the share is the flat slack so
   timed less the flat slack.
 * Clock latency ignored by the bound. The reset bounds of section 9.5 ignore clock latency, and the
-  view's setup arc at ``rst_n`` and ``presetn`` has the early clock arrival at the synchronizer's
-  register taken off. The share is that arrival, read from the flat design. It applies only to the
+  view's setup arc at ``rst_n`` and ``presetn`` has the early clock arrival at the register taken
+  off. The share is that arrival at the register that ends the flat path, read from the flat
+  design. It applies only to the
   ports that the parent SDC names in a ``-ignore_clock_latency -through`` line.
 
 The verdict of each case is given in the following table.
@@ -174,8 +175,40 @@ they must::
 Views of the ECO
 ================
 
-The views of the ``reset_stretch`` ECO (build/eco/asd_top) were being rebuilt when release 1.2
-was checked, and were not yet read.
+The views of the ``reset_stretch`` ECO were read once the ECO build had written them (asd_top.lef
+and the SS and FF views at 02:33 UTC, after its final.odb at 02:29), from copies of its folder with
+its own final.v and SPEF, and with the release's partitions::
+
+  make check-parent-views VIEW_DIR=build/eco/asd_top PARENT_DIR=build/views/parent_eco
+
+The netlist and SPEF of the top follow ``VIEW_DIR`` (``VIEW_NETLIST`` and ``VIEW_SPEF``), and the
+partitions' come from ``VIEW_BANK_DIR`` and ``VIEW_FACTOR_DIR``. The check passed with 0 faults and
+the same 14 ports at SS and 11 at FF over 5 ps, each within its bound::
+
+  parent views ss setup: 261 port bits, 225 agrees, 14 explained, 22 untimed
+  parent views ss setup: difference from -1.4 ps (cw_valid) to 420.9 ps (rst_n), tolerance 5 ps
+  parent views ff hold: 261 port bits, 226 agrees, 11 explained, 24 untimed
+  parent views ff hold: difference from -0.1 ps (cw_data[1]) to 20.1 ps (paddr[10]), tolerance 5 ps
+  PASS  parent views: 0 faults, table build/views/parent_eco/parent_views.csv
+
+Five port slacks differ from the release's. The changes are given in the following table.
+
+=========  ======  ==================  ==================  ===================
+Port       Corner  View slack          Flat slack          Difference
+=========  ======  ==================  ==================  ===================
+rst_n      SS      1,398.5 to 1,014.7  978.1 to 593.8      420.4 to 420.9 ps
+cw_last    SS      393.7 to 393.3      394.7 to 394.3      -1.0 to -1.0 ps
+cw_last    FF      327.8 to 327.9      327.8 to 328.0      0.0 to -0.1 ps
+cw_ready   FF      -171.9 to -172.1    -172.3 to -172.4    0.4 to 0.3 ps
+cw_valid   FF      362.6 to 362.7      362.6 to 362.8      0.0 to -0.1 ps
+=========  ======  ==================  ==================  ===================
+
+The ECO's worst ``rst_n`` path ends at ``reset_factor_n`` after 493.4 ps inside the block, against
+125.5 ps to ``core_reset_stage_n`` in the release. Its early clock arrival is 413.9 ps and the
+inputs apart add 7.3 ps, which gives a bound of 422.2 ps for the 420.9 ps excess. The paddr,
+penable and presetn figures are those of the release. ``make check-bad-parent-views
+VIEW_DIR=build/eco/asd_top`` failed on both copies of the ECO's SS view, with the same two lines
+as the release's.
 
 Not run and open points
 =======================
