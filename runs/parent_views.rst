@@ -152,7 +152,7 @@ that differs only in its ``setup_rising``, ``hold_rising``, ``min_pulse_width`` 
 them. The setup arc of ``paddr[5]`` at the first table point was 379.71 ps with the derate and
 357.49 ps without. Timed in the parent against the same flat tables, the view without the derate
 failed on 145 inputs at SS, where the excess grew by 6.9 to 40.6 ps (median 29.8 ps) over the
-release view's, for example:
+release view's, for example::
 
   FAIL  sym_data[0] (ss setup: view 1358.5 ps, flat 1328.7 ps, view optimistic by 29.8 ps, no cause found on the flat path)
   FAIL  cw_ready (ss setup: view 1026.8 ps, flat 987.6 ps, view optimistic by 39.2 ps, no cause found on the flat path)
@@ -227,5 +227,10 @@ Not run and open points
   arrival, which only matters if that port is over 5 ps.
 * The share of inputs switching together is taken from the flat design with the same parent. A
   parent whose launch registers differ in drive or clock arrival will see another share.
+* The derate probe wrote and read only the SS view. The FF view was not written without its
+  derate.
+* Both causes are measured with the same timer whose results they excuse, and each bound adds
+  1 ps to its share. A fault in the view that happens to fall within a port's share would pass.
+  The lowered ``paddr[5]`` arc shows that an excess of 29.7 ps beyond the share fails.
 * ``make check-parent-views`` is not part of ``make checks``. flow/lib/abstract.tcl and the views
   were not changed.
