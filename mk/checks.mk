@@ -12,7 +12,7 @@ RESET_XCHECK ?= tools/reset_xcheck.sh
         check-bad-flat-timing-clock check-bad-flat-hold-margin flat-sessions
 
 checks: check-slvt check-utilization check-channels check-scan check-reset-x flat-timing port-budget \
-        clock-report check-ir-split
+        clock-report check-ir-split check-parent-views
 
 # ============================================================================
 # Placed layouts
