@@ -220,13 +220,13 @@ Its findings are given in the following table. E3 and E5 hold for release 1.2 as
      - None in the RTL, because it would cost a second cell, and the flag's one use, counter
        reads, must already handle resets shorter than a ``pclk`` period. doc/interface.rst 7.3
        gives the flag's timing.
-     - Run ``reset_pulse`` (a DECODED read right after each core pulse).
+     - Run ``reset_transfer`` with ``+pulse`` (a DECODED read right after each core pulse).
    * - E2
      - A counter read waiting across a one-edge core pulse completed with pslverr = 0 and prdata
        = 0 in 34 of 42 phases, where section 6.6 gave pslverr = 1.
      - minor
      - doc/interface.rst 7.3 gives the outcome of a reset too short for ``pclk``.
-     - Run ``reset_pulse``, which accepts either outcome.
+     - Run ``reset_transfer`` with ``+pulse``, which accepts either outcome.
    * - E3
      - A core reset whose first edge falls in the ``pclk`` cycle before the APB side captures a
        counter snapshot clears ``snapshot_data`` under a raised acknowledge, so the read can take

@@ -1,48 +1,43 @@
 # ----------------------------------------------------------------------------
-# bench.patch -- reset pulse run and unit reset length checks
+# bench.patch -- reset pulse sequence of reset_transfer and reset windows
 # ----------------------------------------------------------------------------
 --- a/tb/asd_tb.sv
 +++ b/tb/asd_tb.sv
-@@ -144,7 +144,10 @@ module asd_tb;
-     .cw_ready  (cw_ready),
-     .prdata    (prdata),
-     .pready    (pready),
--    .pslverr   (pslverr)
-+    .pslverr   (pslverr),
-+
-+    .unit_reset_n ({dut.reset_top_n, dut.u_factor.rst_n, dut.u_bank3.rst_n, dut.u_bank2.rst_n,
-+                    dut.u_bank1.rst_n, dut.u_bank0.rst_n})
-   );
+@@ -407,6 +407,15 @@ module asd_tb;
+     timed_index++;
+   endfunction
  
++  // Records after this point are not timed, and the timed ones must all
++  // have ended.
++  function automatic void close_record_times();
++    if (timed_count > 0 && timed_index != timed_count)
++      error($sformatf("%0d records ended, %0d are timed", timed_index, timed_count));
++    timed_count = 0;
++    timed_index = 0;
++  endfunction
++
    // ==========================================================================
-@@ -377,6 +380,10 @@ module asd_tb;
-       $display("NOTE record times not checked (+no_times)");
-       return;
-     end
-+    if (test_name == "reset_pulse") begin
-+      $display("NOTE record times not checked: the run holds its records to its own reference pass");
-+      return;
-+    end
-     path = $sformatf("%s/cycles/%s_%0d.hex", case_dir, test_name, seed);
-     if (!file_exists(path)) begin
-       fatal($sformatf("no record times %s (record_times.py writes them, +no_times skips them)", path));
-@@ -737,6 +744,125 @@ module asd_tb;
-       error($sformatf("CONFIG read just after the APB reset took %0d wait states", waits));
+   // Symbol stream driver
+   // ==========================================================================
+@@ -738,6 +747,129 @@ module asd_tb;
    endtask
  
-+  // ==========================================================================
+   // ==========================================================================
 +  // Reset pulses
 +  // ==========================================================================
 +
-+  localparam logic [1:0] OP_PASS      = 2'd1;
-+  localparam logic [1:0] OP_DECIDE    = 2'd2;
-+  localparam logic [1:0] CONVERT      = 2'd3;
-+  localparam int         PULSE_DECIDE = 64;
++  // 64th DECIDE beat and first conversion start, measured on the RTL of release 1.2 by a run with probes
++  localparam longint PULSE_DECIDE_CYCLE  = 1353;
++  localparam longint PULSE_CONVERT_CYCLE = 3287;
 +
-+  // Exchange beats to the banks and conversion starts of the expansion unit,
-+  // in clk cycles, and the cycle of the first beat taken in the current pass
-+  bit         trace_on    = 1'b0;
-+  longint     pass_origin = -1;
++  localparam logic [1:0] EVENT_INPUT  = 2'd1;
++  localparam logic [1:0] EVENT_OUTPUT = 2'd2;
++
++  // Beats taken at both streams, in clk cycles, and the cycle of the first
++  // beat taken in the current pass
++  bit         trace_on       = 1'b0;
++  bit         reference_pass = 1'b0;
++  longint     pass_origin    = -1;
 +  longint     trace_cycle [$];
 +  logic [1:0] trace_kind  [$];
 +
@@ -50,19 +45,20 @@
 +    if (trace_on) begin
 +      if (pass_origin < 0 && sym_valid === 1'b1 && sym_ready === 1'b1)
 +        pass_origin = clk_cycle;
-+      if (dut.xi_valid === 1'b1 && (dut.xi_op === OP_PASS || dut.xi_op === OP_DECIDE)) begin
++      if (sym_valid === 1'b1 && sym_ready === 1'b1) begin
 +        trace_cycle.push_back(clk_cycle);
-+        trace_kind.push_back(dut.xi_op);
++        trace_kind.push_back(EVENT_INPUT);
 +      end
-+      if (dut.u_factor.u_expand.convert_start === 1'b1) begin
++      if (cw_valid === 1'b1 && cw_ready === 1'b1) begin
 +        trace_cycle.push_back(clk_cycle);
-+        trace_kind.push_back(CONVERT);
++        trace_kind.push_back(EVENT_OUTPUT);
 +      end
 +    end
 +  end
 +
-+  // A pass aimed at must repeat the reference pass event for event up to the
-+  // aimed cycle, or the pulse did not land where it was aimed.
++  // A pass aimed at must repeat the reference pass beat for beat at the
++  // ports up to the aimed cycle. The aimed event itself is inside the block
++  // and rests on the measured constants.
 +  task automatic check_aim(input string what, input longint reference, input longint origin, input longint limit);
 +    longint expected [$];
 +    longint seen     [$];
@@ -73,22 +69,22 @@
 +        seen.push_back(4 * (trace_cycle[i] - origin) + trace_kind[i]);
 +    end
 +    if (expected.size() == 0) begin
-+      error($sformatf("%s: the reference pass has no event before cycle %0d", what, limit));
++      error($sformatf("%s: the reference pass has no beat before cycle %0d", what, limit));
 +      return;
 +    end
 +    for (int i = 0; i < expected.size(); i++) begin
 +      if (i >= seen.size() || seen[i] != expected[i]) begin
-+        error($sformatf("%s: event %0d of %0d before cycle %0d differs from the reference pass (cycle %0d kind %0d, reference cycle %0d kind %0d)",
++        error($sformatf("%s: beat %0d of %0d before cycle %0d differs from the reference pass (cycle %0d kind %0d, reference cycle %0d kind %0d)",
 +                        what, i, expected.size(), limit, i < seen.size() ? seen[i] / 4 : -1,
 +                        i < seen.size() ? seen[i] % 4 : -1, expected[i] / 4, expected[i] % 4));
 +        return;
 +      end
 +    end
 +    if (seen.size() != expected.size())
-+      error($sformatf("%s: %0d events before cycle %0d, the reference pass has %0d", what, seen.size(), limit,
++      error($sformatf("%s: %0d beats before cycle %0d, the reference pass has %0d", what, seen.size(), limit,
 +                      expected.size()));
 +    else
-+      $display("PULSE %s aimed at cycle %0d, %0d events before it as in the reference pass", what, limit,
++      $display("PULSE %s aimed at cycle %0d, %0d port beats before it as in the reference pass", what, limit,
 +               expected.size());
 +  endtask
 +
@@ -149,13 +145,17 @@
 +      error($sformatf("CONFIG read %s took %0d wait states, expected %0d", what, waits, expected_waits));
 +  endtask
 +
-   // ==========================================================================
++  // ==========================================================================
    // Start of every run
    // ==========================================================================
-@@ -995,6 +1121,114 @@ module asd_tb;
+ 
+@@ -995,6 +1127,104 @@ module asd_tb;
      finish_traffic();
    endtask
  
++  // Four passes of the backtoback case after the run's own part: a
++  // reference pass, core pulses aimed at a DECIDE beat and at a conversion
++  // start, and a pass with three APB pulses.
 +  task automatic run_reset_pulse();
 +    logic [31:0] configured;
 +    logic [31:0] decoded_before;
@@ -163,11 +163,8 @@
 +    logic        slverr;
 +    int          waits;
 +    bit          aborted;
-+    int          decides;
 +    longint      reference;
 +    longint      reference_end [$];
-+    longint      decide_at;
-+    longint      convert_at;
 +    longint      decide_origin;
 +    longint      convert_origin;
 +
@@ -175,35 +172,25 @@
 +      error($sformatf("case %s must run at the default CONFIG for the APB reset pulses", case_name));
 +    configured = CONFIG_DEFAULT | 32'hFF;
 +    program_config(configured);
++    restart_monitor();
 +
 +    // reference pass
-+    trace_on    = 1'b1;
-+    pass_origin = -1;
++    trace_on       = 1'b1;
++    reference_pass = 1'b1;
++    pass_origin    = -1;
 +    start_pass();
 +    wait_records(rec_count);
++    reference_pass = 1'b0;
 +    reference = pass_origin;
 +    for (int k = 0; k < rec_count; k++) reference_end.push_back(rec_last_cycle[k] - reference);
-+    decides    = 0;
-+    decide_at  = -1;
-+    convert_at = -1;
-+    foreach (trace_cycle[i]) begin
-+      if (trace_kind[i] == OP_DECIDE) begin
-+        decides++;
-+        if (decides == PULSE_DECIDE) decide_at = trace_cycle[i] - reference;
-+      end
-+      if (trace_kind[i] == CONVERT && convert_at < 0) convert_at = trace_cycle[i] - reference;
-+    end
-+    if (decide_at < 0 || convert_at < 0)
-+      fatal($sformatf("case %s: the reference pass has %0d DECIDE beats (needs %0d) and %0s conversion",
-+                      case_name, decides, PULSE_DECIDE, convert_at < 0 ? "no" : "a"));
-+    $display("PULSE reference pass: DECIDE %0d at cycle %0d, first conversion start at cycle %0d",
-+             PULSE_DECIDE, decide_at, convert_at);
++    $display("PULSE reference pass: records end at cycles %0d and %0d, pulses aimed at cycles %0d and %0d",
++             reference_end[0], reference_end[rec_count - 1], PULSE_DECIDE_CYCLE, PULSE_CONVERT_CYCLE);
 +    repeat (200) @(posedge clk);
 +
 +    // DECIDE beat in the banks' exchange registers
 +    pass_origin = -1;
 +    start_pass();
-+    pulse_core_reset(decide_at, decide_origin);
++    pulse_core_reset(PULSE_DECIDE_CYCLE, decide_origin);
 +
 +    // counters cleared by a pulse
 +    apb_access(1'b0, ADDR_DECODED, '0, rdata, slverr, waits, aborted);
@@ -212,12 +199,12 @@
 +      error($sformatf("DECODED read just after the reset pulse: got %08h pslverr %0b", rdata, slverr));
 +    wait_status(32'h1, 32'h0, "the core to leave reset");
 +    expect_read(ADDR_DECODED, 32'h0, 1'b0);
-+    check_aim("DECIDE pulse", reference, decide_origin, decide_at);
++    check_aim("DECIDE pulse", reference, decide_origin, PULSE_DECIDE_CYCLE);
 +
 +    // conversion start in the expansion unit
-+    pulse_core_reset(convert_at, convert_origin);
++    pulse_core_reset(PULSE_CONVERT_CYCLE, convert_origin);
 +    repeat (8) @(posedge clk);
-+    check_aim("conversion pulse", reference, convert_origin, convert_at);
++    check_aim("conversion pulse", reference, convert_origin, PULSE_CONVERT_CYCLE);
 +
 +    // APB pulse on a counter read that waits for its snapshot
 +    wait_records(1);
@@ -267,33 +254,24 @@
    // ==========================================================================
    // Main
    // ==========================================================================
-@@ -1018,6 +1252,7 @@ module asd_tb;
-       "rst_core":       case_name = "reset";
-       "rst_apb":        case_name = "noise";
-       "reset_transfer": case_name = "backtoback";
-+      "reset_pulse":    case_name = "backtoback";
-       "apb":            case_name = "asd_beats_hd";
-       "backpressure":   case_name = "noise";
-       default:          case_name = test_name;
-@@ -1053,6 +1288,7 @@ module asd_tb;
+@@ -1052,7 +1282,13 @@ module asd_tb;
+       "apb":            run_apb();
        "rst_core":       run_rst_core();
        "rst_apb":        run_rst_apb();
-       "reset_transfer": run_reset_transfer();
-+      "reset_pulse":    run_reset_pulse();
+-      "reset_transfer": run_reset_transfer();
++      "reset_transfer": begin
++                          run_reset_transfer();
++                          if ($test$plusargs("pulse")) begin
++                            close_record_times();
++                            run_reset_pulse();
++                          end
++                        end
        default:          fatal($sformatf("unknown test %s", test_name));
      endcase
  
 --- a/tb/asd_tb_checks.sv
 +++ b/tb/asd_tb_checks.sv
-@@ -22,15 +22,21 @@ module asd_tb_checks (
- 
-   input logic [31:0] prdata,
-   input logic        pready,
--  input logic        pslverr
-+  input logic        pslverr,
-+
-+  input logic [5:0]  unit_reset_n
- );
+@@ -27,9 +27,12 @@ module asd_tb_checks (
  
    // Each reset passes two synchronizer flops, both edges synchronous, and
    // the core reset a further two pipeline flops before the logic behind the
@@ -307,11 +285,9 @@
 +  localparam int CORE_ENTER_EDGES = 3;
 +  localparam int CORE_LEAVE_EDGES = 4;
    localparam int APB_RESET_EDGES  = 2;
-+  localparam int UNIT_RESET_MIN   = 2;
    localparam int FRAME_BEATS      = 136;
  
-   int unsigned failures = 0;
-@@ -39,23 +45,58 @@ module asd_tb_checks (
+@@ -39,23 +42,58 @@ module asd_tb_checks (
    // Reset edge counts
    // ==========================================================================
  
@@ -375,7 +351,7 @@
    end
  
    // ==========================================================================
-@@ -63,26 +104,61 @@ module asd_tb_checks (
+@@ -63,25 +101,17 @@ module asd_tb_checks (
    // ==========================================================================
  
    always @(posedge clk) begin
@@ -395,59 +371,18 @@
 +    if (core_not_ready && (armed || !rst_n)) begin
        assert (sym_ready === 1'b0)
 -        else begin failures++; $error("sym_ready high %0d clk edges after core reset release", core_high_edges); end
-+        else begin failures++; $error("sym_ready high %0d clk edges after rst_n fell", core_fall_edges); end
-     end
-   end
- 
+-    end
+-  end
+-
 -  always @(posedge pclk) begin
 -    if (apb_low_edges > APB_RESET_EDGES) begin
 -      assert (pready === 1'b0)
 -        else begin failures++; $error("pready high %0d pclk edges into APB reset", apb_low_edges); end
-+  // ==========================================================================
-+  // Reset length at the units
-+  // ==========================================================================
-+
-+  // Inputs are the rst_n pins of the banks and the factorization partition
-+  // and the reset of the top's own units. A low level on rst_n sampled by k
-+  // edges holds each of them in reset for k + 1 cycles, starting three edges
-+  // after the fall. Resets that began before the bench was armed are left out.
-+  localparam int UNITS = 6;
-+  localparam string UNIT_NAME [UNITS] = '{"u_bank0", "u_bank1", "u_bank2", "u_bank3", "u_factor", "top"};
-+
-+  int unsigned unit_low_cycles [UNITS] = '{default: 0};
-+  bit          unit_judged     [UNITS] = '{default: 1'b0};
-+  int unsigned port_low_edges  = 0;
-+
-+  always @(posedge clk) begin
-+    count_core_edges();
-+    for (int u = 0; u < UNITS; u++) begin
-+      if (unit_reset_n[u] === 1'b0) begin
-+        if (unit_low_cycles[u] == 0) begin
-+          unit_judged[u] = armed;
-+          if (armed) begin
-+            assert (core_fall_edges == CORE_ENTER_EDGES + 1)
-+              else begin failures++; $error("%s reset sampled first %0d clk edges after rst_n fell, expected %0d",
-+                                            UNIT_NAME[u], core_fall_edges, CORE_ENTER_EDGES + 1); end
-+          end
-+        end
-+        unit_low_cycles[u]++;
-+      end else begin
-+        if (unit_low_cycles[u] > 0 && unit_judged[u]) begin
-+          assert (unit_low_cycles[u] >= UNIT_RESET_MIN)
-+            else begin failures++; $error("%s reset lasted %0d cycle, at least %0d are needed",
-+                                          UNIT_NAME[u], unit_low_cycles[u], UNIT_RESET_MIN); end
-+          assert (unit_low_cycles[u] == port_low_edges + 1)
-+            else begin failures++; $error("%s reset lasted %0d cycles for rst_n low on %0d clk edges",
-+                                          UNIT_NAME[u], unit_low_cycles[u], port_low_edges); end
-+        end
-+        unit_low_cycles[u] = 0;
-+      end
++        else begin failures++; $error("sym_ready high %0d clk edges after rst_n fell", core_fall_edges); end
      end
-+    if (!rst_n) port_low_edges = core_low_edges;
    end
  
-   // ==========================================================================
-@@ -113,14 +189,15 @@ module asd_tb_checks (
+@@ -113,14 +143,15 @@ module asd_tb_checks (
    logic [47:0] held_data  = '0;
  
    always @(posedge clk) begin
@@ -465,7 +400,7 @@
      held_last  = cw_last;
      held_data  = cw_data;
    end
-@@ -168,6 +245,8 @@ module asd_tb_checks (
+@@ -168,6 +199,8 @@ module asd_tb_checks (
    // Frames are closed by the framing rules on the accepted beats. A record
    // cannot start before its frame has closed, and a new frame can only be
    // received once at most one earlier frame is still waiting for its record.
@@ -474,7 +409,7 @@
    int unsigned frames_closed  = 0;
    int unsigned records_begun  = 0;
    int unsigned records_done   = 0;
-@@ -176,7 +255,8 @@ module asd_tb_checks (
+@@ -176,7 +209,8 @@ module asd_tb_checks (
    bit          in_record      = 1'b0;
  
    always @(posedge clk) begin

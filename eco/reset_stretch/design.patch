@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# design.patch -- the ECO's sources and its reset pulse run
+# design.patch -- the ECO's sources and its reset pulse sequence
 # ----------------------------------------------------------------------------
 --- a/design.json
 +++ b/design.json
@@ -23,13 +23,12 @@
      ],
      "inc": [],
      "data": [
-@@ -51,7 +51,8 @@
+@@ -46,7 +46,7 @@
+       "+test=framing +seed=2",
+       "+test=rst_core +seed=3",
+       "+test=rst_apb +seed=4",
+-      "+test=reset_transfer +seed=5",
++      "+test=reset_transfer +seed=5 +pulse",
+       "+test=apb",
        "+test=backpressure +seed=6",
        "+test=asd_beats_hd",
-       "+test=failures",
--      "+test=budget +seed=7"
-+      "+test=budget +seed=7",
-+      "+test=reset_pulse +seed=8"
-     ]
-   },
-   "spec": "doc/specification.rst",
