@@ -176,8 +176,8 @@ eco-scan: $(ECO_LAYOUT)/final.v $(B)/asd_bank/5_dplace.odb $(B)/asd_factor/5_dpl
 eco-reset-x: $(ECO_SRC)/design.json
 	$(RESET_XCHECK) $(ECO_CHECKS_DIR)/reset_x $(ECO_SRC)/rtl/*.sv models/*.v
 
-# The reset pulse case in the four-state simulator, on the patched RTL
+# The reset pulse sequence in the four-state simulator, on the patched RTL
 eco-case: $(ECO_SRC)/design.json
-	BENCH_DESIGN=$(ECO_SRC)/design.json BENCH_OUT=$(ECO_CHECKS_DIR)/bench tools/poppy_bench.sh +test=reset_pulse +seed=8
+	BENCH_DESIGN=$(ECO_SRC)/design.json BENCH_OUT=$(ECO_CHECKS_DIR)/bench tools/poppy_bench.sh +test=reset_transfer +seed=5 +pulse
 
 .PHONY: eco-signoff eco-checks eco-clock-report eco-ir-split eco-scan eco-reset-x eco-case
