@@ -181,3 +181,15 @@ eco-case: $(ECO_SRC)/design.json
 	BENCH_DESIGN=$(ECO_SRC)/design.json BENCH_OUT=$(ECO_CHECKS_DIR)/bench tools/poppy_bench.sh +test=reset_transfer +seed=5 +pulse
 
 .PHONY: eco-signoff eco-checks eco-clock-report eco-ir-split eco-scan eco-reset-x eco-case
+
+# Paths into the six reset end flops, in release 1.2's top and in the ECO's,
+# setup at SS and hold at FF on each final SPEF
+eco-reset-paths:
+	@for folder in $(B)/asd_top $(ECO_LAYOUT); do \
+	  LEVEL=asd_top BUILD_DIR=$$folder PATH_DB=$$folder/final.odb PATH_SPEF=$$folder/final.spef \
+	    $(call KIT_ENV,asd_top) $(call PNR_RUN,2) scripts/reset_paths.tcl > $$folder/reset_paths.log 2>&1 \
+	    || { tail -20 $$folder/reset_paths.log; exit 1; }; \
+	  echo "$$folder"; grep "^path" $$folder/reset_paths.log; \
+	done
+
+.PHONY: eco-reset-paths
