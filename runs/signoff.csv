@@ -39,3 +39,17 @@ asd_top,setup_slack_ns,0.086076
 asd_top,synth_cells,32396
 asd_top,timed_endpoints,31400
 asd_top,wire_length_um,414483
+asd_top_eco,bench_cycles_per_codeword,2584
+asd_top_eco,cell_area_um2,6418.16
+asd_top_eco,core_area_um2,51442.9
+asd_top_eco,die_area_um2,52488
+asd_top_eco,excepted_endpoints,326
+asd_top_eco,exceptions,8
+asd_top_eco,hold_slack_ns,0.013135
+asd_top_eco,max_delays_ns,1.2048
+asd_top_eco,period_ns,1.2048
+asd_top_eco,power_mw,158.489
+asd_top_eco,setup_slack_ns,0.086077
+asd_top_eco,synth_cells,32640
+asd_top_eco,timed_endpoints,31400
+asd_top_eco,wire_length_um,414485
