@@ -1,13 +1,144 @@
 .. ----------------------------------------------------------------------------
-.. release_notes.rst -- release 1.2 of the decoder as a hardened block
+.. release_notes.rst -- releases 1.3 and 1.2 of the decoder as a hardened block
 .. ----------------------------------------------------------------------------
 
 ===============================
-Bafoussam-ASD release 1.2
+Bafoussam-ASD release 1.3
 ===============================
 
 1 Release
 =========
+
+Release 1.3 is release 1.2 with one functional ECO on the top, the reset stretch
+(eco/reset_stretch). The partitions ``asd_bank`` and ``asd_factor``, their layouts and views, and
+the top's layout are those of release 1.2, except for one added gate and the wires of three nets
+of the top. The released RTL, testbench and layout scripts stay as release 1.2 has them, so that
+``make signoff`` still builds release 1.2. The ECO's RTL and testbench changes are patches in
+eco/reset_stretch, which ``make eco-sources`` applies to a copy, and its layout edit is a script
+on release 1.2's routed top (flow/asd_top/eco_reset_stretch.tcl), which ``make eco-signoff`` runs
+after the base build. Release 1.3 is signed off by signoff/asd_top_eco.toml, which holds the same
+locked limits as the top, a [frozen] table whose start is release 1.2's routed top, and the
+ECO's own targets.
+
+2 Change
+========
+
+In release 1.2 a low level on ``rst_n`` that one rising edge of ``clk`` samples reaches every unit
+as a reset of one cycle. That leaves a held exchange beat in the banks and a running conversion in
+the factorization partition, and after a pulse during a conversion the block stops sending
+codewords (runs/reset_pulse_case.rst). doc/interface.rst, section 3.2, now gives what such a pulse
+does: it is a full reset of its domain. A level sampled by k edges holds every core unit in reset
+for k + 1 cycles. The core enters reset 3 ``clk`` edges after ``rst_n`` falls, where release 1.2
+took 4, and leaves it 4 edges after it rises, as before. The APB domain was already reset whole by
+one ``pclk`` cycle and is unchanged.
+
+The fix is one AND2x2 in front of the six end flops of the top's reset pipeline, placed in the
+sites of three fillers next to the gates that drive it. No start cell moved, and three nets were
+routed again. The base layers change under the gate (GCut, Active, LIG, LISD, V0, the cell's M1
+and SDT), so this is not a metal-only change. runs/eco_reset_stretch.rst records the cause, the
+fix, the [frozen] report and the timing before and after. The review of the change added rows E1
+to E6 to doc/design_review.rst. Four of them were fixed in doc/interface.rst, one is left in the
+RTL for its extra cell, and one, which release 1.2 has too, stays open.
+
+3 Runs of the release
+=====================
+
+The release rests on the following runs, in this order, all on one build folder under /var/cache
+that started empty, on 23 December 2026.
+
+1. ``make signoff`` on a clean checkout of commit 4d81a23, from 03:16 to 04:36 UTC: every level of
+   release 1.2 built to GDS with its ECO round and its views, the whole ``signoff run`` of each
+   level without ``--record``, and ``make -k checks``. Each level gave SIGNOFF PASS with its
+   ``record`` check passing against the figures of release 1.2, every own check passed, and the
+   run ended with exit 0.
+2. ``make eco-signoff SIGNOFF_RECORD=--record`` on the same checkout and build, from 04:36 to
+   05:19 UTC: the ECO's sources, synthesis, layout edit, final stage, GDS, views and equivalence,
+   the whole ``signoff run`` of signoff/asd_top_eco.toml with ``--record`` (SIGNOFF PASS, 30
+   passed), and the own checks on the ECO's layout, all passing. Its record was committed as
+   runs/signoff.csv in commit f86def7 (runs/eco_reset_stretch.rst).
+3. ``signoff run signoff/asd_top_eco.toml --release -j 8`` on commit f86def7, on the same build,
+   from 05:21 to 05:57 UTC: SIGNOFF PASS, 31 passed, its ``record`` check among them, with
+   mutants 29 of 30 and 17 of 20 and coverage 99.4% of lines and 97.2% of branches.
+4. ``make handoff`` on the same build and checkout (section 5).
+
+The partitions are not changed by the ECO, so their runs of step 1 are release 1.3's too. The
+checkout of step 1 holds the ECO's files, and the commits after it add the record, a report target
+for the reset paths and documents. A CI run (``.ci/run``, with only PATH and an empty HOME) on a
+clean clone of commit 4d81a23 passed in 22 minutes beside the pass.
+
+4 Figures against release 1.2
+=============================
+
+The figures of release 1.3 beside those of release 1.2 are given in the following table. Release
+1.2's come from its signed-off run of commit 5426568 (section 8.2), which step 1 of section 3
+repeated to the last digit. Release 1.3's come from steps 1 and 2 of section 3.
+
+================================  ==================  ======================  ======================
+Figure                            Specification       Release 1.2             Release 1.3
+================================  ==================  ======================  ======================
+Throughput                        at most 4,096       2,584 cycles            2,584 cycles
+Top setup slack at SS             0 ps or more        +86.1 ps                +86.1 ps
+Top hold slack at FF              0 ps or more        +13.1 ps                +13.1 ps
+Bank setup / hold                 0 ps or more        +134.9 / +12.1 ps       the same layout
+Factor setup / hold               0 ps or more        +76.7 / +10.7 ps        the same layout
+Flat timing, four placements      every path met      +72.9 / +10.7 ps        +72.9 / +10.7 ps
+Partition port margins            none negative       least +133.0 ps         least +133.0 ps
+Bank against spine registers      within 25 ps        +4.1 to +12.2 SS,       the same
+                                                      -17.5 to -15.5 FF
+Die area                          at most 53,500 um2  52,488 um2              52,488 um2
+Static IR drop, summed            2%                  1.316% VDD, 0.993% VSS  the same
+Power at TT, workload             estimate            158.5 mW                158.5 mW
+Cells added by the ECO            at most 1           \-                      1
+================================  ==================  ======================  ======================
+
+5 Hand-off views
+================
+
+``make handoff`` collects release 1.3's top beside release 1.2's: its netlist, SPEF, GDS with the
+partitions merged in, LEF, Liberty at SS, TT and FF and the constraint set of each mode, and its
+flat timing reports and port budget table, under release_1.3/. Each of those rows of MANIFEST.csv
+names the ECO and the SHA-256 of release 1.2's routed top that it starts from. The partitions'
+views are release 1.2's and are not repeated. The views leave out the exceptions that the SDC
+gives with ``-to``, and doc/integration.rst, section 9.5, gives the parent's SDC lines for them.
+``make check-parent-views`` times the views in a small parent with a flop on every port against
+the same parent with the block flat, at SS and FF, and passed on the views of both releases, with
+the margins of doc/integration.rst, section 9.6 (runs/parent_views.rst).
+
+6 What was run and what was not
+===============================
+
+Run: the sign-off command's checks on every level in step 1 and on the ECO's configuration in
+steps 2 and 3, among them the bench with the reset pulse sequence (in the ``reset_transfer`` run
+with ``+pulse``), gate simulation of it on the ECO's netlist, coverage, mutants, equivalence,
+crossings, [frozen], DRC, LVS, IR and timing; the project's own checks on both layouts; the
+equivalence checker on the patched copy's synthesis against the ECO's netlist; and the parent
+reading of both releases' views.
+
+Not run, or not judged:
+
+* No silicon exists, and no figure here comes from one.
+* The module proofs run on the released RTL and were not repeated on the patched copy.
+* The testbench cannot reach inside the design, so the units' reset length is checked at the
+  ports only. Test mode, and a pulse inside the first synchronizer flop's setup window, are not
+  simulated.
+* The review findings E1 and E3 of doc/design_review.rst stay open: STATUS[0] rises a cycle after
+  the units enter reset, and a core reset just before a counter snapshot is captured can clear it
+  under a raised acknowledge, as in release 1.2.
+* The top's global route of release 1.2 ends with 5 gcell edges over its planned reserve. The
+  ECO's incremental route of three nets stored no congestion marker of its own, and its detailed
+  route ended with none.
+
+7 Estimates
+===========
+
+Every figure that includes an SRAM rests on its one typical Liberty view and is an estimate, as
+for release 1.2 (section 8.6). The ECO touches no path of a memory.
+
+8 Release 1.2
+=============
+
+8.1 Release
+-----------
 
 Release 1.2 is ``asd_top`` as a hardened block for the 800G DSP, with its partitions ``asd_bank``
 and ``asd_factor``, at the commit that adds these notes. Its RTL, constraints, layout scripts and
@@ -27,10 +158,10 @@ fourth word, which kills a mutant that the earlier cases left alive (tests/cases
 
 The block is built in ASAP7 for a core clock of 830 MHz. Its datasheet is doc/integration.rst, its
 function and interfaces are given in doc/specification.rst and doc/interface.rst, and ``make
-handoff`` collects its views (section 3).
+handoff`` collects its views (section 8.3).
 
-2 Runs of the release
-=====================
+8.2 Runs of the release
+-----------------------
 
 The release rests on three sets of runs, in this order, all on one build folder under /var/cache
 that started empty.
@@ -63,8 +194,8 @@ Each release run's ``record`` check found every figure of runs/signoff.csv measu
 its bar (for example ``2584, recorded as 2584 (within 51.7)``), and its timing figures equal to
 the recorded ones. No pending row stands (there is no signoff/pending file).
 
-3 Hand-off views
-================
+8.3 Hand-off views
+------------------
 
 ``make handoff`` wrote 100 files into build/handoff, with MANIFEST.csv naming each file's level,
 content, corner, mode, stage, commit (ec9d2b5) and SHA-256, and marking as estimates the views
@@ -76,11 +207,11 @@ SPEF, the SDC of each mode, and its own LEF abstract and Liberty at SS, TT and F
 timing reports and the rebudget record. Nothing under build/ is committed. ``make handoff`` stops
 on a missing view or one older than its layout.
 
-4 Figures
-=========
+8.4 Figures
+-----------
 
 The figures of the release are given in the following table, each with the run that made it. The
-whole runs are those of step 1 of section 2, whose figures the release runs of step 2 repeated
+whole runs are those of step 1 of section 8.2, whose figures the release runs of step 2 repeated
 within the record's bar.
 
 ================================  ==================  ============================================  ==============================
@@ -99,8 +230,8 @@ Power at TT, workload             estimate            158.5 mW                  
 Placed cells, all copies          about 120,000       142,102                                       whole runs
 ================================  ==================  ============================================  ==============================
 
-5 What was run and what was not
-===============================
+8.5 What was run and what was not
+---------------------------------
 
 Run, besides the steps of section 2: the sign-off command's bench, gate simulation, coverage,
 mutants, equivalence, crossings, DRC, LVS, IR, power and timing checks at every level, within the
@@ -112,7 +243,7 @@ Not run, or not judged:
 
 * No silicon exists, and no figure here comes from one.
 * The SRAMs have typical-only views, no GDS and no layout-versus-schematic check of their own
-  (section 6).
+  (section 8.6).
 * At-speed capture with ``test_mode`` high was not timed; capture was timed at the shift clock.
 * The top's timing views leave out the block's exceptions given with ``-to`` (crossing and reset
   bounds). No parent has read the views.
@@ -127,8 +258,8 @@ Not run, or not judged:
   the edges of the eastern received-word buffer; detailed routing is clean
   (runs/top_column_channel.rst). The partitions' global routes end with none.
 
-6 Estimates
-===========
+8.6 Estimates
+-------------
 
 Every figure that includes an SRAM rests on its one typical Liberty view under a 10% derate at
 every corner, and is an estimate: the setup and hold margins at the pins of the 21 SRAMs, the
@@ -136,14 +267,14 @@ partitions' and the top's timing views where a path passes a memory, the power o
 which the memories take about 152 mW), and the IR drops in so far as they include the memories.
 MANIFEST.csv marks the views that rest on them.
 
-7 Reading of the released layouts
-=================================
+8.7 Reading of the released layouts
+-----------------------------------
 
 The released layouts were read once more as an integration engineer would. What was read, and
 what was found, is given below.
 
-7.1 Top picture
----------------
+8.7.1 Top picture
+~~~~~~~~~~~~~~~~~
 
 doc/images/asd_top_floorplan.png and doc/images/asd_top.png, drawn from the top's final DEF,
 were read against the floorplan of doc/specification.rst, section 10. The west region holds the
@@ -154,8 +285,8 @@ The top's own cells lie in the west region and along the spine, and none stand i
 between the bank columns hold taps, seven buffers and one inverter. Nothing was found against
 the floorplan.
 
-7.2 Worst paths
----------------
+8.7.2 Worst paths
+~~~~~~~~~~~~~~~~~
 
 The worst setup path at SS and hold path at FF of each whole run, as its ``slack`` check names
 them, and of the flat timing are given in the following table (slack in ps).
@@ -191,8 +322,8 @@ The flat setup path lies inside the factorization partition and reads 3.8 ps wor
 partition's own worst, and the flat hold path is the partition's own worst hold path, read the
 same flat as alone.
 
-7.3 Pin map against the floorplan
----------------------------------
+8.7.3 Pin map against the floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make pin-map`` turned each partition pin by its placement's orientation. Every pin of the four
 banks lies on the edge that faces the spine, on M5: the south edge of ``u_bank0`` (N) and

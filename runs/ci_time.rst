@@ -110,6 +110,12 @@ the locked copy. The longest lane was the factorization lane, whose mutants chec
 3 Whole runs
 ============
 
+``.ci/run`` ran whole on a clean clone of commit 4d81a23, started with ``env -i`` so that only
+PATH and an empty HOME were set, from 03:28 to 03:50 UTC on 23 December 2026: 22 min 28 s, exit 0.
+It ran beside the whole sign-off pass of the same commit, which held eight cores, and its
+factorization lane now also builds the ECO's sources and runs the sign-off's lock, design and
+bench checks on signoff/asd_top_eco.toml.
+
 ``.ci/run`` ran whole on a clean clone of commit 634704f the same way, from 00:06 to 00:25 UTC on
 23 December 2026: 19 min 28 s, exit 0, with the same 53 targets of the module proofs.
 

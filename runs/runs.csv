@@ -84,3 +84,7 @@ top_column_channel,asd_top,final,84.7,0,13.2,5,0,6418.1
 whole_pass_5426568,asd_bank,final,134.2,0,12.1,0,0,2211.5
 whole_pass_5426568,asd_factor,final,72.9,0,10.7,0,0,4586.0
 whole_pass_5426568,asd_top,final,84.7,0,13.2,5,0,6418.1
+pass_4d81a23,asd_bank,final,134.2,0,12.1,0,0,2211.5
+pass_4d81a23,asd_factor,final,72.9,0,10.7,0,0,4586.0
+pass_4d81a23,asd_top,final,84.7,0,13.2,5,0,6418.1
+eco_reset_stretch_4d81a23,asd_top,final,84.7,0,13.2,5,0,6418.2
