@@ -18,7 +18,10 @@ eco/reset_stretch, which ``make eco-sources`` applies to a copy, and its layout 
 on release 1.2's routed top (flow/asd_top/eco_reset_stretch.tcl), which ``make eco-signoff`` runs
 after the base build. Release 1.3 is signed off by signoff/asd_top_eco.toml, which holds the same
 locked limits as the top, a [frozen] table whose start is release 1.2's routed top, and the
-ECO's own targets.
+ECO's own targets. Release 1.3 is the commit that adds these notes. Every file that the
+sign-off command read in its runs is that of commit 4d81a23 or, for the release run, f86def7,
+which adds only the ECO's record, and the later commits hold documents only. Section 8 keeps
+the notes of release 1.2.
 
 2 Change
 ========
@@ -141,7 +144,7 @@ for release 1.2 (section 8.6). The ECO touches no path of a memory.
 -----------
 
 Release 1.2 is ``asd_top`` as a hardened block for the 800G DSP, with its partitions ``asd_bank``
-and ``asd_factor``, at the commit that adds these notes. Its RTL, constraints, layout scripts and
+and ``asd_factor``, at commit 34494d9, which added its notes. Its RTL, constraints, layout scripts and
 sign-off configuration are those of commit 5426568, from which the layouts were built. Its
 testbench and cases are those of commit 42e944c, and every file that the sign-off command reads
 is that of commit ec9d2b5, on which the release runs were made. The commits after ec9d2b5 add
