@@ -20,7 +20,8 @@ after the base build. Release 1.3 is signed off by signoff/asd_top_eco.toml, whi
 locked limits as the top, a [frozen] table whose start is release 1.2's routed top, and the
 ECO's own targets. Release 1.3 is the commit that adds these notes. Every file that the
 sign-off command read in its runs is that of commit 4d81a23 or, for the release run, f86def7,
-which adds only the ECO's record, and the later commits hold documents only. Section 8 keeps
+which adds the ECO's record, a report target of the reset paths and documents, and the later
+commits hold documents only. Section 8 keeps
 the notes of release 1.2.
 
 2 Change
