@@ -110,6 +110,9 @@ the locked copy. The longest lane was the factorization lane, whose mutants chec
 3 Whole runs
 ============
 
+``.ci/run`` ran whole on a clean clone of commit faaf5b0, with only PATH and an empty HOME, from
+06:01 to 06:20 UTC on 23 December 2026, with no other job on the machine: 19 min 7 s, exit 0.
+
 ``.ci/run`` ran whole on a clean clone of commit 4d81a23, started with ``env -i`` so that only
 PATH and an empty HOME were set, from 03:28 to 03:50 UTC on 23 December 2026: 22 min 28 s, exit 0.
 It ran beside the whole sign-off pass of the same commit, which held eight cores, and its
