@@ -12,10 +12,20 @@ include mk/mutants.mk
 include mk/formal.mk
 include mk/eco.mk
 include mk/views.mk
+include mk/grade.mk
 
 SHELL   := /bin/bash
 B       := build
 THREADS ?= 4
+
+# Constraints of the layout stages and checks. A speed grade gives its own
+# folder of patched copies.
+SDC_DIR       ?= constraints
+CLK_PERIOD_PS ?= 1204.8
+
+# Sign-off reports of each level, in folders named after the configuration
+SIGNOFF_DIR   ?= $(B)/signoff
+CONFIG_SUFFIX ?=
 LEVELS  := asd_bank asd_factor asd_top
 STAGES  := 1_floorplan 2_scan 3_gplace 4_stitch 5_dplace 6_clock 7_groute 8_droute \
            9_antenna 10_fill 11_eco final
@@ -87,7 +97,7 @@ STAGE_INPUTS_final   = $(ROUTE_COMMON) flow/lib/extract_def.tcl
 EXTRACTOR ?= openroad
 
 # Views of a level, handed to the layout stages
-KIT_ENV = EXTRACTOR=$(EXTRACTOR) KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+KIT_ENV = SDC_DIR=$(SDC_DIR) EXTRACTOR=$(EXTRACTOR) KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
     LIBS_SS="$(LIBS_SS)" LIBS_TT="$(LIBS_TT)" LIBS_FF="$(LIBS_FF)" DONT_USE="$(DONT_USE)" \
     MACRO_LEFS="$(call macro_lefs,$(1))" MACRO_LIBS="$(call macro_libs,$(1))" \
     PARTITION_LEFS="$(PARTITION_LEFS_$(1))" PARTITION_LIBS="$(PARTITION_LIBS_$(1))" \
@@ -202,21 +212,21 @@ define LEVEL_RULES
 
 $(B)/$(1)/synth/inputs.stamp: FORCE
 	@flow/lib/stamp.sh $$@ $$$$(python3 flow/lib/filelist.py $(DESIGN_JSON_$(1))) \
-	    $(DESIGN_JSON_$(1)) tools/synth.tcl constraints/$(1).sdc $(FLOW_COMMON)
+	    $(DESIGN_JSON_$(1)) tools/synth.tcl $(SDC_DIR)/$(1).sdc $(FLOW_COMMON)
 
 $(B)/$(1)/synth/files.txt: $(B)/$(1)/synth/inputs.stamp
 	@python3 flow/lib/filelist.py $(DESIGN_JSON_$(1)) > $$@
 
 $(B)/$(1)/synth/synth.v: $(B)/$(1)/synth/files.txt
 	@echo "synth    $(1)"
-	@$(call SYNTH_RUN,$(1),$(B)/$(1)/synth/files.txt,constraints/$(1).sdc,$(B)/$(1)/synth,$(BLACKBOXES_$(1)))
+	@$(call SYNTH_RUN,$(1),$(B)/$(1)/synth/files.txt,$(SDC_DIR)/$(1).sdc,$(B)/$(1)/synth,$(BLACKBOXES_$(1)))
 
 synth-$(1): $(B)/$(1)/synth/synth.v
 
 $(B)/$(1)/1_floorplan.stamp: FORCE
 	@flow/lib/stamp.sh $$@ $(B)/$(1)/synth/synth.v flow/lib/floorplan.tcl \
 	    flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl \
-	    flow/lib/grid_partition.tcl constraints/$(1).sdc $(FLOW_COMMON) \
+	    flow/lib/grid_partition.tcl $(SDC_DIR)/$(1).sdc $(FLOW_COMMON) \
 	    $(wildcard flow/$(1)/outline.tcl) $(PARTITION_LEFS_$(1)) $(PARTITION_LIBS_$(1))
 
 $(B)/$(1)/1_floorplan.stamp: | $(B)/$(1)/synth/synth.v $(PARTITION_LEFS_$(1))
@@ -229,7 +239,7 @@ $(foreach s,$(STAGES),$(call STAGE_RUN,$(1),$(s)))
 # top's also from its partitions' views
 $(B)/$(1)/abstract.stamp: FORCE | $(B)/$(1)/final.odb
 	@flow/lib/stamp.sh $$@ $(B)/$(1)/final.odb $(B)/$(1)/final.spef flow/lib/abstract.tcl \
-	    flow/$(1)/setup.tcl constraints/$(1).sdc $(FLOW_COMMON) \
+	    flow/$(1)/setup.tcl $(SDC_DIR)/$(1).sdc $(FLOW_COMMON) \
 	    $(PARTITION_LEFS_$(1)) $(PARTITION_VIEWS_$(1))
 
 $(B)/$(1)/$(1).lef: $(B)/$(1)/abstract.stamp
@@ -246,7 +256,7 @@ abstract-$(1): $(B)/$(1)/$(1).lef
 # the top's tree
 $(B)/$(1)/port_insertion.stamp: FORCE | $(B)/$(1)/final.odb
 	@flow/lib/stamp.sh $$@ $(B)/$(1)/final.odb $(B)/$(1)/final.spef flow/lib/port_insertion.tcl \
-	    flow/$(1)/setup.tcl constraints/$(1).sdc $(FLOW_COMMON)
+	    flow/$(1)/setup.tcl $(SDC_DIR)/$(1).sdc $(FLOW_COMMON)
 
 $(B)/$(1)/port_insertion_ss.txt: $(B)/$(1)/port_insertion.stamp
 	@for corner in ss ff; do \
@@ -291,7 +301,7 @@ endef
 define STAGE_STAMP
 $(B)/$(1)/$(2).stamp: FORCE | $(B)/$(1)/$(3).odb
 	@flow/lib/stamp.sh $$@ $(B)/$(1)/$(3).odb $(STAGE_SCRIPT_$(2)) $(call STAGE_INPUTS_$(2),$(1)) \
-	    flow/$(1)/setup.tcl constraints/$(1).sdc $(FLOW_COMMON) \
+	    flow/$(1)/setup.tcl $(SDC_DIR)/$(1).sdc $(FLOW_COMMON) \
 	    $(PARTITION_LIBS_$(1)) $(PARTITION_CHAINS_$(1)) $(PORT_BUDGET_SDC_$(1)) \
 	    $(if $(filter 1_% 2_% 3_% 4_% 5_%,$(2)),,$(PARTITION_VIEWS_$(1)))
 
@@ -318,7 +328,8 @@ $(PORT_BUDGET_SDC_asd_top): flow/lib/budget_sdc.py $(BUDGET_DIR)/asd_bank_func_s
     $(BUDGET_DIR)/asd_factor_func_ss.csv
 	@mkdir -p $(@D)
 	@python3 flow/lib/budget_sdc.py --slack asd_bank $(BUDGET_DIR)/asd_bank_func_ss.csv \
-	  --slack asd_factor $(BUDGET_DIR)/asd_factor_func_ss.csv --instances $(PARTITION_PLACES) --output $@
+	  --slack asd_factor $(BUDGET_DIR)/asd_factor_func_ss.csv --instances $(PARTITION_PLACES) \
+	  --period $(CLK_PERIOD_PS) --output $@
 
 # ============================================================================
 # Flow checks

@@ -68,8 +68,8 @@ $(foreach l,$(FLAT_LEVELS),$(eval FLAT_NETLIST_$(l) ?= $(B)/$(l)/final.v))
 $(foreach l,$(FLAT_LEVELS),$(eval FLAT_SPEF_$(l) ?= $(B)/$(l)/final.spef))
 
 FLAT_INPUTS := $(foreach l,$(FLAT_LEVELS),$(FLAT_NETLIST_$(l)) $(FLAT_SPEF_$(l)))
-FLAT_SOURCES := scripts/flat_timing.tcl constraints/asd_top.sdc constraints/asd_top.func.sdc \
-    constraints/asd_top.shift.sdc
+FLAT_SOURCES := scripts/flat_timing.tcl $(SDC_DIR)/asd_top.sdc $(SDC_DIR)/asd_top.func.sdc \
+    $(SDC_DIR)/asd_top.shift.sdc
 
 flat_env = FLAT_NETLISTS="$(foreach l,$(FLAT_LEVELS),$(FLAT_NETLIST_$(l)))" \
     $(foreach l,$(FLAT_LEVELS),FLAT_SPEF_$(l)=$(FLAT_SPEF_$(l))) FLAT_PARASITICS="$(FLAT_PARASITICS)" \
@@ -186,7 +186,7 @@ BUDGET_TABLES   := $(foreach l,asd_bank asd_factor,$(foreach s,$(BUDGET_SESSIONS
 # $(1) level, $(2) mode, $(3) corner
 define budget_rule
 $(BUDGET_DIR)/$(1)_$(2)_$(3).csv: scripts/port_slack.tcl $(B)/$(1)/final.odb $(B)/$(1)/final.spef \
-    constraints/$(1).sdc constraints/$(1).$(2).sdc
+    $(SDC_DIR)/$(1).sdc $(SDC_DIR)/$(1).$(2).sdc
 	@mkdir -p $(BUDGET_DIR)
 	@LEVEL=$(1) BUILD_DIR=$(B)/$(1) PORT_MODE=$(2) PORT_CORNER=$(3) PORT_CSV=$$@ $$(call KIT_ENV,$(1)) \
 	  $$(call PNR_RUN,4) scripts/port_slack.tcl > $(BUDGET_DIR)/$(1)_$(2)_$(3).log 2>&1 \
@@ -198,7 +198,7 @@ $(foreach l,asd_bank asd_factor,$(foreach s,$(BUDGET_SESSIONS), \
   $(eval $(call budget_rule,$(l),$(word 1,$(subst _, ,$(s))),$(word 2,$(subst _, ,$(s)))))))
 
 port-budget: $(BUDGET_TABLES) flat-timing
-	python3 scripts/port_budget.py --sdc-dir constraints --alone $(BUDGET_DIR) --flat $(FLAT_DIR) \
+	python3 scripts/port_budget.py --sdc-dir $(SDC_DIR) --period $(CLK_PERIOD_PS) --alone $(BUDGET_DIR) --flat $(FLAT_DIR) \
 	  --output $(BUDGET_DIR)/port_budget.csv
 
 # A copy of runs/port_budget_after.csv, the table of the final top from

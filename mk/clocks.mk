@@ -47,7 +47,7 @@ $(foreach l,$(CLOCK_LEVELS),$(eval $(call CLOCK_RULES,$(l))))
 # Each level's drop is sign-off's own, from that level's last run with the
 # ir check, which must have been made on the layout in the tree.
 check-ir-split:
-	python3 scripts/check_ir_split.py $(foreach l,$(IR_LEVELS),--report $(l)=$(B)/signoff/$(l)/report.json \
+	python3 scripts/check_ir_split.py $(foreach l,$(IR_LEVELS),--report $(l)=$(SIGNOFF_DIR)/$(l)$(CONFIG_SUFFIX)/report.json \
 	  --layout $(l)=$(B)/$(l)/final.def)
 
 # ============================================================================

@@ -8,7 +8,7 @@ set corner  [string tolower $env(CLOCK_CORNER)]
 set out_dir $env(CLOCK_DIR)
 set db_file [expr {[info exists env(CLOCK_DB)]   ? $env(CLOCK_DB)   : "$build_dir/final.odb"}]
 set spef    [expr {[info exists env(CLOCK_SPEF)] ? $env(CLOCK_SPEF) : "$build_dir/final.spef"}]
-set sdc     [expr {[info exists env(CLOCK_SDC)]  ? $env(CLOCK_SDC)  : "constraints/$level.sdc"}]
+set sdc     [expr {[info exists env(CLOCK_SDC)]  ? $env(CLOCK_SDC)  : [file join $sdc_dir $level.sdc]}]
 set label   "clock report $level [string toupper $corner]"
 
 file mkdir $out_dir

@@ -5,8 +5,9 @@
 set level    $env(LEVEL)
 set def_file $env(FLAT_DEF)
 set spef     $env(FLAT_SPEF)
+set sdc_dir  [expr {[info exists env(SDC_DIR)] ? $env(SDC_DIR) : "constraints"}]
 
-foreach path [list $def_file constraints/$level.func.sdc] {
+foreach path [list $def_file [file join $sdc_dir $level.func.sdc]] {
     if {![file exists $path]} {
         puts "FAIL  flat estimate $level: no $path"
         exit 1
@@ -24,7 +25,7 @@ foreach lib [concat $env(LIBS_SS) $env(MACRO_LIBS) $env(PARTITION_LIBS)] {
     read_liberty $lib
 }
 read_def $def_file
-read_sdc constraints/$level.func.sdc
+read_sdc [file join $sdc_dir $level.func.sdc]
 
 # ============================================================================
 # Wires

@@ -9,6 +9,7 @@ set session  $mode.$corner
 set netlists $env(FLAT_NETLISTS)
 set kind     [expr {[info exists env(FLAT_PARASITICS)] ? $env(FLAT_PARASITICS) : "unstated"}]
 set extra    [expr {[info exists env(FLAT_SDC_EXTRA)] ? $env(FLAT_SDC_EXTRA) : ""}]
+set sdc_dir  [expr {[info exists env(SDC_DIR)] ? $env(SDC_DIR) : "constraints"}]
 
 file mkdir $out_dir
 file delete -force $out_dir/$session.summary.csv
@@ -100,10 +101,10 @@ if {[info exists env(FLAT_SDC)] && $env(FLAT_SDC) ne ""} {
     set sdc $env(FLAT_SDC)
 } elseif {$mode eq "shift_free"} {
     set sdc $out_dir/$session.sdc
-    set removed [free_test_pins constraints/asd_top.shift.sdc $sdc]
-    puts "flat session $session: $sdc from constraints/asd_top.shift.sdc, $removed case analysis lines removed"
+    set removed [free_test_pins [file join $sdc_dir asd_top.shift.sdc] $sdc]
+    puts "flat session $session: $sdc from [file join $sdc_dir asd_top.shift.sdc], $removed case analysis lines removed"
 } else {
-    set sdc constraints/asd_top.$mode.sdc
+    set sdc [file join $sdc_dir asd_top.$mode.sdc]
 }
 if {![file exists $sdc]} {
     fail "no $sdc"

@@ -8,7 +8,7 @@ set corner $env(PORT_CORNER)
 set mode   $env(PORT_MODE)
 set output $env(PORT_CSV)
 set check  [expr {$corner eq "ss" ? "max" : "min"}]
-set sdc    constraints/$level.$mode.sdc
+set sdc    [file join $sdc_dir $level.$mode.sdc]
 
 foreach path [list $build_dir/final.odb $build_dir/final.spef $sdc] {
     if {![file exists $path]} {

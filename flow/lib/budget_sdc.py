@@ -14,7 +14,6 @@ import csv
 import re
 import sys
 
-PERIOD_PS = 1204.8
 LEFT_OUT = re.compile(r"^(clk|rst_n|scan_en|test_mode)$")
 
 
@@ -24,6 +23,7 @@ def main():
                         help="a partition and its table of func setup slack alone")
     parser.add_argument("--instances", nargs="+", required=True, metavar="INSTANCE=LEVEL")
     parser.add_argument("--margin", type=float, default=10.0)
+    parser.add_argument("--period", type=float, default=1204.8, help="func period of clk in ps")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -48,7 +48,7 @@ def main():
     for pair in args.instances:
         instance, level = pair.split("=")
         for port, slack in sorted(slack_of[level].items()):
-            limit = min(PERIOD_PS, PERIOD_PS - slack - args.margin)
+            limit = min(args.period, args.period - slack - args.margin)
             lines.append(f"set_max_delay {limit:.1f} -through [get_pins {{{instance}/{port}}}]")
     with open(args.output, "w") as out:
         out.write("\n".join(lines) + "\n")

@@ -5,6 +5,7 @@
 set level     $env(LEVEL)
 set build_dir $env(BUILD_DIR)
 set kit_dir   $env(KIT_DIR)
+set sdc_dir   [expr {[info exists env(SDC_DIR)] ? $env(SDC_DIR) : "constraints"}]
 set flow_dir  [file normalize [file join [file dirname [info script]] ..]]
 
 source [file join $flow_dir $level setup.tcl]
@@ -26,7 +27,7 @@ proc read_views {{corner SS}} {
 
 proc read_constraints {{sdc ""}} {
     if {$sdc eq ""} {
-        set sdc constraints/$::level.sdc
+        set sdc [file join $::sdc_dir $::level.sdc]
     }
     read_sdc $sdc
     source $::kit_dir/setRC.tcl

@@ -1,0 +1,91 @@
+# ----------------------------------------------------------------------------
+# grade.mk -- the 900 MHz speed grade of release 1.3
+# ----------------------------------------------------------------------------
+
+GRADE         := 900
+GRADE_BUILD   := build/g$(GRADE)
+GRADE_SDC     := $(GRADE_BUILD)/constraints
+GRADE_PATCHES := $(sort $(wildcard grade/$(GRADE)/*.patch))
+GRADE_PERIOD  := 1111.1
+GRADE_LEVELS   = $(LEVELS)
+
+.PHONY: grade-sources grade-place grade-layout grade-checks signoff-$(GRADE)
+
+# ============================================================================
+# Sources
+# ============================================================================
+# The released constraints and the parent view check's SDC are copied and the
+# grade's patches applied to the copy. The top's RTL is release 1.3's patched
+# copy, which the ECO's sources rule makes in the released build.
+$(GRADE_SDC)/inputs.stamp: FORCE
+	@flow/lib/stamp.sh $@ $(GRADE_PATCHES) $(wildcard constraints/*.sdc) tests/parent_views/asd_parent.sdc
+
+$(GRADE_SDC)/asd_top.sdc: $(GRADE_SDC)/inputs.stamp
+	@echo "grade    $(GRADE) constraints"
+	@rm -f $(GRADE_SDC)/*.sdc
+	@cp constraints/*.sdc tests/parent_views/asd_parent.sdc $(GRADE_SDC)/
+	@for patch in $(GRADE_PATCHES); do \
+	  patch -s -d $(GRADE_BUILD) -p1 < $$patch || { echo "FAIL  grade: $$patch does not apply"; exit 1; }; \
+	done
+
+grade-sources: $(GRADE_SDC)/asd_top.sdc eco-sources
+
+# ============================================================================
+# Layout
+# ============================================================================
+# The grade's levels run through the same stages in their own build folder,
+# at the grade's period, on the patched constraints.
+GRADE_VARS = B=$(GRADE_BUILD) SDC_DIR=$(GRADE_SDC) CLK_PERIOD_PS=$(GRADE_PERIOD) \
+    DESIGN_JSON_asd_top=$(ECO_SRC)/design.json ECO_SRC=$(ECO_SRC) \
+    SIGNOFF_DIR=$(B)/signoff CONFIG_SUFFIX=_$(GRADE) VIEW_SDC=$(GRADE_SDC)/asd_parent.sdc
+
+grade-place: grade-sources
+	@$(MAKE) --no-print-directory $(GRADE_VARS) $(foreach l,$(GRADE_LEVELS),place-$(l))
+
+grade-layout: grade-sources
+	@$(MAKE) --no-print-directory $(GRADE_VARS) $(foreach l,$(GRADE_LEVELS),gds-$(l) abstract-$(l))
+
+# ============================================================================
+# Whole pass
+# ============================================================================
+# The released layouts first, since the grade's frozen tables read them, then
+# the grade's layouts, the sign-off command on each configuration, one at a
+# time, and the project's own checks on the grade's layouts.
+GRADE_RELEASED  = $(foreach p,$(PARTITIONS),gds-$(p)) eco-layout
+
+grade-checks:
+	@$(MAKE) --no-print-directory -k $(GRADE_VARS) FLAT_HOLD_MARGIN=10 \
+	  ECO_CHECKS_DIR=$(GRADE_BUILD)/checks check-slvt check-utilization check-channels check-scan \
+	  flat-timing port-budget clock-report check-ir-split eco-reset-x eco-case check-parent-views
+
+signoff-$(GRADE): $(GRADE_RELEASED) grade-layout
+	status=0; \
+	for level in $(GRADE_LEVELS); do \
+	  signoff run signoff/$${level}_$(GRADE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
+	    > $(B)/signoff_$${level}_$(GRADE).log 2>&1 || status=1; \
+	  tail -1 $(B)/signoff_$${level}_$(GRADE).log; \
+	done; \
+	echo $$status > $(GRADE_BUILD)/signoff.status
+	$(MAKE) grade-checks; status=$$?; test $$status = 0 && test "$$(cat $(GRADE_BUILD)/signoff.status)" = 0
+
+# ============================================================================
+# Path classes
+# ============================================================================
+# Worst setup path of each class of a level at one stage, placement by
+# default, with its cell area
+CLASS_STAGE ?= 5_dplace
+CLASS_DIR    = $(CHECKS_DIR)/classes
+
+.PHONY: path-classes grade-classes
+
+path-classes: $(foreach l,$(LEVELS),path-classes-$(l))
+
+path-classes-%: $(B)/%/$(CLASS_STAGE).odb
+	@mkdir -p $(CLASS_DIR)
+	@LEVEL=$* BUILD_DIR=$(B)/$* CLASS_STAGE=$(CLASS_STAGE) CLASS_CSV=$(CLASS_DIR)/$*_$(CLASS_STAGE).csv \
+	  $(call KIT_ENV,$*) $(call PNR_RUN,4) scripts/path_classes.tcl > $(CLASS_DIR)/$*_$(CLASS_STAGE).log 2>&1 \
+	  || { tail -20 $(CLASS_DIR)/$*_$(CLASS_STAGE).log; exit 1; }
+	@grep -E "^(class|cells|fault|DONE|FAIL)" $(CLASS_DIR)/$*_$(CLASS_STAGE).log
+
+grade-classes: grade-sources
+	@$(MAKE) --no-print-directory $(GRADE_VARS) path-classes
