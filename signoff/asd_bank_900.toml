@@ -1,0 +1,101 @@
+# ----------------------------------------------------------------------------
+# asd_bank_900.toml -- sign-off of the interpolation bank, 900 MHz grade
+# ----------------------------------------------------------------------------
+
+include = "signoff/asd_bank_900.limits.toml"
+design  = "designs/asd_bank.json"
+
+[files]
+synth = "build/g900/asd_bank/synth/synth.v"
+def   = "build/g900/asd_bank/final.def"
+gds   = "build/g900/asd_bank/final.gds"
+
+# ============================================================================
+# Released footprint
+# ============================================================================
+# The grade drops into the placements of release 1.2's routed partition,
+# read from its DEF because the checker's database reader is older than the
+# layout's. Outline and pins stay; cells, wires and the tree are the grade's.
+[frozen]
+start  = "build/asd_bank/final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+# Memories of the other levels, for the top-level testbench only
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["build/g900/constraints/asd_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["build/g900/constraints/asd_bank.shift.sdc"]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+# The exchange keeps 130% of the period outside the bank in each cycle pair.
+# The split between xo_ and xi_ is the one in constraints/asd_bank.sdc.
+[[timing.port]]
+name       = ["xo_*"]
+output_pct = [0, 68]
+
+[[timing.port]]
+name      = ["xi_*"]
+input_pct = [0, 62]
+
+[[timing.port]]
+name      = ["rst_n"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name      = ["scan_in*"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name       = ["scan_out*"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after placement; the RTL ties scan_out low"
+
+# ============================================================================
+# Structure
+# ============================================================================
+# The partition has no reset synchronizer, so nothing in it reads test_mode.
+# The port stays in the common partition port list.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "no reset bypass in the partition; only the top's reset synchronizers read test_mode"
