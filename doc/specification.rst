@@ -18,7 +18,8 @@ Koetter interpolation with list size 3 then runs over the points at the 30 least
 in 1/x, so that candidates with errors among the reliable positions are found as well. The
 candidates are scored against the received reliabilities and the best one is sent.
 
-The design is implemented in ASAP7 at 830 MHz. The main figures are given in the following table.
+The design is implemented in ASAP7 at 830 MHz (release 1.3), and a second speed grade runs at
+900 MHz (section 14). The main figures are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +46,7 @@ The design is implemented in ASAP7 at 830 MHz. The main figures are given in the
    * - Coefficient lanes (LANES)
      - 18 (12 to 18 allowed)
    * - Core clock
-     - 830 MHz
+     - 830 MHz, or 900 MHz in the second grade
    * - Throughput
      - at most 4,096 cycles per codeword
 
@@ -851,7 +852,7 @@ The design has two clocks, asynchronous to each other. They are listed in the fo
      - Scan shift
      - Domain
    * - ``clk``
-     - 830 MHz (1204.8 ps)
+     - 830 MHz (1204.8 ps), 900 MHz (1111.1 ps) in the second grade
      - 100 MHz
      - Every level
    * - ``pclk``
@@ -990,7 +991,8 @@ cross a pad.
 
 Static IR drop is shared between the levels because their drops add: at most 1.5% at the top to
 the partitions' pins and at most 0.5% within each partition. The SRAM powers used for the
-analysis are 1.5 mW (32x46), 2.5 mW (128x64), 3 mW (256x64) and 5 mW (256x128).
+analysis are 1.5 mW (32x46), 2.5 mW (128x64), 3 mW (256x64) and 5 mW (256x128) at 830 MHz.
+Section 14.3 gives those of the 900 MHz grade.
 
 12 Clock structure
 ==================
@@ -1023,3 +1025,243 @@ in the timer, so the scan paths between gated registers get no hold check there.
 flat on the final parasitics at both corners with ``scan_en`` left free and ``test_mode`` at 1,
 its value through shift and capture, and that run fails on any register without a clock
 (``make flat-timing``, sessions ``shift_free``).
+
+14 Speed grades
+===============
+
+14.1 Grades
+-----------
+
+The block is made in two speed grades of one design. The 830 MHz grade is release 1.3 (and
+release 1.2 before it), for lanes of 106.25 Gb/s. The 900 MHz grade runs the core clock at
+900 MHz for lanes of up to 115.2 Gb/s. In both grades the core clock is the line rate divided by
+128. Both releases stay products and stay buildable, so the released RTL, scripts, constraints
+and sign-off configurations stay as they are. The 900 MHz grade is to be signed off by
+signoff/asd_bank_900.toml, signoff/asd_factor_900.toml and signoff/asd_top_900.toml. Each
+includes its level's locked limits and changes exactly two of them, the func period of ``clk``
+and the SRAM powers of section 14.2.
+
+The 900 MHz grade keeps the released footprints and pins, so it drops into the parent's eight
+placements unchanged. Each level's sign-off holds the grade's layout to the released routed layout
+of that level (release 1.3's top and release 1.2's partitions, which release 1.3 did not change)
+and keeps its ports, pins, pin order and outline. The die stays 324.00 x 162.00 um and the
+partition outlines those of section 10. A partition whose utilization target cannot be held in
+its released outline drops its outline and pins from the kept set, with the measured reason
+written down. The top keeps its outline and pins in every case.
+
+14.2 Targets
+------------
+
+The targets of the 900 MHz grade are given in the following table beside those of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Target
+     - 830 MHz (release 1.3)
+     - 900 MHz
+   * - ``clk`` in func, setup at SS (0.63 V, 100 C), hold at FF
+     - 1,204.8 ps
+     - 1,111.1 ps (1.1111 ns)
+   * - Uncertainty, setup and hold
+     - 36 ps and 8 ps
+     - 36 ps and 8 ps
+   * - Symbol stream and codeword stream, outside the block
+     - 540 ps and 480 ps
+     - 540 ps and 480 ps
+   * - ``pclk``, APB outside the block each way
+     - 100 MHz, 5 ns
+     - 100 MHz, 5 ns
+   * - Scan shift, both clocks
+     - 100 MHz
+     - 100 MHz
+   * - Pivot exchange
+     - one cycle each way, 130% of the period outside the bank
+     - one cycle each way, 130% of the period outside the bank
+   * - Utilization, bank and factorization
+     - 54% and 52%, within 1 point
+     - 54% and 52%, within 1 point
+   * - Channels between partitions
+     - at most 12 um
+     - at most 12 um
+   * - Signal routing, partitions and top
+     - M1 to M6, M1 to M7 (M8 and M9 for power)
+     - M1 to M6, M1 to M7 (M8 and M9 for power)
+   * - SLVT share of cells, each level
+     - at most 32% (0% used)
+     - at most 32%
+   * - Static IR, bank / factorization / top
+     - 0.5% / 0.5% / 1.5%, 2% summed
+     - 0.5% / 0.5% / 1.5%, 2% summed
+   * - SRAM power for IR, 32x46 / 128x64 / 256x64 / 256x128
+     - 1.5 / 2.5 / 3 / 5 mW
+     - 1.63 / 2.72 / 3.26 / 5.43 mW
+   * - Cycles per codeword
+     - at most 4,096
+     - at most 4,096
+   * - Cells, bank / factorization / top
+     - at most 44,000 / 38,000 / 26,000
+     - at most 44,000 / 38,000 / 26,000
+   * - Die area of the top
+     - at most 53,500 um2
+     - at most 53,500 um2, released outline kept
+
+Full scan, clock gating and the single bank constraint set that closes in all four placements in
+flat timing with extracted parasitics stand as in release 1.3.
+
+14.3 Reasons
+------------
+
+Only the core period and the SRAM powers change. The symbol and codeword budgets stay in ns,
+because they are the lane FEC's, whose timing does not scale with this block's clock. The
+memories' dynamic power follows their access rate, which scales with the clock, so the SRAM powers
+for IR analysis are those of section 11 scaled by 900/830 (1.627, 2.711, 3.253 and 5.422 mW) and
+rounded up to 10 uW, so that the analysis never runs below the scaled figure. APB and scan shift
+keep their 100 MHz, because neither is tied to the line rate. Every share of section 14.4 stays a share,
+so its value in ps follows the period.
+
+14.4 Budgets at 1,111.1 ps
+--------------------------
+
+The partition budgets at the new period are given in the following table. The last column is
+the most time that the released flat timing used outside the partition for each group, in any
+placement (``make port-budget`` of ``make eco-checks`` on release 1.3's layout, in the clean pass
+of commit 4d81a23).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 16 16 30
+
+   * - Ports
+     - Share
+     - 830 MHz (ps)
+     - 900 MHz (ps)
+     - Used outside, release 1.3 (ps)
+   * - ``xo_`` or ``xi_``, reserved
+     - 65%
+     - 783.1
+     - 722.2
+     - 686.3 out (u_bank3, xo_discrepancy[7]), 458.1 in (u_bank2, xi_coef[49])
+   * - ``xo_``, release split
+     - 68%
+     - 819.3
+     - 755.5
+     - 686.3
+   * - ``xi_``, release split
+     - 62%
+     - 747.0
+     - 688.9
+     - 458.1
+   * - ``poly_``
+     - 54%
+     - 650.6
+     - 600.0
+     - 486.6 (poly_ready)
+   * - ``cand_``
+     - 46%
+     - 554.2
+     - 511.1
+     - 367.7 (cand_valid)
+   * - ``rst_n`` of the partitions
+     - 50%
+     - 602.4
+     - 555.6
+     - 207.3 (u_bank2)
+   * - ``scan_in``, ``scan_out`` in func
+     - 40%
+     - 481.9
+     - 444.4
+     - 342.0 (u_bank3, scan_in[2])
+   * - ``scan_en``, ``test_mode`` of the partitions
+     - 25%
+     - 301.2
+     - 277.8
+     - held constant
+
+The exchange reserves 1,444.4 ps outside the bank over both directions. The release's split of
+68% out and 62% in came from the first flat timing of the routed design, which used 732.3 ps
+outside on the way out and 657.8 ps on the way in (run record "Flat timing of the routed design
+and rebudget"). At 900 MHz that split leaves 69.2 ps beyond the released top's 686.3 ps out and
+230.8 ps beyond its 458.1 ps in. An even split would leave 35.9 ps out. The grade starts from the
+release's split, and the one rebudget of section 14.7 may move it with the sum kept at 130%.
+
+The top's symbol and codeword budgets of 540 ps and 480 ps become 48.6% and 43.2% of the period.
+The top's core scan ports keep 40% (444.4 ps). In shift every budget stays that of release 1.3.
+The clock-crossing bound and the reset bound of section 8 are one core period, 1,111.1 ps, with
+no hold check.
+
+14.5 Throughput
+---------------
+
+The bound stays 4,096 cycles per codeword, 4,551.1 ns at 1.1111 ns. Release 1.3 measured 2,584
+cycles on the workload (sign-off bench, clean pass of commit 4d81a23), 2,871.1 ns at the new
+period and 1,512 cycles (37%) inside the bound. Cycle counts do not depend on the clock, so the
+figure holds for the 900 MHz grade until its RTL changes. A lane codeword of 5,440 bits takes
+47.2 ns at 115.2 Gb/s, which is 42.5 core cycles in both grades. The block therefore keeps up with
+a lane in which at most one codeword in 96.4 is flagged at the bound, and one in 60.8 at the
+measured figure, as in release 1.3.
+
+14.6 Expected slack
+-------------------
+
+The following estimate takes release 1.3's signed-off setup slack of each level less 93.7 ps, the
+difference of the two periods. It shows which levels need closure work. Paths to a partition port
+lose only the part of the 93.7 ps that falls inside the partition, so the estimate is pessimistic
+for them. Hold is checked at FF and does not depend on the period, so its estimate is release
+1.3's figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - Setup, release 1.3
+     - Setup, 900 MHz estimate
+     - Hold, release 1.3
+   * - ``asd_bank``
+     - +134.9 ps
+     - +41.2 ps
+     - +12.1 ps
+   * - ``asd_factor``
+     - +76.7 ps
+     - -17.0 ps
+     - +10.7 ps
+   * - ``asd_top``
+     - +86.1 ps
+     - -7.6 ps
+     - +13.1 ps
+   * - Flat, whole design
+     - +72.9 ps
+     - -20.8 ps
+     - +10.7 ps
+   * - Flat, top ports
+     - +139.9 ps
+     - +46.2 ps
+     - +13.1 ps
+
+The level figures are those of the whole sign-off runs in the clean pass of commit 4d81a23 (the
+top's from the run of signoff/asd_top_eco.toml), and the flat figures those of ``make
+flat-timing`` of ``make eco-checks`` on release 1.3's layout in the same pass. The factorization partition and the top
+need closure work, and the bank does not by this estimate.
+
+14.7 Closure levers
+-------------------
+
+The levers are used in the following order, which is their order of cost.
+
+1. Threshold-voltage mix. Release 1.3 uses no SLVT cells. Cells are swapped to SLVT only on paths
+   that need it, within 32% at each level as ``make check-slvt`` measures it, and the leakage that
+   the swap costs is reported beside release 1.3's.
+2. Sizing, buffering, timing-driven placement, region placement, useful skew where the clock
+   report shows room for it, and the clock tree, each justified from the path reports. Pin
+   placement is open only to a partition that has dropped its pins under section 14.1.
+3. RTL changes, only where a path report shows that the levers above cannot reach, each with that
+   report named. Each is a patch that make applies to a copy of release 1.3's RTL (the released
+   RTL with the reset stretch patch). A retimed or added pipeline stage keeps the cycle bound,
+   passes the locked testbench and the mutants at least as release 1.3 does, and has the
+   equivalence checker's proof where it is combinationally equal. Note that the testbench holds
+   every record to its cycle (section 5.3), so a stage that moves a record in time fails the
+   locked testbench.
+4. One rebudget of the bank and factorization ports, from the first flat run at 900 MHz. Every
+   bank port's budget and flat slack are recorded before and after, per placement.
