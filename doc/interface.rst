@@ -12,8 +12,9 @@ Bafoussam-ASD interface specification
 Bafoussam-ASD (module ``asd_top``) decodes flagged RS(544,514) codewords by algebraic
 soft-decision decoding. A codeword enters as 136 beats of four soft symbols on the symbol stream
 and leaves as 136 beats of four corrected symbols, or as one failure beat, on the codeword stream.
-Both streams run on the core clock ``clk`` at 830 MHz. Configuration and event counters are reached
-over an APB slave on ``pclk`` at 100 MHz, which is asynchronous to ``clk``. The decoding algorithm
+Both streams run on the core clock ``clk``, at 830 MHz in release 1.3 and at 900 MHz in the 900 MHz
+speed grade (the specification, section 14). Configuration and event counters are reached over an
+APB slave on ``pclk`` at 100 MHz, which is asynchronous to ``clk``. The decoding algorithm
 and its bounds are given in the specification, sections 2 to 4.
 
 The block holds at most two codewords at a time, one in each received-word buffer, and sends its
@@ -42,7 +43,7 @@ leaves a flop.
 =================  =====  ===  ======  =========================================================
 Port               Width  Dir  Clock   Function
 =================  =====  ===  ======  =========================================================
-clk                1      in           core clock, 830 MHz
+clk                1      in           core clock, 830 MHz (release 1.3) or 900 MHz
 rst_n              1      in   async   core reset, active low
 pclk               1      in           APB clock, 100 MHz
 presetn            1      in   async   APB reset, active low
@@ -78,6 +79,20 @@ scan_out           9      out  both    tied low in RTL, driven by the chains aft
 ``pclk`` clocks only the APB register file. The two clocks have no phase relation. Every signal
 that crosses between them passes a two-flop synchronizer (``asd_sync``), and multi-bit values
 cross only as held data under a request and acknowledge handshake (section 7).
+
+The frequency of ``clk`` depends on the speed grade, as given in the following table, and
+``pclk`` is 100 MHz in both.
+
+=======================  ==========  ==========
+Grade                    clk         Period
+=======================  ==========  ==========
+830 MHz (release 1.3)    830 MHz     1,204.8 ps
+900 MHz                  900 MHz     1,111.1 ps
+=======================  ==========  ==========
+
+A latency counted in edges or cycles of one clock holds for both grades. A time in ns names the
+grade to which it belongs, and a figure measured across the two clocks comes from benches that run
+``clk`` at the 830 MHz period.
 
 3.2 Reset synchronization
 -------------------------
@@ -245,7 +260,8 @@ A beat is taken on a rising edge of ``clk`` with ``cw_valid`` and ``cw_ready`` h
 ``cw_ready`` is low, the beat on ``cw_data`` and ``cw_last`` holds. ``cw_ready`` may stay low for
 any time. The decoder then stalls and, once both buffers are full, stops taking symbols. After a
 beat is taken the next one follows in the next cycle when ``cw_ready`` stays high, so a codeword
-takes 136 cycles at full rate. Codewords leave in the order their frames were accepted.
+takes 136 cycles at full rate (163.9 ns at 830 MHz, 151.1 ns at 900 MHz). Codewords leave in the
+order their frames were accepted.
 
 6 APB register file
 ===================
@@ -256,7 +272,8 @@ takes 136 cycles at full rate. Codewords leave in the order their frames were ac
 The slave follows APB with ``pready`` and ``pslverr``. Every transfer completes with no wait state,
 except a read of a counter, which waits for a snapshot from the core. Such a read has 4 or 5
 wait states, depending on the phase of the two clocks (4 in every counter read of the tb_apb run
-of section 11). ``prdata`` is zero on every write and on every error response.
+of section 11, which runs ``clk`` at the 830 MHz period). The count at the 900 MHz period has not
+been simulated. ``prdata`` is zero on every write and on every error response.
 
 6.2 Register map
 ----------------
@@ -355,10 +372,11 @@ while a transfer is in flight are merged into one further transfer of the latest
 core always ends with the value that CONFIG reads back.
 
 With no transfer in flight, the core takes a written value at most 2 ``pclk`` periods and 3
-``clk`` cycles after the access phase of the write (30 ns in the tb_apb run). After a core reset,
-``sym_ready`` can rise at most 5 ``pclk`` periods and 5 ``clk`` cycles after the core logic leaves
-reset. A transfer started while the core is still in reset lands in its first cycles out of
-reset (7 ``clk`` cycles from rst_n to ``sym_ready`` in the tb_top core reset run).
+``clk`` cycles after the access phase of the write (30 ns in the tb_apb run, at the 830 MHz
+period). After a core reset, ``sym_ready`` can rise at most 5 ``pclk`` periods and 5 ``clk``
+cycles after the core logic leaves reset. A transfer started while the core is still in reset
+lands in its first cycles out of reset (7 ``clk`` cycles from rst_n to ``sym_ready`` in the tb_top
+core reset run).
 
 7.2 Counter snapshot
 --------------------
