@@ -9,10 +9,11 @@ Bafoussam-ASD integration notes
 1 Design
 ========
 
-``asd_top`` is the Bafoussam-ASD decoder as one hardened block, built in ASAP7 for a core clock of
-830 MHz. It takes the RS(544,514) codewords that one lane's hard-decision decoder flags and returns
-the corrected codeword or a failure record. The parent DSP holds eight copies, one for each
-106.25 Gb/s lane. Inside the block are four placements of the interpolation bank ``asd_bank``,
+``asd_top`` is the Bafoussam-ASD decoder as one hardened block, built in ASAP7 in two speed
+grades. The 830 MHz grade (release 1.3) serves lanes of 106.25 Gb/s, and the 900 MHz grade lanes
+of up to 115.2 Gb/s. It takes the RS(544,514) codewords that one lane's hard-decision decoder flags
+and returns the corrected codeword or a failure record. The parent DSP holds eight copies, one for
+each lane. Inside the block are four placements of the interpolation bank ``asd_bank``,
 the factorization partition ``asd_factor`` and 21 SRAMs, at 18 coefficient lanes. Its ports,
 registers and their behaviour are given in doc/interface.rst, and the algorithm in
 doc/specification.rst.
@@ -23,9 +24,11 @@ The main figures of one copy are given in the following table.
 Figure                          Value                                        Source
 ==============================  ===========================================  ==============================
 Core clock ``clk``              830 MHz (1,204.8 ps)                         constraints/asd_top.sdc
+Core clock, 900 MHz grade       900 MHz (1,111.1 ps)                         section 11
 APB clock ``pclk``              100 MHz (10 ns)                              constraints/asd_top.sdc
 Supply                          one domain, 0.70 V nominal                   section 6.1
 Throughput                      2,584 cycles per codeword (3.11 us)          sign-off bench, test=workload
+Throughput, 900 MHz grade       2,584 cycles per codeword (2.87 us)          section 11
 Power at TT, workload           158.5 mW                                     section 6.5
 Outline and pins                generated from the routed top                section 2
 ==============================  ===========================================  ==============================
@@ -34,7 +37,8 @@ Every level gave SIGNOFF PASS in one ``make signoff`` from a clean checkout of c
 (runs/signoff_whole.rst), and every check of ``make checks`` that it runs afterwards passed.
 The release runs of 1.2 gave SIGNOFF PASS at every level on the same build (doc/release_notes.rst).
 Unless another run is named, the figures in this document come from that sign-off pass and from the
-layout that it built.
+layout that it built. They belong to the 830 MHz grade, which release 1.3 shares with release 1.2,
+unless they name the 900 MHz grade. Section 11 gives the 900 MHz grade.
 
 2 Outline and pins
 ==================
@@ -94,14 +98,14 @@ The IR figures of section 6 hold for R0 only (section 6.3).
 The block has two clocks, which have no phase or frequency relation to each other. Every signal
 that crosses between them passes a two-flop synchronizer, multi-bit values cross only as held data
 under a request and acknowledge handshake, and the block bounds each crossing inside itself by one
-core period. The parent must treat the two clocks as asynchronous. The clocks are listed in the
+core period (1,204.8 ps at 830 MHz, 1,111.1 ps at 900 MHz). The parent must treat the two clocks as asynchronous. The clocks are listed in the
 following table, with the mean insertion delay from the pin to the block's port registers at each
 corner (figures ``clock_arrival`` of the top's release run of 1.2 on that build).
 
 =========  =============  ==========  ==================================  ========================
 Clock      Functional     Scan shift  Clocks                              Insertion SS / TT / FF
 =========  =============  ==========  ==================================  ========================
-``clk``    830 MHz        100 MHz     datapath, buffers, both partitions  483.4 / 346.9 / 268.9 ps
+``clk``    830, 900 MHz   100 MHz     datapath, buffers, both partitions  483.4 / 346.9 / 268.9 ps
 ``pclk``   100 MHz        100 MHz     APB register file, scan chain 8     78.7 / 56.1 / 43.5 ps
 =========  =============  ==========  ==================================  ========================
 
@@ -110,7 +114,9 @@ from the clock pin. The parent's tree must therefore reach the ``clk`` and ``pcl
 than its own registers by the insertion delay, which the timing views carry as clock tree path arcs
 of both pins. The top balances its own partitions in the same way (flow/asd_top/clock.tcl). The
 port registers of ``clk`` lie within 10.4 ps of their mean at SS, and those of ``pclk`` within
-0.5 ps (the same run, ``port_skew`` items of its ``slack`` check).
+0.5 ps (the same run, ``port_skew`` items of its ``slack`` check). The insertion delays and the
+port skew are those of the 830 MHz grade's layout, and the 900 MHz grade's are to be measured
+(section 11).
 
 4 Resets
 ========
