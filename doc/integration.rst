@@ -183,24 +183,26 @@ The budgets below are those of constraints/asd_top.sdc, which the flow and the s
 both read. An input's figure is the part of the period that the parent may use from its clock edge
 to the block's pin, and an output's figure the part that the parent needs from the block's pin to
 its own register. Both count from the mean clock arrival at the block's port registers (section 3).
-The functional budgets are given in the following table.
+The functional budgets of both grades are given in the following table. The symbol and codeword
+streams keep their budgets in ps, and the scan ports keep their share of the period.
 
-=========================================  ======  ===========  ========  =========
-Ports                                      Clock   Outside      Share     Minimum
-=========================================  ======  ===========  ========  =========
-sym_valid, sym_last, sym_data (in)         clk     540.0 ps     44.8%     0 ps
-sym_ready (out)                            clk     540.0 ps     44.8%     0 ps
-cw_valid, cw_last, cw_data (out)           clk     480.0 ps     39.8%     0 ps
-cw_ready (in)                              clk     480.0 ps     39.8%     0 ps
-psel, penable, pwrite, paddr, pwdata (in)  pclk    5,000 ps     50%       0 ps
-prdata, pready, pslverr (out)              pclk    5,000 ps     50%       0 ps
-scan_in[7:0], scan_out[7:0]                clk     481.9 ps     40%       0 ps
-scan_in[8], scan_out[8]                    pclk    4,000 ps     40%       0 ps
-scan_en, test_mode (in)                    clk     0 ps         0%        0 ps
-=========================================  ======  ===========  ========  =========
+=========================================  ======  ==========  ======  ==========  ======  =======
+Ports                                      Clock   830 MHz     Share   900 MHz     Share   Minimum
+=========================================  ======  ==========  ======  ==========  ======  =======
+sym_valid, sym_last, sym_data (in)         clk     540.0 ps    44.8%   540.0 ps    48.6%   0 ps
+sym_ready (out)                            clk     540.0 ps    44.8%   540.0 ps    48.6%   0 ps
+cw_valid, cw_last, cw_data (out)           clk     480.0 ps    39.8%   480.0 ps    43.2%   0 ps
+cw_ready (in)                              clk     480.0 ps    39.8%   480.0 ps    43.2%   0 ps
+psel, penable, pwrite, paddr, pwdata (in)  pclk    5,000 ps    50%     5,000 ps    50%     0 ps
+prdata, pready, pslverr (out)              pclk    5,000 ps    50%     5,000 ps    50%     0 ps
+scan_in[7:0], scan_out[7:0]                clk     481.9 ps    40%     444.4 ps    40%     0 ps
+scan_in[8], scan_out[8]                    pclk    4,000 ps    40%     4,000 ps    40%     0 ps
+scan_en, test_mode (in)                    clk     0 ps        0%      0 ps        0%      0 ps
+=========================================  ======  ==========  ======  ==========  ======  =======
 
-In the shift mode both clocks run at 10 ns. The symbol stream then keeps 45% (4,500 ps) outside the
-block, the codeword stream and the scan ports 40% (4,000 ps), and APB 50% (5,000 ps).
+In the shift mode both clocks run at 10 ns in both grades. The symbol stream then keeps 45%
+(4,500 ps) outside the block, the codeword stream and the scan ports 40% (4,000 ps), and APB 50%
+(5,000 ps).
 
 The minimum delays of 0 ps mean that the parent must not change an input before the block's clock
 edge, and that the parent's own paths must cover the hold time of the registers that take the
@@ -214,7 +216,8 @@ and take other drivers and loads from their tables.
 
 The codeword stream has the least margin at the block's ports. In the flat timing of the pass
 of commit 5426568 the worst path at a port of the top starts at ``cw_ready`` and meets its
-480.0 ps budget by 140.1 ps at SS (``make flat-timing``, session func.ss).
+480.0 ps budget by 140.1 ps at SS (``make flat-timing``, session func.ss). This is the 830 MHz
+grade's margin. At 900 MHz the same budget leaves 93.7 ps less of the period inside the block.
 
 6 Power
 =======
@@ -270,6 +273,10 @@ Top and worst partition         2.0%       1.316%     0.993%      ``make check-i
 Left for the parent             \-         0.684%     1.007%      2% less the line above
 ==============================  =========  =========  ==========  ======================================
 
+These are the 830 MHz grade's drops, analysed with the SRAM powers of that grade. The 900 MHz
+grade keeps the same shares and analyses its drops with SRAM powers scaled by 900/830 (the
+specification, section 14), and its figures are to be measured (section 11).
+
 The parent may therefore spend 0.68% of the supply (4.8 mV of 0.70 V) between its supply and the
 block's M9 straps, a figure set by VDD. It is a measured margin and not a budgeted one, because the
 specification's shares already give the whole 2% to the block's two levels. Any growth of the
@@ -280,9 +287,9 @@ The top's worst points lie over ``u_bank3`` for VDD and over ``u_bank1`` for VSS
 6.5 Power
 ---------
 
-The sign-off runs report the power of each level on the workload at TT, given in the following
-table. The bank's figure comes from its own run and is counted once for each of the four
-placements. The memories have typical views only, so their share is an estimate (section 9.3).
+The sign-off runs of the 830 MHz grade report the power of each level on the workload at TT, given
+in the following table. The bank's figure comes from its own run and is counted once for each of the
+four placements. The memories have typical views only, so their share is an estimate (section 9.3).
 
 ==============================  =========  ===============================================
 Level                           Power      Source
@@ -292,6 +299,8 @@ asd_bank, four placements       112.7 mW   4 x 28.18 mW, bank's run of commit 54
 asd_factor                      24.6 mW    factorization's run of commit 5426568
 Block                           158.5 mW   top's run of commit 5426568
 ==============================  =========  ===============================================
+
+The power of the 900 MHz grade is to be measured (section 11).
 
 7 Routing layers and keep-outs
 ==============================
@@ -328,7 +337,7 @@ The values that ``scan_en`` and ``test_mode`` take in each mode are given in the
 ================  ==========  ============  ====================================
 Mode              scan_en     test_mode     Clocks
 ================  ==========  ============  ====================================
-Functional        0           0             clk 830 MHz, pclk 100 MHz
+Functional        0           0             clk 830 or 900 MHz, pclk 100 MHz
 Scan shift        1           1             both at 100 MHz
 Scan capture      0           1             timed at 100 MHz only
 ================  ==========  ============  ====================================
@@ -357,8 +366,8 @@ The sign-off mode ``shift`` holds ``scan_en`` and ``test_mode`` at 1, where a cl
 edge to the timer. The scan paths between gated registers were therefore timed flat on the final
 parasitics with ``scan_en`` free and ``test_mode`` at 1, and every path from ``scan_en`` met by
 366.5 ps of setup and 29.5 ps of hold (``make flat-timing`` in the sign-off pass of commit 5426568,
-sessions ``shift_free``). Capture with ``test_mode`` high was timed at the shift clock only,
-and at-speed capture has not been timed.
+sessions ``shift_free``, on the 830 MHz grade's layout). Capture with ``test_mode`` high was timed
+at the shift clock only, and at-speed capture has not been timed.
 
 9 Timing views
 ==============
@@ -445,7 +454,8 @@ Exception of the block                    Ports           Paths
 ``set_false_path``, from ``test_mode``    test_mode       every path of the port
 ========================================  ==============  ==========================================
 
-Both maximum delays are one core period (1,204.8 ps) and ignore clock latency.
+Both maximum delays are one core period and ignore clock latency. The period is 1,204.8 ps in
+the 830 MHz grade and 1,111.1 ps in the 900 MHz grade.
 
 The parent's lines for an instance ``u_decoder`` whose ``clk`` and ``pclk`` pins are on parent
 clocks of the same names are given below. They serve a parent that reads the views and one that
@@ -462,12 +472,14 @@ tests/parent_views/asd_parent.sdc, and fails unless that file holds each of thes
     set_false_path -hold -through [get_pins {u_decoder/rst_n u_decoder/presetn}]
     set_false_path -through [get_pins u_decoder/test_mode]
 
-The crossing lines also bound the parent's own paths between the two clocks. The parent must not
-declare the clocks asynchronous with ``set_clock_groups``, which would cut the bounded paths. Each
-reset bound runs from the parent's launch register to the block's register without clock latency,
-as the block's own bound does from its pin. In the functional and shift modes the parent holds
-``scan_en`` and ``test_mode`` with ``set_case_analysis`` on the instance's pins, which on the views
-removes only the checks of those two ports.
+These lines are those of the 830 MHz grade. In the three ``set_max_delay`` lines, a parent of
+the 900 MHz grade writes 1111.1 in place of 1204.8. The crossing lines also bound the parent's own
+paths between the two clocks. The parent must not declare the clocks asynchronous with
+``set_clock_groups``, which would cut the bounded paths. Each reset bound runs from the parent's
+launch register to the block's register without clock latency, as the block's own bound does from
+its pin. In the functional and shift modes the parent holds ``scan_en`` and ``test_mode`` with
+``set_case_analysis`` on the instance's pins, which on the views removes only the checks of those
+two ports.
 
 The views cannot carry the reset bound. Their setup arc at ``rst_n`` and ``presetn`` has the clock
 insertion delay taken off, which the bound ignores, so on the views the reset paths come out looser
@@ -490,8 +502,9 @@ parent derates the instance's cells (``-cell_delay``) but not its checks (``-cel
 
 Two effects remain that the views cannot hold. The margins that a parent which times the block on
 its views must keep at the ports concerned are given in the following table. Each is the largest
-excess of view slack over flat slack that the check found on the views of release 1.2. The views of
-the ``reset_stretch`` ECO gave the same figures, except 420.9 ps at ``rst_n``.
+excess of view slack over flat slack that the check found on the 830 MHz grade's views of
+release 1.2. The views of the ``reset_stretch`` ECO gave the same figures, except 420.9 ps at
+``rst_n``.
 
 ===========================  ==========  =========  ===============================================
 Ports                        Corner      Margin     Cause
