@@ -559,3 +559,47 @@ build/asd_factor/final.v                   netlist of the factorization partitio
 build/asd_top/final.spef                   parasitics of the top's own nets
 constraints/asd_top.sdc                    the block's constraints, with its func and shift modes
 =========================================  ==========================================================
+
+11 The 900 MHz grade
+====================
+
+The 900 MHz grade is the same block at a core clock of 900 MHz, for lanes of up to 115.2 Gb/s
+(the specification, section 14). It keeps the outline, pins and pin order of section 2, so it drops
+into the parent's placements of the 830 MHz grade unchanged. The orientations of section 2.5, the
+bump pattern of section 6.3 and the layer use of section 7 stay as they are. Its layout has not
+been built yet, so every figure that needs the layout is to be measured. The figures of both grades
+are given in the following table.
+
+=======================================  ============================  ============================
+Figure                                   830 MHz grade (release 1.3)   900 MHz grade
+=======================================  ============================  ============================
+Core clock ``clk``                       830 MHz (1,204.8 ps)          900 MHz (1,111.1 ps)
+Lane rate                                106.25 Gb/s                   up to 115.2 Gb/s
+Symbol and codeword stream budgets       540.0 and 480.0 ps            540.0 and 480.0 ps
+Core scan ports in func                  481.9 ps (40%)                444.4 ps (40%)
+Crossing and reset bounds                1,204.8 ps                    1,111.1 ps
+Codeword at full rate, 136 cycles        163.9 ns                      151.1 ns
+Throughput, 2,584 cycles per codeword    3.11 us                       2.87 us
+Outline and pins                         section 2                     section 2, kept
+Setup slack at SS, top                   +86.1 ps                      to be measured
+Hold slack at FF, top                    +13.1 ps                      to be measured
+Flat timing, worst setup and hold        +72.9 and +10.7 ps            to be measured
+Flat margin at the top's ports, setup    +139.9 ps                     to be measured
+Power at TT, workload                    158.5 mW                      to be measured
+Leakage at TT, bank / factor / top       0.52 / 0.39 / 0.26 mW         to be measured
+SLVT share, each level                   0%                            to be measured
+Static IR, top and worst partition       1.32% (VDD), 0.99% (VSS)      to be measured
+Left of the 2% for the parent            0.68%                         to be measured
+View margin at ``rst_n``, SS setup       420.9 ps                      to be measured
+=======================================  ============================  ============================
+
+The 830 MHz figures are release 1.3's, from the clean pass of commit 4d81a23. The top's slack,
+power and leakage come from the run of signoff/asd_top_eco.toml, the partitions' leakage from
+their whole sign-off runs, and the flat timing and the IR split from the project's own checks on
+the ECO's layout (``make eco-checks``). The SLVT share is that of ``make check-slvt`` in the same
+pass, on release 1.2's layouts, to which the ECO adds one RVT cell. The view margin at ``rst_n`` is that of the
+ECO's views (section 9.6). The throughput holds for the 900 MHz grade while its RTL is that of
+release 1.3, because the sign-off bench counts cycles.
+
+The 900 MHz grade's own timing views, hand-off files and pin tables will come from its own routed
+layout. Its parent uses the exceptions of section 9.5 with the bound of 1111.1 ps.
