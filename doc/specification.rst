@@ -1076,9 +1076,9 @@ The targets of the 900 MHz grade are given in the following table beside those o
    * - Scan shift, both clocks
      - 100 MHz
      - 100 MHz
-   * - Pivot exchange
-     - one cycle each way, 130% of the period outside the bank
-     - one cycle each way, 130% of the period outside the bank
+   * - Pivot exchange, outside the bank
+     - one cycle each way, 65% reserved each way, split 68% out and 62% in
+     - one cycle each way, 65% reserved each way, split as in release 1.3 until rebudgeted
    * - Utilization, bank and factorization
      - 54% and 52%, within 1 point
      - 54% and 52%, within 1 point
@@ -1100,7 +1100,7 @@ The targets of the 900 MHz grade are given in the following table beside those o
    * - Cycles per codeword
      - at most 4,096
      - at most 4,096
-   * - Cells, bank / factorization / top
+   * - Cells, bank / factorization / top's own
      - at most 44,000 / 38,000 / 26,000
      - at most 44,000 / 38,000 / 26,000
    * - Die area of the top
@@ -1179,7 +1179,8 @@ of commit 4d81a23).
      - 277.8
      - held constant
 
-The exchange reserves 1,444.4 ps outside the bank over both directions. The release's split of
+The exchange reserves 65% of the period outside the bank in each direction, 722.2 ps, and
+1,444.4 ps over both. The release's split of
 68% out and 62% in came from the first flat timing of the routed design, which used 732.3 ps
 outside on the way out and 657.8 ps on the way in (run record "Flat timing of the routed design
 and rebudget"). At 900 MHz that split leaves 69.2 ps beyond the released top's 686.3 ps out and
@@ -1242,8 +1243,9 @@ for them. Hold is checked at FF and does not depend on the period, so its estima
 
 The level figures are those of the whole sign-off runs in the clean pass of commit 4d81a23 (the
 top's from the run of signoff/asd_top_eco.toml), and the flat figures those of ``make
-flat-timing`` of ``make eco-checks`` on release 1.3's layout in the same pass. The factorization partition and the top
-need closure work, and the bank does not by this estimate.
+flat-timing`` in ``make eco-checks`` on release 1.3's layout in the same pass. By this estimate
+the factorization partition, the top and the flat design need closure work, and the bank does
+not.
 
 14.7 Closure levers
 -------------------
