@@ -586,7 +586,7 @@ Hold slack at FF, top                    +13.1 ps                      to be mea
 Flat timing, worst setup and hold        +72.9 and +10.7 ps            to be measured
 Flat margin at the top's ports, setup    +139.9 ps                     to be measured
 Power at TT, workload                    158.5 mW                      to be measured
-Leakage at TT, bank / factor / top       0.52 / 0.39 / 0.26 mW         to be measured
+Leakage at TT, bank / factor / top run   0.52 / 0.39 / 0.26 mW         to be measured
 SLVT share, each level                   0%                            to be measured
 Static IR, top and worst partition       1.32% (VDD), 0.99% (VSS)      to be measured
 Left of the 2% for the parent            0.68%                         to be measured
@@ -594,7 +594,8 @@ View margin at ``rst_n``, SS setup       420.9 ps                      to be mea
 =======================================  ============================  ============================
 
 The 830 MHz figures are release 1.3's, from the clean pass of commit 4d81a23. The top's slack,
-power and leakage come from the run of signoff/asd_top_eco.toml, the partitions' leakage from
+power and leakage come from the run of signoff/asd_top_eco.toml (whose leakage figure is smaller
+than one bank's, so it does not hold the partitions'), the partitions' leakage from
 their whole sign-off runs, and the flat timing and the IR split from the project's own checks on
 the ECO's layout (``make eco-checks``). The SLVT share is that of ``make check-slvt`` in the same
 pass, on release 1.2's layouts, to which the ECO adds one RVT cell. The view margin at ``rst_n`` is that of the
