@@ -9,10 +9,11 @@ Bafoussam-ASD integration notes
 1 Design
 ========
 
-``asd_top`` is the Bafoussam-ASD decoder as one hardened block, built in ASAP7 for a core clock of
-830 MHz. It takes the RS(544,514) codewords that one lane's hard-decision decoder flags and returns
-the corrected codeword or a failure record. The parent DSP holds eight copies, one for each
-106.25 Gb/s lane. Inside the block are four placements of the interpolation bank ``asd_bank``,
+``asd_top`` is the Bafoussam-ASD decoder as one hardened block, built in ASAP7 in two speed
+grades. The 830 MHz grade (release 1.3) serves lanes of 106.25 Gb/s, and the 900 MHz grade lanes
+of up to 115.2 Gb/s. It takes the RS(544,514) codewords that one lane's hard-decision decoder flags
+and returns the corrected codeword or a failure record. The parent DSP holds eight copies, one for
+each lane. Inside the block are four placements of the interpolation bank ``asd_bank``,
 the factorization partition ``asd_factor`` and 21 SRAMs, at 18 coefficient lanes. Its ports,
 registers and their behaviour are given in doc/interface.rst, and the algorithm in
 doc/specification.rst.
@@ -23,9 +24,11 @@ The main figures of one copy are given in the following table.
 Figure                          Value                                        Source
 ==============================  ===========================================  ==============================
 Core clock ``clk``              830 MHz (1,204.8 ps)                         constraints/asd_top.sdc
+Core clock, 900 MHz grade       900 MHz (1,111.1 ps)                         section 11
 APB clock ``pclk``              100 MHz (10 ns)                              constraints/asd_top.sdc
 Supply                          one domain, 0.70 V nominal                   section 6.1
 Throughput                      2,584 cycles per codeword (3.11 us)          sign-off bench, test=workload
+Throughput, 900 MHz grade       2,584 cycles per codeword (2.87 us)          section 11
 Power at TT, workload           158.5 mW                                     section 6.5
 Outline and pins                generated from the routed top                section 2
 ==============================  ===========================================  ==============================
@@ -34,7 +37,8 @@ Every level gave SIGNOFF PASS in one ``make signoff`` from a clean checkout of c
 (runs/signoff_whole.rst), and every check of ``make checks`` that it runs afterwards passed.
 The release runs of 1.2 gave SIGNOFF PASS at every level on the same build (doc/release_notes.rst).
 Unless another run is named, the figures in this document come from that sign-off pass and from the
-layout that it built.
+layout that it built. They belong to the 830 MHz grade, which release 1.3 shares with release 1.2,
+unless they name the 900 MHz grade. Section 11 gives the 900 MHz grade.
 
 2 Outline and pins
 ==================
@@ -94,14 +98,14 @@ The IR figures of section 6 hold for R0 only (section 6.3).
 The block has two clocks, which have no phase or frequency relation to each other. Every signal
 that crosses between them passes a two-flop synchronizer, multi-bit values cross only as held data
 under a request and acknowledge handshake, and the block bounds each crossing inside itself by one
-core period. The parent must treat the two clocks as asynchronous. The clocks are listed in the
+core period (1,204.8 ps at 830 MHz, 1,111.1 ps at 900 MHz). The parent must treat the two clocks as asynchronous. The clocks are listed in the
 following table, with the mean insertion delay from the pin to the block's port registers at each
 corner (figures ``clock_arrival`` of the top's release run of 1.2 on that build).
 
 =========  =============  ==========  ==================================  ========================
 Clock      Functional     Scan shift  Clocks                              Insertion SS / TT / FF
 =========  =============  ==========  ==================================  ========================
-``clk``    830 MHz        100 MHz     datapath, buffers, both partitions  483.4 / 346.9 / 268.9 ps
+``clk``    830, 900 MHz   100 MHz     datapath, buffers, both partitions  483.4 / 346.9 / 268.9 ps
 ``pclk``   100 MHz        100 MHz     APB register file, scan chain 8     78.7 / 56.1 / 43.5 ps
 =========  =============  ==========  ==================================  ========================
 
@@ -110,7 +114,9 @@ from the clock pin. The parent's tree must therefore reach the ``clk`` and ``pcl
 than its own registers by the insertion delay, which the timing views carry as clock tree path arcs
 of both pins. The top balances its own partitions in the same way (flow/asd_top/clock.tcl). The
 port registers of ``clk`` lie within 10.4 ps of their mean at SS, and those of ``pclk`` within
-0.5 ps (the same run, ``port_skew`` items of its ``slack`` check).
+0.5 ps (the same run, ``port_skew`` items of its ``slack`` check). The insertion delays and the
+port skew are those of the 830 MHz grade's layout, and the 900 MHz grade's are to be measured
+(section 11).
 
 4 Resets
 ========
@@ -177,24 +183,26 @@ The budgets below are those of constraints/asd_top.sdc, which the flow and the s
 both read. An input's figure is the part of the period that the parent may use from its clock edge
 to the block's pin, and an output's figure the part that the parent needs from the block's pin to
 its own register. Both count from the mean clock arrival at the block's port registers (section 3).
-The functional budgets are given in the following table.
+The functional budgets of both grades are given in the following table. The symbol and codeword
+streams keep their budgets in ps, and the scan ports keep their share of the period.
 
-=========================================  ======  ===========  ========  =========
-Ports                                      Clock   Outside      Share     Minimum
-=========================================  ======  ===========  ========  =========
-sym_valid, sym_last, sym_data (in)         clk     540.0 ps     44.8%     0 ps
-sym_ready (out)                            clk     540.0 ps     44.8%     0 ps
-cw_valid, cw_last, cw_data (out)           clk     480.0 ps     39.8%     0 ps
-cw_ready (in)                              clk     480.0 ps     39.8%     0 ps
-psel, penable, pwrite, paddr, pwdata (in)  pclk    5,000 ps     50%       0 ps
-prdata, pready, pslverr (out)              pclk    5,000 ps     50%       0 ps
-scan_in[7:0], scan_out[7:0]                clk     481.9 ps     40%       0 ps
-scan_in[8], scan_out[8]                    pclk    4,000 ps     40%       0 ps
-scan_en, test_mode (in)                    clk     0 ps         0%        0 ps
-=========================================  ======  ===========  ========  =========
+=========================================  ======  ==========  ======  ==========  ======  =======
+Ports                                      Clock   830 MHz     Share   900 MHz     Share   Minimum
+=========================================  ======  ==========  ======  ==========  ======  =======
+sym_valid, sym_last, sym_data (in)         clk     540.0 ps    44.8%   540.0 ps    48.6%   0 ps
+sym_ready (out)                            clk     540.0 ps    44.8%   540.0 ps    48.6%   0 ps
+cw_valid, cw_last, cw_data (out)           clk     480.0 ps    39.8%   480.0 ps    43.2%   0 ps
+cw_ready (in)                              clk     480.0 ps    39.8%   480.0 ps    43.2%   0 ps
+psel, penable, pwrite, paddr, pwdata (in)  pclk    5,000 ps    50%     5,000 ps    50%     0 ps
+prdata, pready, pslverr (out)              pclk    5,000 ps    50%     5,000 ps    50%     0 ps
+scan_in[7:0], scan_out[7:0]                clk     481.9 ps    40%     444.4 ps    40%     0 ps
+scan_in[8], scan_out[8]                    pclk    4,000 ps    40%     4,000 ps    40%     0 ps
+scan_en, test_mode (in)                    clk     0 ps        0%      0 ps        0%      0 ps
+=========================================  ======  ==========  ======  ==========  ======  =======
 
-In the shift mode both clocks run at 10 ns. The symbol stream then keeps 45% (4,500 ps) outside the
-block, the codeword stream and the scan ports 40% (4,000 ps), and APB 50% (5,000 ps).
+In the shift mode both clocks run at 10 ns in both grades. The symbol stream then keeps 45%
+(4,500 ps) outside the block, the codeword stream and the scan ports 40% (4,000 ps), and APB 50%
+(5,000 ps).
 
 The minimum delays of 0 ps mean that the parent must not change an input before the block's clock
 edge, and that the parent's own paths must cover the hold time of the registers that take the
@@ -208,7 +216,8 @@ and take other drivers and loads from their tables.
 
 The codeword stream has the least margin at the block's ports. In the flat timing of the pass
 of commit 5426568 the worst path at a port of the top starts at ``cw_ready`` and meets its
-480.0 ps budget by 140.1 ps at SS (``make flat-timing``, session func.ss).
+480.0 ps budget by 140.1 ps at SS (``make flat-timing``, session func.ss). This is the 830 MHz
+grade's margin. At 900 MHz the same budget leaves 93.7 ps less of the period inside the block.
 
 6 Power
 =======
@@ -264,6 +273,10 @@ Top and worst partition         2.0%       1.316%     0.993%      ``make check-i
 Left for the parent             \-         0.684%     1.007%      2% less the line above
 ==============================  =========  =========  ==========  ======================================
 
+These are the 830 MHz grade's drops, analysed with the SRAM powers of that grade. The 900 MHz
+grade keeps the same shares and analyses its drops with SRAM powers scaled by 900/830 (the
+specification, section 14), and its figures are to be measured (section 11).
+
 The parent may therefore spend 0.68% of the supply (4.8 mV of 0.70 V) between its supply and the
 block's M9 straps, a figure set by VDD. It is a measured margin and not a budgeted one, because the
 specification's shares already give the whole 2% to the block's two levels. Any growth of the
@@ -274,9 +287,9 @@ The top's worst points lie over ``u_bank3`` for VDD and over ``u_bank1`` for VSS
 6.5 Power
 ---------
 
-The sign-off runs report the power of each level on the workload at TT, given in the following
-table. The bank's figure comes from its own run and is counted once for each of the four
-placements. The memories have typical views only, so their share is an estimate (section 9.3).
+The sign-off runs of the 830 MHz grade report the power of each level on the workload at TT, given
+in the following table. The bank's figure comes from its own run and is counted once for each of the
+four placements. The memories have typical views only, so their share is an estimate (section 9.3).
 
 ==============================  =========  ===============================================
 Level                           Power      Source
@@ -286,6 +299,8 @@ asd_bank, four placements       112.7 mW   4 x 28.18 mW, bank's run of commit 54
 asd_factor                      24.6 mW    factorization's run of commit 5426568
 Block                           158.5 mW   top's run of commit 5426568
 ==============================  =========  ===============================================
+
+The power of the 900 MHz grade is to be measured (section 11).
 
 7 Routing layers and keep-outs
 ==============================
@@ -322,7 +337,7 @@ The values that ``scan_en`` and ``test_mode`` take in each mode are given in the
 ================  ==========  ============  ====================================
 Mode              scan_en     test_mode     Clocks
 ================  ==========  ============  ====================================
-Functional        0           0             clk 830 MHz, pclk 100 MHz
+Functional        0           0             clk 830 or 900 MHz, pclk 100 MHz
 Scan shift        1           1             both at 100 MHz
 Scan capture      0           1             timed at 100 MHz only
 ================  ==========  ============  ====================================
@@ -351,8 +366,8 @@ The sign-off mode ``shift`` holds ``scan_en`` and ``test_mode`` at 1, where a cl
 edge to the timer. The scan paths between gated registers were therefore timed flat on the final
 parasitics with ``scan_en`` free and ``test_mode`` at 1, and every path from ``scan_en`` met by
 366.5 ps of setup and 29.5 ps of hold (``make flat-timing`` in the sign-off pass of commit 5426568,
-sessions ``shift_free``). Capture with ``test_mode`` high was timed at the shift clock only,
-and at-speed capture has not been timed.
+sessions ``shift_free``, on the 830 MHz grade's layout). Capture with ``test_mode`` high was timed
+at the shift clock only, and at-speed capture has not been timed.
 
 9 Timing views
 ==============
@@ -439,7 +454,8 @@ Exception of the block                    Ports           Paths
 ``set_false_path``, from ``test_mode``    test_mode       every path of the port
 ========================================  ==============  ==========================================
 
-Both maximum delays are one core period (1,204.8 ps) and ignore clock latency.
+Both maximum delays are one core period and ignore clock latency. The period is 1,204.8 ps in
+the 830 MHz grade and 1,111.1 ps in the 900 MHz grade.
 
 The parent's lines for an instance ``u_decoder`` whose ``clk`` and ``pclk`` pins are on parent
 clocks of the same names are given below. They serve a parent that reads the views and one that
@@ -456,12 +472,14 @@ tests/parent_views/asd_parent.sdc, and fails unless that file holds each of thes
     set_false_path -hold -through [get_pins {u_decoder/rst_n u_decoder/presetn}]
     set_false_path -through [get_pins u_decoder/test_mode]
 
-The crossing lines also bound the parent's own paths between the two clocks. The parent must not
-declare the clocks asynchronous with ``set_clock_groups``, which would cut the bounded paths. Each
-reset bound runs from the parent's launch register to the block's register without clock latency,
-as the block's own bound does from its pin. In the functional and shift modes the parent holds
-``scan_en`` and ``test_mode`` with ``set_case_analysis`` on the instance's pins, which on the views
-removes only the checks of those two ports.
+These lines are those of the 830 MHz grade. In the three ``set_max_delay`` lines, a parent of
+the 900 MHz grade writes 1111.1 in place of 1204.8. The crossing lines also bound the parent's own
+paths between the two clocks. The parent must not declare the clocks asynchronous with
+``set_clock_groups``, which would cut the bounded paths. Each reset bound runs from the parent's
+launch register to the block's register without clock latency, as the block's own bound does from
+its pin. In the functional and shift modes the parent holds ``scan_en`` and ``test_mode`` with
+``set_case_analysis`` on the instance's pins, which on the views removes only the checks of those
+two ports.
 
 The views cannot carry the reset bound. Their setup arc at ``rst_n`` and ``presetn`` has the clock
 insertion delay taken off, which the bound ignores, so on the views the reset paths come out looser
@@ -484,8 +502,9 @@ parent derates the instance's cells (``-cell_delay``) but not its checks (``-cel
 
 Two effects remain that the views cannot hold. The margins that a parent which times the block on
 its views must keep at the ports concerned are given in the following table. Each is the largest
-excess of view slack over flat slack that the check found on the views of release 1.2. The views of
-the ``reset_stretch`` ECO gave the same figures, except 420.9 ps at ``rst_n``.
+excess of view slack over flat slack that the check found on the 830 MHz grade's views of
+release 1.2. The views of the ``reset_stretch`` ECO gave the same figures, except 420.9 ps at
+``rst_n``.
 
 ===========================  ==========  =========  ===============================================
 Ports                        Corner      Margin     Cause
@@ -540,3 +559,48 @@ build/asd_factor/final.v                   netlist of the factorization partitio
 build/asd_top/final.spef                   parasitics of the top's own nets
 constraints/asd_top.sdc                    the block's constraints, with its func and shift modes
 =========================================  ==========================================================
+
+11 The 900 MHz grade
+====================
+
+The 900 MHz grade is the same block at a core clock of 900 MHz, for lanes of up to 115.2 Gb/s
+(the specification, section 14). It keeps the outline, pins and pin order of section 2, so it drops
+into the parent's placements of the 830 MHz grade unchanged. The orientations of section 2.5, the
+bump pattern of section 6.3 and the layer use of section 7 stay as they are. Its layout has not
+been built yet, so every figure that needs the layout is to be measured. The figures of both grades
+are given in the following table.
+
+=======================================  ============================  ============================
+Figure                                   830 MHz grade (release 1.3)   900 MHz grade
+=======================================  ============================  ============================
+Core clock ``clk``                       830 MHz (1,204.8 ps)          900 MHz (1,111.1 ps)
+Lane rate                                106.25 Gb/s                   up to 115.2 Gb/s
+Symbol and codeword stream budgets       540.0 and 480.0 ps            540.0 and 480.0 ps
+Core scan ports in func                  481.9 ps (40%)                444.4 ps (40%)
+Crossing and reset bounds                1,204.8 ps                    1,111.1 ps
+Codeword at full rate, 136 cycles        163.9 ns                      151.1 ns
+Throughput, 2,584 cycles per codeword    3.11 us                       2.87 us
+Outline and pins                         section 2                     section 2, kept
+Setup slack at SS, top                   +86.1 ps                      to be measured
+Hold slack at FF, top                    +13.1 ps                      to be measured
+Flat timing, worst setup and hold        +72.9 and +10.7 ps            to be measured
+Flat margin at the top's ports, setup    +139.9 ps                     to be measured
+Power at TT, workload                    158.5 mW                      to be measured
+Leakage at TT, bank / factor / top run   0.52 / 0.39 / 0.26 mW         to be measured
+SLVT share, each level                   0%                            to be measured
+Static IR, top and worst partition       1.32% (VDD), 0.99% (VSS)      to be measured
+Left of the 2% for the parent            0.68%                         to be measured
+View margin at ``rst_n``, SS setup       420.9 ps                      to be measured
+=======================================  ============================  ============================
+
+The 830 MHz figures are release 1.3's, from the clean pass of commit 4d81a23. The top's slack,
+power and leakage come from the run of signoff/asd_top_eco.toml (whose leakage figure is smaller
+than one bank's, so it does not hold the partitions'), the partitions' leakage from
+their whole sign-off runs, and the flat timing and the IR split from the project's own checks on
+the ECO's layout (``make eco-checks``). The SLVT share is that of ``make check-slvt`` in the same
+pass, on release 1.2's layouts, to which the ECO adds one RVT cell. The view margin at ``rst_n`` is that of the
+ECO's views (section 9.6). The throughput holds for the 900 MHz grade while its RTL is that of
+release 1.3, because the sign-off bench counts cycles.
+
+The 900 MHz grade's own timing views, hand-off files and pin tables will come from its own routed
+layout. Its parent uses the exceptions of section 9.5 with the bound of 1111.1 ps.
