@@ -105,7 +105,7 @@ KIT_ENV = SDC_DIR=$(SDC_DIR) EXTRACTOR=$(EXTRACTOR) KIT_DIR=$(KIT_DIR) TECH_LEF=
     PARTITION_LIBS_TT="$(filter %_tt.lib,$(PARTITION_VIEWS_$(1)))" \
     PARTITION_LIBS_FF="$(filter %_ff.lib,$(PARTITION_VIEWS_$(1)))" \
     PARTITION_CHAINS="$(PARTITION_CHAINS_$(1))" LAYOUT_HOOKS="$(LAYOUT_HOOKS_$(1))" \
-    PORT_BUDGET_SDC="$(PORT_BUDGET_SDC_$(1))"
+    PORT_BUDGET_SDC="$(PORT_BUDGET_SDC_$(1))" KEEP_OUTLINE_DEF="$(KEEP_OUTLINE_DEF_$(1))"
 
 FLOW_COMMON := flow/lib/common.tcl flow/lib/kit.mk tools/tools.mk
 
@@ -227,7 +227,8 @@ $(B)/$(1)/1_floorplan.stamp: FORCE
 	@flow/lib/stamp.sh $$@ $(B)/$(1)/synth/synth.v flow/lib/floorplan.tcl \
 	    flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl \
 	    flow/lib/grid_partition.tcl $(SDC_DIR)/$(1).sdc $(FLOW_COMMON) \
-	    $(wildcard flow/$(1)/outline.tcl) $(PARTITION_LEFS_$(1)) $(PARTITION_LIBS_$(1))
+	    $(wildcard flow/$(1)/outline.tcl) $(PARTITION_LEFS_$(1)) $(PARTITION_LIBS_$(1)) \
+	    $(KEEP_OUTLINE_DEF_$(1))
 
 $(B)/$(1)/1_floorplan.stamp: | $(B)/$(1)/synth/synth.v $(PARTITION_LEFS_$(1))
 

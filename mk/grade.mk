@@ -37,12 +37,16 @@ grade-sources: $(GRADE_SDC)/asd_top.sdc eco-sources
 # at the grade's period, on the patched constraints.
 GRADE_VARS = B=$(GRADE_BUILD) SDC_DIR=$(GRADE_SDC) CLK_PERIOD_PS=$(GRADE_PERIOD) \
     DESIGN_JSON_asd_top=$(ECO_SRC)/design.json ECO_SRC=$(ECO_SRC) \
-    SIGNOFF_DIR=$(B)/signoff CONFIG_SUFFIX=_$(GRADE) VIEW_SDC=$(GRADE_SDC)/asd_parent.sdc
+    SIGNOFF_DIR=$(B)/signoff CONFIG_SUFFIX=_$(GRADE) VIEW_SDC=$(GRADE_SDC)/asd_parent.sdc \
+    $(foreach l,$(PARTITIONS),KEEP_OUTLINE_DEF_$(l)=$(B)/$(l)/final.def) \
+    KEEP_OUTLINE_DEF_asd_top=$(ECO_LAYOUT)/final.def
 
-grade-place: grade-sources
+GRADE_OUTLINES = $(foreach l,$(PARTITIONS),$(B)/$(l)/final.def) $(ECO_LAYOUT)/final.def
+
+grade-place: grade-sources | $(GRADE_OUTLINES)
 	@$(MAKE) --no-print-directory $(GRADE_VARS) $(foreach l,$(GRADE_LEVELS),place-$(l))
 
-grade-layout: grade-sources
+grade-layout: grade-sources | $(GRADE_OUTLINES)
 	@$(MAKE) --no-print-directory $(GRADE_VARS) $(foreach l,$(GRADE_LEVELS),gds-$(l) abstract-$(l))
 
 # ============================================================================

@@ -64,6 +64,23 @@ if {[info exists outline_script]} {
     set die_width   [expr {$core_width + 2 * $core_margin}]
     set die_height  [expr {$core_height + 2 * $core_margin}]
 }
+
+# A speed grade keeps the released outline, which it reads from the released
+# layout's DEF, so that the grade drops into the same placements.
+if {[info exists env(KEEP_OUTLINE_DEF)] && $env(KEEP_OUTLINE_DEF) ne ""} {
+    set channel [open $env(KEEP_OUTLINE_DEF)]
+    set released [read $channel]
+    close $channel
+    if {![regexp {UNITS DISTANCE MICRONS ([0-9]+)} $released -> def_units] ||
+        ![regexp {DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \)} $released -> die_x die_y]} {
+        error "floorplan: no units or die area in $env(KEEP_OUTLINE_DEF)"
+    }
+    set die_width   [expr {double($die_x) / $def_units}]
+    set die_height  [expr {double($die_y) / $def_units}]
+    set core_width  [expr {$die_width - 2 * $core_margin}]
+    set core_height [expr {$die_height - 2 * $core_margin}]
+    puts "outline  kept from $env(KEEP_OUTLINE_DEF)"
+}
 set core_x0     $core_margin
 set core_y0     $core_margin
 set core_x1     [expr {$core_margin + $core_width}]
@@ -118,7 +135,68 @@ source [file join $flow_dir $level grid.tcl]
 # Pins
 # ============================================================================
 set_routing_layers -signal $signal_layers
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v
+
+# A speed grade places every signal pin where the released layout has it.
+# The pin placer would follow the grade's own netlist and move them.
+proc place_released_pins {def_file} {
+    set channel [open $def_file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set units 0
+    set in_pins 0
+    set placed 0
+    set supplies 0
+    foreach line $lines {
+        if {[regexp {^UNITS DISTANCE MICRONS ([0-9]+)} $line -> units]} {
+            continue
+        }
+        if {[regexp {^PINS } $line]} {
+            set in_pins 1
+            continue
+        }
+        if {!$in_pins} {
+            continue
+        }
+        if {[regexp {^END PINS} $line]} {
+            break
+        }
+        if {[regexp {^\s*- (\S+) \+ NET} $line -> pin]} {
+            set special [string match "*+ SPECIAL*" $line]
+            incr supplies $special
+            set layer ""
+            continue
+        }
+        if {$special} {
+            continue
+        }
+        if {[regexp {\+ LAYER (\S+) \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \)} $line \
+                 -> layer x1 y1 x2 y2]} {
+            continue
+        }
+        if {[regexp {\+ (PLACED|FIXED) \( (-?[0-9]+) (-?[0-9]+) \) (\S+)} $line -> status x y orient]} {
+            if {$layer eq "" || $orient ne "N" || $units == 0} {
+                error "floorplan: pin $pin of $def_file has no single shape in orientation N"
+            }
+            set centre [list [expr {($x + ($x1 + $x2) / 2.0) / $units}] [expr {($y + ($y1 + $y2) / 2.0) / $units}]]
+            set size   [list [expr {double($x2 - $x1) / $units}] [expr {double($y2 - $y1) / $units}]]
+            place_pin -pin_name [string map {\\ ""} $pin] -layer $layer -location $centre -pin_size $size \
+                -placed_status
+            incr placed
+        }
+    }
+    set ports [llength [get_ports *]]
+    if {$placed + $supplies != $ports} {
+        error "floorplan: $placed signal and $supplies supply pins in $def_file for $ports ports"
+    }
+    puts "pins     $placed placed as in $def_file"
+    return $placed
+}
+
+if {[info exists env(KEEP_OUTLINE_DEF)] && $env(KEEP_OUTLINE_DEF) ne ""} {
+    place_released_pins $env(KEEP_OUTLINE_DEF)
+} else {
+    place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v
+}
 
 save_stage 1_floorplan
 report_stage 1_floorplan
