@@ -2,6 +2,15 @@
 # Makefile -- synthesis and layout flow of every level
 # ----------------------------------------------------------------------------
 
+# Constraints of the layout stages and checks. A speed grade gives its own
+# folder of patched copies.
+SDC_DIR       ?= constraints
+CLK_PERIOD_PS ?= 1204.8
+
+# Sign-off reports of each level, in folders named after the configuration
+SIGNOFF_DIR   ?= $(B)/signoff
+CONFIG_SUFFIX ?=
+
 include tools/tools.mk
 include flow/lib/kit.mk
 include mk/checks.mk
@@ -18,14 +27,6 @@ SHELL   := /bin/bash
 B       := build
 THREADS ?= 4
 
-# Constraints of the layout stages and checks. A speed grade gives its own
-# folder of patched copies.
-SDC_DIR       ?= constraints
-CLK_PERIOD_PS ?= 1204.8
-
-# Sign-off reports of each level, in folders named after the configuration
-SIGNOFF_DIR   ?= $(B)/signoff
-CONFIG_SUFFIX ?=
 LEVELS  := asd_bank asd_factor asd_top
 STAGES  := 1_floorplan 2_scan 3_gplace 4_stitch 5_dplace 6_clock 7_groute 8_droute \
            9_antenna 10_fill 11_eco final
