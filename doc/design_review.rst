@@ -269,3 +269,131 @@ where I is interpolation and B the rest of the chain. The specification uses tha
 
 The factorization's worst case (three candidates, every multiplicity 3) must be bounded against
 its 3,000-cycle budget. The specification gives the bound.
+
+3 Speed grade of 900 MHz
+========================
+
+The plan for the 900 MHz grade (the specification, section 14) was reviewed with the requirements,
+the whole specification and the grade's limits as its only inputs. Memory and flop timing, cell
+areas and leakage were taken from the kit's Liberty views. Each finding below holds for the plan
+as written. No run of the grade exists yet, so each cover names the run that the grade's layout
+work must make, marked *to be run*.
+
+The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Section 9 gives the top's own cells at 18 lanes as about 32,000, while section 14.2 and the
+       top's limits hold them to 26,000 in both grades. With that figure the top is 6,000 cells
+       (23%) over its locked ceiling before the grade adds any sizing, buffer or hold cells.
+     - high
+     - Section 9 gives the placed count of the top's own cells in release 1.3 beside the
+       ceiling. If it is above 26,000, the miss stands as pending with its figure, because no
+       target is relaxed, and every lever reports the cells that it adds at the top.
+     - To be run: cell count of the top's own cells in the top's sign-off at 900 MHz, against
+       26,000.
+   * - F2
+     - Section 14.6 keeps release 1.3's hold figures because hold does not depend on the period,
+       but levers 1 and 2 change hold. At FF the falling clock to QN delay of SDFHx1 is 43.4 ps in
+       RVT and 29.0 ps in SLVT, and its falling D hold rises from 1.3 ps to 6.9 ps. A path at the
+       flat worst hold (+10.7 ps) whose two flops are swapped from RVT to SLVT falls to -9.3 ps.
+       At a memory input the 50 ps hold and the 8 ps uncertainty need 58 ps after the edge, so a
+       path from an SLVT flop needs 29.0 ps of delay, against 14.6 ps from an RVT flop. A memory
+       input path at the bank's worst hold (+12.1 ps) falls to -2.3 ps when only its launching
+       flop is swapped. Useful skew moves hold by the skew that it adds.
+     - medium
+     - Section 14.6 gives hold as an estimate after the levers. Hold at FF is timed again after each
+       lever in func and in shift, and the hold cells that follow are counted in the area of F4.
+     - To be run: sign-off timing at FF of every level, and flat timing of the four placements at
+       FF in func and in the ``shift_free`` sessions, after each lever.
+   * - F3
+     - With interpolation at its bound for 18 lanes (3,800 cycles, section 4.3) and the other
+       stages at their budgets (B = 4,312), the steady period is (3,800 + 4,312)/2 = 4,056 cycles,
+       40 cycles within the bound. Lever 3 allows an added pipeline stage, and the architecture a
+       turnaround of up to 8 cycles. One more turnaround cycle adds 160 cycles to I and gives
+       (3,960 + 4,312)/2 = 4,136 cycles, over the bound of 4,096. The chain B can take at most 80
+       more cycles.
+     - medium
+     - Section 14.7 keeps the turnaround at 6 cycles in the grade and holds the chain of the
+       other stages (B) to at most 4,392 cycles. Section 4.3 can then state that the bound
+       holds at T = 6 while every other stage keeps its budget.
+     - To be run: testbench run ``workload`` (``bench_cycles_per_codeword`` at most 4,096) with
+       every record held to its cycle, and the period recomputed from the bound of section 4.3 for
+       any RTL patch of lever 3.
+   * - F4
+     - The released outlines leave the die 0.08 um of height (2 x 60.21 + 33.5 + 8 = 161.92 of
+       162.00 um) and 2.29 um of width (65.4 + 2 x 79.11 + 20 + 70.09 + 8 = 321.71 of 324.00 um).
+       A bank placed at its 54% target can grow its cell area by 1.85% within the 1-point band.
+       Past that, the fallback of section 14.1 can widen each bank by at most 1.15 um (66.3 um2,
+       1.5% of its 4,466 um2 core) and cannot make it taller. Any new bank or factorization outline
+       also moves the partitions in the top, whose routed layout section 14.1 holds to release
+       1.3's. The plan budgets none of the area that sizing, buffers and hold cells add.
+     - medium
+     - Section 14 gives each partition's placed utilization in release 1.3 and the cell area that
+       its band leaves, and the levers are budgeted against it. The fallback is stated as at most
+       2.29 um of added width over one row of partitions and no added height, with a new top
+       layout within the kept outline and pins.
+     - To be run: ``make check-utilization`` on the grade's placed partitions (within 1 point),
+       and the floorplan check of outlines and channels at the top.
+   * - F5
+     - The SRAM figures of section 14.2 and the cells' dynamic power grow by 900/830 = 1.084,
+       while the grid is held to the released layout and section 14.7 has no lever for it. A level
+       whose drop at 830 MHz was above 0.461% (partition) or 1.383% (top) then exceeds its share,
+       except for the part of the drop that cell leakage causes. The plan gives neither release
+       1.3's drops nor an estimate for the grade, and section 11 still gives the west buffers
+       10 mW, which is 10.86 mW (3.9 W/mm2) in the grade.
+     - medium
+     - Section 14.6 gives release 1.3's static IR drop of each level and 1.084 times it as the
+       grade's estimate. The power grid joins the levers of section 14.7, as denser straps within
+       the kept outline and pins.
+     - To be run: IR split, the static IR drop of every level at 900 MHz against 0.5%, 0.5% and
+       1.5%.
+   * - F6
+     - The top's 1.5% share is the drop to the partitions' pins, which carry the partitions'
+       currents, but the top's limits give a power only for the two 256x128 buffers (5.43 mW
+       each). The 19 SRAMs in the partitions draw 16 x 1.63 + 2 x 2.72 + 3.26 = 34.8 mW at
+       900 MHz, 3.2 times the top's buffers, and neither the plan nor the limits say how the top's
+       analysis draws that current or the partitions' cell power.
+     - medium
+     - The top's analysis takes each partition's power at 900 MHz (its cells at TT from its own
+       power run and its SRAMs at the figures of section 14.2) at that partition's pins, and
+       section 14.3 states it.
+     - To be run: IR split at the top with the partitions' currents at their pins, against 1.5%.
+   * - F7
+     - Section 14.7 takes the one rebudget last, after the SLVT swap, sizing and RTL changes, but
+       from the first flat run at 900 MHz, which is a run of the released layout before any lever.
+       If the levers come first, each level closes against the release's split (the bank 355.6 ps
+       inside on ``xo_`` and 422.2 ps on ``xi_``), and the rebudget then moves those budgets by up
+       to the margins of section 14.4 (69.2 ps out, 230.8 ps in). A move to the even split takes
+       33.3 ps from the top on the way out after the top was sized for 755.5 ps.
+     - medium
+     - The first flat run of release 1.3's layout at 1.1111 ns and the rebudget from it come before
+       levers 1 to 3, which then close against the new budgets.
+     - To be run: ``make flat-timing`` of release 1.3's layout at 1.1111 ns in func at SS in all
+       four placements, then ``make port-budget`` before and after the rebudget, per placement.
+   * - F8
+     - Sections 14.2 and 14.4 reserve 65% each way (722.2 ps), but the release's split gives
+       ``xi_`` 688.9 ps outside, 33.3 ps less, and ``xo_`` 755.5 ps, which leaves the bank
+       355.6 ps inside instead of 388.9 ps. A check against the reservation and one against the
+       split disagree by 33.3 ps at every exchange port.
+     - low
+     - The reservation is stated as 130% of the period over both directions (1,444.4 ps), with
+       each direction's share given by the split.
+     - To be run: port budget margins (``make port-budget``) of the exchange ports against
+       755.5 ps and 688.9 ps, per placement.
+
+Several concerns held when worked through. A memory read with the derated view takes 239.8 ps and
+reaches its wrapper register within 311.9 ps of the 1,111.1 ps period, setup and uncertainty
+included, and an address path leaves about 925 ps for its logic. The SRAM figures of section 14.2
+are those of section 11 times 900/830, rounded up. The SLVT swap keeps every footprint (SDFHx1 is
+0.3645 um2 in RVT, LVT and SLVT). SLVT at 32% of a bank's placed cells (about 14,000) adds about
+0.04 mW of leakage at TT, under 1% of its register files' 6.52 mW. Every port budget of section
+14.4 keeps a positive margin over release 1.3's use, the smallest being 69.2 ps on ``xo_``.
