@@ -57,10 +57,12 @@ grade-layout: grade-sources | $(GRADE_OUTLINES)
 # time, and the project's own checks on the grade's layouts.
 GRADE_RELEASED  = $(foreach p,$(PARTITIONS),gds-$(p)) eco-layout
 
+GRADE_CHECKS ?= check-slvt check-utilization check-channels check-scan flat-timing port-budget \
+                clock-report check-ir-split eco-reset-x eco-case check-parent-views
+
 grade-checks:
 	@$(MAKE) --no-print-directory -k $(GRADE_VARS) FLAT_HOLD_MARGIN=10 \
-	  ECO_CHECKS_DIR=$(GRADE_BUILD)/checks check-slvt check-utilization check-channels check-scan \
-	  flat-timing port-budget clock-report check-ir-split eco-reset-x eco-case check-parent-views
+	  ECO_CHECKS_DIR=$(GRADE_BUILD)/checks $(GRADE_CHECKS)
 
 signoff-$(GRADE): $(GRADE_RELEASED) grade-layout
 	status=0; \
