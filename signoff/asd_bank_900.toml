@@ -55,26 +55,27 @@ sdc  = ["build/g900/constraints/asd_bank.shift.sdc"]
 # Port budgets
 # ============================================================================
 # The exchange keeps 130% of the period outside the bank in each cycle pair.
-# The split between xo_ and xi_ is the one in constraints/asd_bank.sdc.
+# The split between xo_ and xi_, and the other shares, are the grade's,
+# from grade/900/constraints.patch.
 [[timing.port]]
 name       = ["xo_*"]
-output_pct = [0, 68]
+output_pct = [0, 70]
 
 [[timing.port]]
 name      = ["xi_*"]
-input_pct = [0, 62]
+input_pct = [0, 60]
 
 [[timing.port]]
 name      = ["rst_n"]
-input_pct = [0, 50]
-
-[[timing.port]]
-name      = ["scan_in*"]
 input_pct = [0, 40]
 
 [[timing.port]]
+name      = ["scan_in*"]
+input_pct = [0, 50]
+
+[[timing.port]]
 name       = ["scan_out*"]
-output_pct = [0, 40]
+output_pct = [0, 50]
 
 [[timing.port]]
 name    = ["*"]

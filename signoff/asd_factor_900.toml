@@ -57,11 +57,11 @@ sdc  = ["build/g900/constraints/asd_factor.shift.sdc"]
 # Starting budget, before the rebudget from the first flat run
 [[timing.port]]
 name      = ["poly_valid", "poly_last", "poly_kind*", "poly_zdeg*", "poly_row*", "poly_data*"]
-input_pct = [0, 54]
+input_pct = [0, 53]
 
 [[timing.port]]
 name       = ["poly_ready"]
-output_pct = [0, 54]
+output_pct = [0, 53]
 
 [[timing.port]]
 name       = ["cand_valid", "cand_kind*", "cand_index*", "cand_position*", "cand_value*"]
@@ -73,15 +73,15 @@ input_pct = [0, 46]
 
 [[timing.port]]
 name      = ["rst_n"]
-input_pct = [0, 50]
-
-[[timing.port]]
-name      = ["scan_in*"]
 input_pct = [0, 40]
 
 [[timing.port]]
+name      = ["scan_in*"]
+input_pct = [0, 50]
+
+[[timing.port]]
 name       = ["scan_out*"]
-output_pct = [0, 40]
+output_pct = [0, 50]
 
 [[timing.port]]
 name    = ["*"]
