@@ -15,7 +15,9 @@ B ?= build
 # its flat slack by more than VIEW_TOLERANCE and by more than the share of
 # a cause that scripts/parent_views.py finds on the flat path. VIEW_DIR,
 # VIEW_NETLIST and VIEW_SPEF may name another build of the top, such as an
-# ECO's, and the partition folders another build of theirs.
+# ECO's, and the partition folders another build of theirs. The parent's
+# SDC must hold the exceptions of VIEW_DOC_SECTION of the integration notes,
+# which a speed grade gives with its own bounds.
 VIEW_DIR          ?= $(B)/asd_top
 VIEW_NETLIST      ?= $(VIEW_DIR)/final.v
 VIEW_SPEF         ?= $(VIEW_DIR)/final.spef
@@ -25,6 +27,7 @@ VIEW_BANK_DIR     ?= $(B)/asd_bank
 VIEW_FACTOR_DIR   ?= $(B)/asd_factor
 VIEW_TOLERANCE    ?= 5
 VIEW_SDC          := tests/parent_views/asd_parent.sdc
+VIEW_DOC_SECTION  ?= 9.5
 PARENT_DIR        ?= $(B)/views/parent
 PARENT_CORNERS    := ss ff
 
@@ -53,7 +56,7 @@ $(call parent_session,$(1),view,ff,$(3))
 $(call parent_session,$(1),flat,ss,)
 $(call parent_session,$(1),flat,ff,)
 @python3 scripts/parent_views.py $(1) --tolerance $(VIEW_TOLERANCE) --doc doc/integration.rst \
-  --sdc $(VIEW_SDC) > $(1)/parent_views.log; status=$$?; \
+  --section $(VIEW_DOC_SECTION) --sdc $(VIEW_SDC) > $(1)/parent_views.log; status=$$?; \
   grep -vE "^(FAIL|pessimistic)  " $(1)/parent_views.log; \
   grep -E "^FAIL  " $(1)/parent_views.log | head -$(VIEW_SHOWN); \
   echo "($$(grep -cE '^FAIL  ' $(1)/parent_views.log) FAIL lines, all in $(1)/parent_views.log)"; exit $$status

@@ -13,8 +13,8 @@ ignores clock latency the block's clock arrival at the register, which the
 view's check arc takes off. A port also fails where it is missing from a
 table, where a value does not parse, or where one side has a path and the
 other none. A port without a path on both sides is listed and passes. The
-exceptions of doc/integration.rst, section 9.5, must stand in the parent's
-SDC line for line.
+exceptions of the integration notes, section 9.5 or the section of a speed
+grade, must stand in the parent's SDC line for line.
 """
 
 import argparse
@@ -88,15 +88,16 @@ def read_table(path, side, corner):
         return slacks, extras, bad
 
 
-def literal_exceptions(doc):
-    """Lines of the literal block of section 9.5 of the integration notes."""
+def literal_exceptions(doc, section):
+    """Lines of the literal block of one section of the integration notes."""
     text = Path(doc).read_text()
-    match = re.search(r"^9\.5 .*?\n-+\n(.*?)(?=^\d+(\.\d+)? \S)", text, re.S | re.M)
+    heading = r"^\d+(?:\.\d+)* [^\n]*\n[-=~]+\n"
+    match = re.search(rf"^{re.escape(section)} [^\n]*\n[-=~]+\n(.*?)(?={heading}|\Z)", text, re.S | re.M)
     if not match:
-        raise Fault(f"no section 9.5 in {doc}")
+        raise Fault(f"no section {section} in {doc}")
     block = re.search(r"::\n\n((?:    .*\n|\n)+)", match.group(1))
     if not block:
-        raise Fault(f"no literal block in section 9.5 of {doc}")
+        raise Fault(f"no literal block in section {section} of {doc}")
     lines = [line.strip() for line in block.group(1).splitlines()]
     return [line for line in lines if line and not line.startswith("#")]
 
@@ -220,7 +221,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("folder", help="folder of the parent sessions' tables")
     parser.add_argument("--tolerance", type=float, default=5.0, help="ps")
-    parser.add_argument("--doc", help="integration notes whose section 9.5 the SDC must hold")
+    parser.add_argument("--doc", help="integration notes whose exceptions the SDC must hold")
+    parser.add_argument("--section", default="9.5", help="section of the notes that holds the exceptions")
     parser.add_argument("--sdc", help="parent SDC of the sessions")
     parser.add_argument("--output", help="per-port table to write")
     args = parser.parse_args()
@@ -232,9 +234,9 @@ def main():
         rows, faults, notes = compare(folder, ports, args.tolerance, latency_free)
         if args.doc and args.sdc:
             present = sdc_lines(args.sdc)
-            for line in literal_exceptions(args.doc):
+            for line in literal_exceptions(args.doc, args.section):
                 if re.sub(r"\s+", " ", line) not in present:
-                    faults.append(f"SDC: '{line}' of {args.doc} is not in {args.sdc}")
+                    faults.append(f"SDC: '{line}' of {args.doc}, section {args.section}, is not in {args.sdc}")
     except (Fault, OSError) as error:
         print(f"FAIL  parent views: {error}")
         return 1
