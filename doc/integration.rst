@@ -473,8 +473,8 @@ tests/parent_views/asd_parent.sdc, and fails unless that file holds each of thes
     set_false_path -through [get_pins u_decoder/test_mode]
 
 These lines are those of the 830 MHz grade. In the three ``set_max_delay`` lines, a parent of
-the 900 MHz grade writes 1111.1 in place of 1204.8. The crossing lines also bound the parent's own
-paths between the two clocks. The parent must not declare the clocks asynchronous with
+the 900 MHz grade writes 1111.1 in place of 1204.8 (section 11.1). The crossing lines also bound
+the parent's own paths between the two clocks. The parent must not declare the clocks asynchronous with
 ``set_clock_groups``, which would cut the bounded paths. Each reset bound runs from the parent's
 launch register to the block's register without clock latency, as the block's own bound does from
 its pin. In the functional and shift modes the parent holds ``scan_en`` and ``test_mode`` with
@@ -603,4 +603,27 @@ ECO's views (section 9.6). The throughput holds for the 900 MHz grade while its 
 release 1.3, because the sign-off bench counts cycles.
 
 The 900 MHz grade's own timing views, hand-off files and pin tables will come from its own routed
-layout. Its parent uses the exceptions of section 9.5 with the bound of 1111.1 ps.
+layout. Its parent uses the exceptions of section 11.1.
+
+11.1 Exceptions for the parent
+------------------------------
+
+A parent of the 900 MHz grade repeats the exceptions of section 9.5, with the grade's core period
+of 1,111.1 ps as the bound of the three ``set_max_delay`` lines. The parent's lines for an
+instance ``u_decoder`` whose ``clk`` and ``pclk`` pins are on parent clocks of the same names are
+given below. ``make grade-parent-views`` times the parent on the grade's views and flat, with the
+grade's patched copy of tests/parent_views/asd_parent.sdc, and fails unless that copy holds each
+of these lines exactly.
+
+::
+
+    set_max_delay 1111.1 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+    set_max_delay 1111.1 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+    set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+    set_max_delay 1111.1 -ignore_clock_latency -through [get_pins {u_decoder/rst_n u_decoder/presetn}]
+    set_false_path -hold -through [get_pins {u_decoder/rst_n u_decoder/presetn}]
+    set_false_path -through [get_pins u_decoder/test_mode]
+
+The rest of section 9.5 holds for the grade as written, including the reset paths, which the
+parent must time flat or hold to the bound less the insertion delay.

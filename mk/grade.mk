@@ -2,14 +2,15 @@
 # grade.mk -- the 900 MHz speed grade of release 1.3
 # ----------------------------------------------------------------------------
 
-GRADE         := 900
-GRADE_BUILD   := build/g$(GRADE)
-GRADE_SDC     := $(GRADE_BUILD)/constraints
-GRADE_PATCHES := $(sort $(wildcard grade/$(GRADE)/*.patch))
-GRADE_PERIOD  := 1111.1
-GRADE_LEVELS   = $(LEVELS)
+GRADE             := 900
+GRADE_BUILD       := build/g$(GRADE)
+GRADE_SDC         := $(GRADE_BUILD)/constraints
+GRADE_PATCHES     := $(sort $(wildcard grade/$(GRADE)/*.patch))
+GRADE_PERIOD      := 1111.1
+GRADE_DOC_SECTION := 11.1
+GRADE_LEVELS       = $(LEVELS)
 
-.PHONY: grade-sources grade-place grade-layout grade-checks signoff-$(GRADE)
+.PHONY: grade-sources grade-place grade-layout grade-checks grade-parent-views signoff-$(GRADE)
 
 # ============================================================================
 # Sources
@@ -34,10 +35,13 @@ grade-sources: $(GRADE_SDC)/asd_top.sdc eco-sources
 # Layout
 # ============================================================================
 # The grade's levels run through the same stages in their own build folder,
-# at the grade's period, on the patched constraints.
+# at the grade's period, on the patched constraints. The parent view check
+# holds the grade's parent SDC to the exceptions of the grade's own section
+# of the integration notes.
 GRADE_VARS = B=$(GRADE_BUILD) SDC_DIR=$(GRADE_SDC) CLK_PERIOD_PS=$(GRADE_PERIOD) \
     DESIGN_JSON_asd_top=$(ECO_SRC)/design.json ECO_SRC=$(ECO_SRC) \
     SIGNOFF_DIR=$(B)/signoff CONFIG_SUFFIX=_$(GRADE) VIEW_SDC=$(GRADE_SDC)/asd_parent.sdc \
+    VIEW_DOC_SECTION=$(GRADE_DOC_SECTION) \
     $(foreach l,$(PARTITIONS),KEEP_OUTLINE_DEF_$(l)=$(B)/$(l)/final.def) \
     KEEP_OUTLINE_DEF_asd_top=$(ECO_LAYOUT)/final.def
 
@@ -61,6 +65,11 @@ grade-checks:
 	@$(MAKE) --no-print-directory -k $(GRADE_VARS) FLAT_HOLD_MARGIN=10 \
 	  ECO_CHECKS_DIR=$(GRADE_BUILD)/checks check-slvt check-utilization check-channels check-scan \
 	  flat-timing port-budget clock-report check-ir-split eco-reset-x eco-case check-parent-views
+
+# The parent of one asd_top on the grade's views and flat, on the grade's
+# parent SDC
+grade-parent-views: $(GRADE_SDC)/asd_top.sdc
+	@$(MAKE) --no-print-directory $(GRADE_VARS) check-parent-views
 
 signoff-$(GRADE): $(GRADE_RELEASED) grade-layout
 	status=0; \

@@ -4,7 +4,7 @@
 
 B ?= build
 
-.PHONY: check-parent-views check-bad-parent-views
+.PHONY: check-parent-views check-bad-parent-views check-bad-parent-section
 
 # ============================================================================
 # Parent check
@@ -93,4 +93,18 @@ check-bad-parent-views:
 	  $(PARENT_LOW_DIR)/parent_views.log
 	@echo "parent views: the view without one arc and the view with one arc lowered failed"
 
-check-bad-own: check-bad-parent-views
+# The release's parent SDC held to the exceptions of the 900 MHz grade must
+# fail on its three bounds, which it gives at 1204.8 ps. The tables are
+# those of the last run of check-parent-views.
+PARENT_SECTION_DIR := $(B)/views/parent_section
+
+check-bad-parent-section: $(PARENT_DIR)/ports.txt
+	@mkdir -p $(PARENT_SECTION_DIR)
+	! python3 scripts/parent_views.py $(PARENT_DIR) --tolerance $(VIEW_TOLERANCE) \
+	  --doc doc/integration.rst --section $(GRADE_DOC_SECTION) --sdc tests/parent_views/asd_parent.sdc \
+	  --output $(PARENT_SECTION_DIR)/parent_views.csv > $(PARENT_SECTION_DIR)/parent_views.log
+	test "$$(grep -cE "^FAIL  SDC: 'set_max_delay $(GRADE_PERIOD) .*section $(GRADE_DOC_SECTION), is not in" \
+	  $(PARENT_SECTION_DIR)/parent_views.log)" = 3
+	@echo "parent views: the release's parent SDC failed on the grade's three bounds"
+
+check-bad-own: check-bad-parent-views check-bad-parent-section
