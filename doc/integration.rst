@@ -566,9 +566,9 @@ constraints/asd_top.sdc                    the block's constraints, with its fun
 The 900 MHz grade is the same block at a core clock of 900 MHz, for lanes of up to 115.2 Gb/s
 (the specification, section 14). It keeps the outline, pins and pin order of section 2, so it drops
 into the parent's placements of the 830 MHz grade unchanged. The orientations of section 2.5, the
-bump pattern of section 6.3 and the layer use of section 7 stay as they are. Its layout has not
-been built yet, so every figure that needs the layout is to be measured. The figures of both grades
-are given in the following table.
+bump pattern of section 6.3 and the layer use of section 7 stay as they are. The figures that
+need the grade's sign-off runs are to be measured. The figures of both grades are given in the
+following table.
 
 =======================================  ============================  ============================
 Figure                                   830 MHz grade (release 1.3)   900 MHz grade
@@ -602,8 +602,10 @@ pass, on release 1.2's layouts, to which the ECO adds one RVT cell. The view mar
 ECO's views (section 9.6). The throughput holds for the 900 MHz grade while its RTL is that of
 release 1.3, because the sign-off bench counts cycles.
 
-The 900 MHz grade's own timing views, hand-off files and pin tables will come from its own routed
-layout. Its parent uses the exceptions of section 11.1.
+The 900 MHz grade's timing views and hand-off files come from its own routed layout in
+build/g900, and its pin tables have not been written. ``make handoff`` collects its views,
+netlists, SPEF, GDS and patched constraints under grade_900/ in build/handoff, each row of
+MANIFEST.csv naming the grade. Its parent uses the exceptions of section 11.1.
 
 11.1 Exceptions for the parent
 ------------------------------

@@ -10,6 +10,10 @@ GRADE_PERIOD      := 1111.1
 GRADE_DOC_SECTION := 11.1
 GRADE_LEVELS       = $(LEVELS)
 
+# Section of the integration notes with the grade's exceptions for the
+# parent, by grade, for the hand-off's notes
+GRADE_DOC_SECTION_$(GRADE) := $(GRADE_DOC_SECTION)
+
 .PHONY: grade-sources grade-place grade-layout grade-checks grade-parent-views signoff-$(GRADE)
 
 # ============================================================================

@@ -4,11 +4,14 @@
 # ----------------------------------------------------------------------------
 import argparse
 import csv
+import filecmp
+import glob
 import hashlib
 import os
 import shutil
 import subprocess
 import sys
+import tempfile
 
 CORNERS = ("ss", "tt", "ff")
 TOP = "asd_top"
@@ -17,6 +20,7 @@ FLAT_SESSIONS = ("func.ss", "func.ff", "shift.ss", "shift.ff")
 REBUDGET_RECORD = ("runs/port_budget_before.csv", "runs/port_budget_after.csv",
                    "runs/flat_timing_rebudget.rst")
 ONE_SPEF = "serves SS, TT and FF, since the kit has one extraction rule set"
+PARENT_SDC = "tests/parent_views/asd_parent.sdc"
 
 
 def git(*args):
@@ -38,12 +42,13 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def stamp(folder, name):
+def stamp(folder, name, label=None):
+    label = label or name
     path = os.path.join(folder, f"{name}.stamp")
     if not os.path.exists(path):
-        return name
+        return label
     with open(path) as handle:
-        return f"{name} (stamp {handle.read().strip()[:12]})"
+        return f"{label} (stamp {handle.read().strip()[:12]})"
 
 
 def log_has(path, text):
@@ -56,6 +61,7 @@ def log_has(path, text):
 class Handoff:
     def __init__(self, build, sram_levels):
         self.build = build
+        self.left_out = []
         self.sram_levels = set(sram_levels)
         self.entries = []
         self.problems = []
@@ -76,8 +82,10 @@ class Handoff:
                                  corner=corner, mode=mode, stage=stage, commit=commit,
                                  estimate="yes" if estimate else "no", note=note))
 
-    def level(self, level, partitions=(), folder=None, prefix=None, release=""):
-        folder = folder or os.path.join(self.build, level)
+    def level(self, level, partitions=(), folder=None, prefix=None, release="", build=None, sdc=None,
+              parent_section="9.5"):
+        build = build or self.build
+        folder = folder or os.path.join(build, level)
         prefix = prefix or level
         layout = os.path.join(folder, "final.odb")
         sram = level in self.sram_levels or any(p in self.sram_levels for p in partitions)
@@ -95,21 +103,21 @@ class Handoff:
         self.add(os.path.join(folder, "final.spef"), f"{prefix}/{level}.spef", level, "parasitics",
                  final, [layout], corner="ss tt ff", note=noted(ONE_SPEF))
         self.add(os.path.join(folder, "final.gds"), f"{prefix}/{level}.gds", level, "GDS", "gds",
-                 [layout] + [os.path.join(self.build, p, "final.gds") for p in partitions],
+                 [layout] + [os.path.join(build, p, "final.gds") for p in partitions],
                  note=noted("partitions merged in" if partitions else ""))
 
-        partition_lefs = [os.path.join(self.build, p, f"{p}.lef") for p in partitions]
+        partition_lefs = [os.path.join(build, p, f"{p}.lef") for p in partitions]
         self.add(os.path.join(folder, f"{level}.lef"), f"{prefix}/{level}.lef", level, "LEF abstract",
                  views, [layout] + partition_lefs, note=noted(""))
         for corner in CORNERS:
             log = os.path.join(folder, f"abstract_{corner}.log")
             if not log_has(log, f"abstract {level} {corner} from final"):
                 self.problems.append(f"{log} does not show the {corner} view written from the final stage")
-            partition_libs = [os.path.join(self.build, p, f"{p}_{corner}.lib") for p in partitions]
+            partition_libs = [os.path.join(build, p, f"{p}_{corner}.lib") for p in partitions]
             note = "session of its own corner, SDC without driving cell"
             if partitions:
                 note += ("; the SDC's exceptions with -to (crossing and reset bounds) are not in it,"
-                         " the parent's lines are in doc/integration.rst 9.5")
+                         f" the parent's lines are in the integration notes, section {parent_section}")
             self.add(os.path.join(folder, f"{level}_{corner}.lib"), f"{prefix}/{level}_{corner}.lib",
                      level, "Liberty view", views, [layout] + partition_libs, corner=corner,
                      estimate=sram, note=noted(note))
@@ -118,36 +126,90 @@ class Handoff:
         base = f"layout constraints, sourced by both modes{placements}; needs /opt/signoff/sdc.tcl"
         for mode, suffix, note in (("flow", "", base), ("func", ".func", ""), ("shift", ".shift", "")):
             name = f"{level}{suffix}.sdc"
-            self.add(os.path.join("constraints", name), f"{prefix}/{name}", level, "constraints",
-                     "checkout", mode=mode, note=noted(note), built=False)
+            if sdc:
+                self.add(os.path.join(sdc, name), f"{prefix}/{name}", level, "constraints",
+                         stamp(sdc, "inputs", "grade-sources"), mode=mode,
+                         note=noted(f"patched copy; {note}" if note else "patched copy"))
+            else:
+                self.add(os.path.join("constraints", name), f"{prefix}/{name}", level, "constraints",
+                         "checkout", mode=mode, note=noted(note), built=False)
 
-    def checks(self, levels, checks=None, prefix="", release="", top_folder=None):
-        checks = checks or os.path.join(self.build, "checks")
+    def checks(self, levels, checks=None, prefix="", release="", top_folder=None, build=None, optional=False):
+        build = build or self.build
+        checks = checks or os.path.join(build, "checks")
         flat = os.path.join(checks, "flat")
-        layouts = [os.path.join(top_folder if top_folder and level == TOP else os.path.join(self.build, level), name)
+        layouts = [os.path.join(top_folder if top_folder and level == TOP else os.path.join(build, level), name)
                    for level in levels for name in ("final.v", "final.spef")]
-        names = sorted(os.listdir(flat)) if os.path.isdir(flat) else []
-        for required in [f"{session}.summary.csv" for session in FLAT_SESSIONS] + ["flat_timing.log"]:
-            if required not in names:
-                self.problems.append(f"{flat}/{required} is missing")
         sram = bool(self.sram_levels)
-        for name in names:
-            mode = name.split(".")[0]
-            timing = not name.endswith((".sdc", ".annotation.rpt"))
-            self.add(os.path.join(flat, name), f"{prefix}flat/{name}", "flat", "flat timing", "flat-timing",
-                     layouts, mode=mode if mode in ("func", "shift", "shift_free") else "",
-                     estimate=sram and timing, note=release)
+
+        # A grade's build may lack the flat timing and the budget table.
+        # What it has is held to the same rules as the release's records.
+        if optional and not os.path.isdir(flat):
+            self.left_out.append(f"{flat}, no flat timing in the build")
+        else:
+            names = sorted(os.listdir(flat)) if os.path.isdir(flat) else []
+            for required in [f"{session}.summary.csv" for session in FLAT_SESSIONS] + ["flat_timing.log"]:
+                if required not in names:
+                    self.problems.append(f"{flat}/{required} is missing")
+            for name in names:
+                mode = name.split(".")[0]
+                timing = not name.endswith((".sdc", ".annotation.rpt"))
+                self.add(os.path.join(flat, name), f"{prefix}flat/{name}", "flat", "flat timing", "flat-timing",
+                         layouts, mode=mode if mode in ("func", "shift", "shift_free") else "",
+                         estimate=sram and timing, note=release)
 
         budget = os.path.join(checks, "budget", "port_budget.csv")
         summaries = [os.path.join(flat, f"{session}.summary.csv") for session in FLAT_SESSIONS]
-        self.add(budget, f"{prefix}budget/port_budget.csv", "partitions", "port budget table", "port-budget",
-                 summaries + [os.path.join(self.build, p, "final.spef") for p in PARTITIONS],
-                 estimate=sram, note=release)
+        if optional and not os.path.exists(budget):
+            self.left_out.append(f"{budget}, no port budget table in the build")
+        else:
+            self.add(budget, f"{prefix}budget/port_budget.csv", "partitions", "port budget table", "port-budget",
+                     summaries + [os.path.join(build, p, "final.spef") for p in PARTITIONS],
+                     estimate=sram, note=release)
         if prefix:
             return
         for path in REBUDGET_RECORD:
             self.add(path, f"budget/{os.path.basename(path)}", "partitions", "rebudget record",
                      "checkout", estimate=sram, built=False)
+
+    def patched(self, grade, sdc):
+        """Refuse a grade's constraints that differ from the checkout's with its patches applied."""
+        patches = sorted(glob.glob(os.path.join("grade", grade, "*.patch")))
+        if not patches:
+            self.problems.append(f"grade/{grade} holds no patch")
+            return
+        with tempfile.TemporaryDirectory() as scratch:
+            copy = os.path.join(scratch, "constraints")
+            os.makedirs(copy)
+            for source in sorted(glob.glob("constraints/*.sdc")) + [PARENT_SDC]:
+                shutil.copy(source, copy)
+            for patch in patches:
+                with open(patch) as handle:
+                    result = subprocess.run(["patch", "-s", "-d", scratch, "-p1"], stdin=handle,
+                                            capture_output=True, text=True)
+                if result.returncode:
+                    self.problems.append(f"{patch} does not apply to the checkout's constraints")
+                    return
+            for name in sorted(os.listdir(copy)):
+                built = os.path.join(sdc, name)
+                if os.path.exists(built) and not filecmp.cmp(built, os.path.join(copy, name), shallow=False):
+                    self.problems.append(f"{built} differs from the checkout's constraints with the patches "
+                                         f"of grade/{grade} applied")
+
+    def grade(self, grade, build, parent_section):
+        """A speed grade's levels from its own build, beside the release."""
+        if not os.path.isdir(build):
+            self.problems.append(f"{build}, the build of the {grade} MHz grade, is missing")
+            return
+        note = f"{grade} MHz grade, build {build}"
+        prefix = f"grade_{grade}"
+        sdc = os.path.join(build, "constraints")
+        self.patched(grade, sdc)
+        for partition in PARTITIONS:
+            self.level(partition, prefix=f"{prefix}/{partition}", release=note, build=build, sdc=sdc)
+        self.level(TOP, PARTITIONS, prefix=f"{prefix}/{TOP}", release=note, build=build, sdc=sdc,
+                   parent_section=parent_section)
+        self.checks((TOP,) + PARTITIONS, prefix=f"{prefix}/", release=note, build=build, optional=True)
 
     def write(self, output):
         if os.path.exists(output):
@@ -175,6 +237,10 @@ def main():
     parser.add_argument("--eco-folder", help="the ECO's layout folder")
     parser.add_argument("--eco-checks", help="the ECO's own checks folder")
     parser.add_argument("--eco-start", help="the released database that the ECO starts from")
+    parser.add_argument("--grade", action="append", default=[],
+                        help="a speed grade as MHZ=BUILD, its patches in grade/MHZ")
+    parser.add_argument("--grade-section", action="append", default=[],
+                        help="a grade's section of the parent's lines in the integration notes, as MHZ=SECTION")
     args = parser.parse_args()
 
     handoff = Handoff(args.build, args.sram_levels)
@@ -200,6 +266,18 @@ def main():
         handoff.checks((TOP,) + PARTITIONS, checks=args.eco_checks, prefix=f"{prefix}/",
                        release=note, top_folder=args.eco_folder)
 
+    # Each speed grade beside the release, each file naming the grade
+    sections = dict(pair.partition("=")[::2] for pair in args.grade_section)
+    for grade in args.grade:
+        name, _, build = grade.partition("=")
+        if not build:
+            sys.exit(f"handoff: --grade {grade} is not MHZ=BUILD")
+        if not sections.get(name):
+            handoff.problems.append(f"the {name} MHz grade has no section of the parent's lines (--grade-section)")
+        handoff.grade(name, build, sections.get(name, ""))
+
+    for left in handoff.left_out:
+        print(f"handoff: not collected, {left}")
     if handoff.problems:
         for problem in handoff.problems:
             print(f"handoff: {problem}")
