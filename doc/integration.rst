@@ -590,7 +590,7 @@ Leakage at TT, bank / factor / top run   0.52 / 0.39 / 0.26 mW         to be mea
 SLVT share, each level                   0%                            to be measured
 Static IR, top and worst partition       1.32% (VDD), 0.99% (VSS)      to be measured
 Left of the 2% for the parent            0.68%                         to be measured
-View margin at ``rst_n``, SS setup       420.9 ps                      to be measured
+View margin at ``rst_n``, SS setup       420.9 ps                      447.1 ps
 =======================================  ============================  ============================
 
 The 830 MHz figures are release 1.3's, from the clean pass of commit 4d81a23. The top's slack,
@@ -599,7 +599,7 @@ than one bank's, so it does not hold the partitions'), the partitions' leakage f
 their whole sign-off runs, and the flat timing and the IR split from the project's own checks on
 the ECO's layout (``make eco-checks``). The SLVT share is that of ``make check-slvt`` in the same
 pass, on release 1.2's layouts, to which the ECO adds one RVT cell. The view margin at ``rst_n`` is that of the
-ECO's views (section 9.6). The throughput holds for the 900 MHz grade while its RTL is that of
+ECO's views (section 9.6), and the 900 MHz grade's is that of section 11.2. The throughput holds for the 900 MHz grade while its RTL is that of
 release 1.3, because the sign-off bench counts cycles.
 
 The 900 MHz grade's timing views and hand-off files come from its own routed layout in
@@ -629,3 +629,25 @@ of these lines exactly.
 
 The rest of section 9.5 holds for the grade as written, including the reset paths, which the
 parent must time flat or hold to the bound less the insertion delay.
+
+11.2 Views read by a parent
+---------------------------
+
+``make grade-parent-views`` timed the parent of section 9.6 on the grade's views and flat, at
+commit 43aecf0 on the layouts of build/g900, and passed with 0 faults. Every port over 5 ps was
+within the share of a cause found on its flat path, and no port was pessimistic by more than
+5 ps. The margins that a parent which times the grade on its views must keep are given in the
+following table, each the largest excess of view slack over flat slack in that run (the run record
+"Top: views of the 900 MHz grade read by a parent").
+
+===========================  ==========  =========  ===============================================
+Ports                        Corner      Margin     Cause
+===========================  ==========  =========  ===============================================
+rst_n                        SS setup    447.1 ps   bound that ignores clock latency (section 11.1)
+presetn                      SS setup    62.7 ps    bound that ignores clock latency (section 11.1)
+paddr                        SS setup    28.0 ps    inputs switching together
+paddr                        FF hold     11.7 ps    inputs switching together
+penable                      FF hold     5.7 ps     inputs switching together
+===========================  ==========  =========  ===============================================
+
+Every other port needs no margin beyond the check's 5 ps.
