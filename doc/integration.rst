@@ -473,8 +473,8 @@ tests/parent_views/asd_parent.sdc, and fails unless that file holds each of thes
     set_false_path -through [get_pins u_decoder/test_mode]
 
 These lines are those of the 830 MHz grade. In the three ``set_max_delay`` lines, a parent of
-the 900 MHz grade writes 1111.1 in place of 1204.8. The crossing lines also bound the parent's own
-paths between the two clocks. The parent must not declare the clocks asynchronous with
+the 900 MHz grade writes 1111.1 in place of 1204.8 (section 11.1). The crossing lines also bound
+the parent's own paths between the two clocks. The parent must not declare the clocks asynchronous with
 ``set_clock_groups``, which would cut the bounded paths. Each reset bound runs from the parent's
 launch register to the block's register without clock latency, as the block's own bound does from
 its pin. In the functional and shift modes the parent holds ``scan_en`` and ``test_mode`` with
@@ -566,9 +566,9 @@ constraints/asd_top.sdc                    the block's constraints, with its fun
 The 900 MHz grade is the same block at a core clock of 900 MHz, for lanes of up to 115.2 Gb/s
 (the specification, section 14). It keeps the outline, pins and pin order of section 2, so it drops
 into the parent's placements of the 830 MHz grade unchanged. The orientations of section 2.5, the
-bump pattern of section 6.3 and the layer use of section 7 stay as they are. Its layout has not
-been built yet, so every figure that needs the layout is to be measured. The figures of both grades
-are given in the following table.
+bump pattern of section 6.3 and the layer use of section 7 stay as they are. The figures that
+need the grade's sign-off runs are to be measured. The figures of both grades are given in the
+following table.
 
 =======================================  ============================  ============================
 Figure                                   830 MHz grade (release 1.3)   900 MHz grade
@@ -590,7 +590,7 @@ Leakage at TT, bank / factor / top run   0.52 / 0.39 / 0.26 mW         to be mea
 SLVT share, each level                   0%                            to be measured
 Static IR, top and worst partition       1.32% (VDD), 0.99% (VSS)      to be measured
 Left of the 2% for the parent            0.68%                         to be measured
-View margin at ``rst_n``, SS setup       420.9 ps                      to be measured
+View margin at ``rst_n``, SS setup       420.9 ps                      447.1 ps
 =======================================  ============================  ============================
 
 The 830 MHz figures are release 1.3's, from the clean pass of commit 4d81a23. The top's slack,
@@ -599,8 +599,55 @@ than one bank's, so it does not hold the partitions'), the partitions' leakage f
 their whole sign-off runs, and the flat timing and the IR split from the project's own checks on
 the ECO's layout (``make eco-checks``). The SLVT share is that of ``make check-slvt`` in the same
 pass, on release 1.2's layouts, to which the ECO adds one RVT cell. The view margin at ``rst_n`` is that of the
-ECO's views (section 9.6). The throughput holds for the 900 MHz grade while its RTL is that of
+ECO's views (section 9.6), and the 900 MHz grade's is that of section 11.2. The throughput holds for the 900 MHz grade while its RTL is that of
 release 1.3, because the sign-off bench counts cycles.
 
-The 900 MHz grade's own timing views, hand-off files and pin tables will come from its own routed
-layout. Its parent uses the exceptions of section 9.5 with the bound of 1111.1 ps.
+The 900 MHz grade's timing views and hand-off files come from its own routed layout in
+build/g900, and its pin tables have not been written. ``make handoff`` collects its views,
+netlists, SPEF, GDS and patched constraints under grade_900/ in build/handoff, each row of
+MANIFEST.csv naming the grade. Its parent uses the exceptions of section 11.1.
+
+11.1 Exceptions for the parent
+------------------------------
+
+A parent of the 900 MHz grade repeats the exceptions of section 9.5, with the grade's core period
+of 1,111.1 ps as the bound of the three ``set_max_delay`` lines. The parent's lines for an
+instance ``u_decoder`` whose ``clk`` and ``pclk`` pins are on parent clocks of the same names are
+given below. ``make grade-parent-views`` times the parent on the grade's views and flat, with the
+grade's patched copy of tests/parent_views/asd_parent.sdc, and fails unless that copy holds each
+of these lines exactly.
+
+::
+
+    set_max_delay 1111.1 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+    set_max_delay 1111.1 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+    set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+    set_max_delay 1111.1 -ignore_clock_latency -through [get_pins {u_decoder/rst_n u_decoder/presetn}]
+    set_false_path -hold -through [get_pins {u_decoder/rst_n u_decoder/presetn}]
+    set_false_path -through [get_pins u_decoder/test_mode]
+
+The rest of section 9.5 holds for the grade as written, including the reset paths, which the
+parent must time flat or hold to the bound less the insertion delay.
+
+11.2 Views read by a parent
+---------------------------
+
+``make grade-parent-views`` timed the parent of section 9.6 on the grade's views and flat, at
+commit 43aecf0 on the layouts of build/g900, and passed with 0 faults. Every port over 5 ps was
+within the share of a cause found on its flat path, and no port was pessimistic by more than
+5 ps. The margins that a parent which times the grade on its views must keep are given in the
+following table, each the largest excess of view slack over flat slack in that run (the run record
+"Top: views of the 900 MHz grade read by a parent").
+
+===========================  ==========  =========  ===============================================
+Ports                        Corner      Margin     Cause
+===========================  ==========  =========  ===============================================
+rst_n                        SS setup    447.1 ps   bound that ignores clock latency (section 11.1)
+presetn                      SS setup    62.7 ps    bound that ignores clock latency (section 11.1)
+paddr                        SS setup    28.0 ps    inputs switching together
+paddr                        FF hold     11.7 ps    inputs switching together
+penable                      FF hold     5.7 ps     inputs switching together
+===========================  ==========  =========  ===============================================
+
+Every other port needs no margin beyond the check's 5 ps.
