@@ -10,6 +10,12 @@ GRADE_PERIOD      := 1111.1
 GRADE_DOC_SECTION := 11.1
 GRADE_LEVELS       = $(LEVELS)
 
+# The partitions' own insertion is timed with a BUFx4 at clk. A weaker delay
+# buffer at a bank's clk pin slowed the clock inside the bank by 16 ps at SS,
+# against 5.5 ps behind a BUFx4, which put two placements over the 25 ps
+# limit on their exchange registers.
+GRADE_BALANCE_BUFFERS := BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+
 # Section of the integration notes with the grade's exceptions for the
 # parent, by grade, for the hand-off's notes
 GRADE_DOC_SECTION_$(GRADE) := $(GRADE_DOC_SECTION)
@@ -47,7 +53,7 @@ GRADE_VARS = B=$(GRADE_BUILD) SDC_DIR=$(GRADE_SDC) CLK_PERIOD_PS=$(GRADE_PERIOD)
     SIGNOFF_DIR=$(B)/signoff CONFIG_SUFFIX=_$(GRADE) VIEW_SDC=$(GRADE_SDC)/asd_parent.sdc \
     VIEW_DOC_SECTION=$(GRADE_DOC_SECTION) \
     $(foreach l,$(PARTITIONS),KEEP_OUTLINE_DEF_$(l)=$(B)/$(l)/final.def) \
-    KEEP_OUTLINE_DEF_asd_top=$(ECO_LAYOUT)/final.def
+    KEEP_OUTLINE_DEF_asd_top=$(ECO_LAYOUT)/final.def BALANCE_BUFFERS_asd_top="$(GRADE_BALANCE_BUFFERS)"
 
 GRADE_OUTLINES = $(foreach l,$(PARTITIONS),$(B)/$(l)/final.def) $(ECO_LAYOUT)/final.def
 
@@ -99,7 +105,10 @@ CLASS_DIR    = $(CHECKS_DIR)/classes
 
 path-classes: $(foreach l,$(LEVELS),path-classes-$(l))
 
-path-classes-%: $(B)/%/$(CLASS_STAGE).odb
+# The stage is read as built and never rebuilt here, so that a call without
+# the grade's variables cannot redo a layout with the released ones.
+path-classes-%:
+	@test -f $(B)/$*/$(CLASS_STAGE).odb || { echo "FAIL  path classes: no $(B)/$*/$(CLASS_STAGE).odb"; exit 1; }
 	@mkdir -p $(CLASS_DIR)
 	@LEVEL=$* BUILD_DIR=$(B)/$* CLASS_STAGE=$(CLASS_STAGE) CLASS_CSV=$(CLASS_DIR)/$*_$(CLASS_STAGE).csv \
 	  $(call KIT_ENV,$*) $(call PNR_RUN,4) scripts/path_classes.tcl > $(CLASS_DIR)/$*_$(CLASS_STAGE).log 2>&1 \

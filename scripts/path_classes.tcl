@@ -2,15 +2,28 @@
 # path_classes.tcl -- worst setup path of each path class at a stage
 # ----------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] .. flow lib common.tcl]
+source [file join [file dirname [info script]] .. flow lib corners.tcl]
 
 set stage  [expr {[info exists env(CLASS_STAGE)] ? $env(CLASS_STAGE) : "5_dplace"}]
 set output $env(CLASS_CSV)
 
-load_stage $stage
-set_routing_layers -signal $signal_layers
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# A placed stage is timed on placement parasitics with ideal clocks, the
+# routed level on its extracted SPEF with its tree, at SS. The routed level
+# is read as sign-off reads it, parasitics before the SDC and without the
+# top's layout limits on the partition pins.
+if {$stage eq "final"} {
+    read_corner_views ss
+    read_db $build_dir/final.odb
+    read_spef $build_dir/final.spef
+    set ::clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
+} else {
+    load_stage $stage
+    set_routing_layers -signal $signal_layers
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
 
 # ============================================================================
 # Classes
@@ -110,6 +123,8 @@ foreach {name filters} $classes {
 # Cells and area
 # ============================================================================
 lassign [core_utilization] core_area macro_area cell_area share
+set cell_area [expr {$cell_area - [filler_area]}]
+set share     [expr {$cell_area / ($core_area - $macro_area)}]
 puts [format "cells    area %.1f um2, utilization %.1f%%" $cell_area [expr {100.0 * $share}]]
 puts $channel [format "%s,%s,cell area,%.1f,," $level $stage $cell_area]
 close $channel

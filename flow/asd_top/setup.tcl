@@ -73,4 +73,7 @@ set exchange_ports {
 }
 set balance_tolerance 8.0
 set balance_buffers   {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+if {[info exists env(BALANCE_BUFFERS)] && $env(BALANCE_BUFFERS) ne ""} {
+    set balance_buffers $env(BALANCE_BUFFERS)
+}
 set clock_late_derate 1.05
