@@ -122,3 +122,138 @@ and 6,229.9 um2 in the top. Every class met the period at placement. The least m
 the factorization partition's root search and candidate arithmetic and the top's multiplicity
 assignment and factorization ports, at 60 to 68 ps, where release 1.3 had about 94 ps more
 period.
+
+2 Released outline and pins
+===========================
+
+The first grade layout sized each partition's outline from its own synthesis, as the released
+flow does, and placed the pins with the pin placer. Synthesis at 1,111.1 ps gave 0.2% more cell
+area, so the bank came out 0.16 um wider than release 1.2's and the factorization partition
+0.16 um wider, and the pin placer, which follows the netlist, moved 379 of the bank's 433 signal
+pins. The sign-off command's frozen check on the bank failed on both:
+
+.. code-block:: text
+
+   FAIL  frozen       2 of 4 items passed, 61 s
+           fail pins: 379 changes: clk (was M5 65.664 0.0 65.688 0.084, is M5 67.392 0.0 67.416 0.084), ...
+           fail pin_order: 290 changes: ...
+
+The grade's floorplan now takes the die from the released layout's DEF and places every signal
+pin at its released shape (``KEEP_OUTLINE_DEF``, flow/lib/floorplan.tcl), and the frozen check
+passed at every level from then on. The partitions hold their utilization targets in the
+released outlines (bank 54.0%, factorization partition 51.9% in that run), so no partition needed
+to drop outline or pins. Keeping the pins cost the factorization partition about 27 ps at its
+final timing (+57.8 ps with its own pins, +31.0 ps with the released ones), because its pins no
+longer follow the grade's netlist.
+
+3 Port rebudget
+===============
+
+The first flat timing of the grade, on the layout with the released outline and pins, met every
+path: worst setup +34.7 ps, worst hold +11.6 ps, least port margin +54.0 ps (``poly_ready``),
+bank exchange registers within 8.5 ps of the spine registers at SS and FF. The ports were then
+rebudgeted once, from that run, each group's share moved to where its slack inside the partition
+(alone) and its margin outside are about even, in whole percent. The exchange keeps 130% of the
+period outside the bank over both directions.
+
+The worst figures of each group before and after are given in the following table, in ps, over
+all placements (runs/port_budget_900_before.csv and runs/port_budget_900_after.csv hold every
+port in every placement).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 12 12 12 12 12 12
+
+   * - Group
+     - Share
+     - Alone, before
+     - Margin, before
+     - Flat, before
+     - Alone, after
+     - Margin, after
+     - Flat, after
+   * - bank ``xo_``
+     - 68 to 70%
+     - +101.2
+     - +62.9
+     - +178.8
+     - +56.3
+     - +176.3
+     - +259.3
+   * - bank ``xi_``
+     - 62 to 60%
+     - +178.7
+     - +199.6
+     - +403.9
+     - +177.8
+     - +225.5
+     - +442.8
+   * - bank ``rst_n``
+     - 50 to 40%
+     - +99.8
+     - +359.0
+     - +458.8
+     - +73.4
+     - +286.3
+     - +359.7
+   * - bank ``scan_in``
+     - 40 to 50%
+     - +422.0
+     - +77.6
+     - +520.6
+     - +291.3
+     - +135.6
+     - +437.1
+   * - bank ``scan_out``
+     - 40 to 50%
+     - +381.8
+     - +83.7
+     - +472.1
+     - +236.3
+     - +170.1
+     - +437.1
+   * - factorization ``poly_``
+     - 54 to 53%
+     - +32.9
+     - +54.0
+     - +270.8
+     - +52.6
+     - +129.1
+     - +363.9
+   * - factorization ``cand_``
+     - 46%
+     - +83.9
+     - +91.6
+     - +251.1
+     - +178.3
+     - +92.0
+     - +360.1
+   * - factorization ``rst_n``
+     - 50 to 40%
+     - +51.4
+     - +311.4
+     - +362.8
+     - +63.9
+     - +269.6
+     - +333.5
+   * - factorization ``scan_in``
+     - 40 to 50%
+     - +380.3
+     - +91.8
+     - +472.1
+     - +342.2
+     - +189.9
+     - +534.6
+   * - factorization ``scan_out``
+     - 40 to 50%
+     - +286.0
+     - +183.4
+     - +469.4
+     - +285.4
+     - +311.8
+     - +601.2
+
+The least margin rose from +54.0 to +92.0 ps. The layouts of both partitions and of the top
+changed with the budgets, so the figures after do not follow from the shares alone: the top's
+exchange paths used 91 ps less outside the bank once the partitions' ports were constrained
+afresh, and the bank kept 45 ps less inside on ``xo_``.
