@@ -21,7 +21,6 @@ include mk/mutants.mk
 include mk/formal.mk
 include mk/eco.mk
 include mk/views.mk
-include mk/grade.mk
 
 SHELL   := /bin/bash
 B       := build
@@ -321,6 +320,10 @@ $(B)/$(1)/$(2).odb: $(B)/$(1)/$(2).stamp
 endef
 
 $(foreach l,$(LEVELS),$(eval $(call LEVEL_RULES,$(l))))
+
+# The speed grade's rules name the levels and partitions in their
+# prerequisites, so they come after them
+include mk/grade.mk
 
 $(B)/asd_top/6_clock.stamp: | $(PARTITION_INSERTION_asd_top)
 $(foreach s,$(wordlist 2,$(words $(STAGES)),$(STAGES)),$(B)/asd_top/$(s).stamp): | $(PORT_BUDGET_SDC_asd_top)
