@@ -63,7 +63,8 @@ switch $level {
                                               [list -to [cells_of "u_interp_ctrl.u_pivot*"]]]
         lappend classes "factor ports"    [list [list -through [get_pins -quiet u_factor/*]]]
         lappend classes "re-encoder"      [list [list -to [cells_of "u_reencode.u_lane*"]] \
-                                              [list -to [cells_of "u_reencode.u_locator*"]]]
+                                              [list -to [cells_of "u_reencode.u_locator*"]] \
+                                              [list -to [cells_of "u_reencode.u_inverse*"]]]
         lappend classes "multiplicity assignment" [list [list -to [cells_of "u_reencode.u_mult_assign*"]]]
         lappend classes "syndromes"       [list [list -to [cells_of "u_rx*"]]]
         lappend classes "scoring"         [list [list -to [cells_of "u_score*"]]]
