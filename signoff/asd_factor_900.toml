@@ -21,6 +21,14 @@ start  = "build/asd_factor/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 
 # ============================================================================
+# Power
+# ============================================================================
+# The workload runs at the grade's period, so that its activity is that of
+# 900 MHz.
+[power]
+workload = "test=workload +period_ns=1.1111"
+
+# ============================================================================
 # Macros
 # ============================================================================
 [[macro]]

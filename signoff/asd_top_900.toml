@@ -1243,3 +1243,7 @@ sources.VSS = [
     ["M9", 314.08, 148.00],
 ]
 # -- end of generated power sources --
+
+# The workload runs at the grade's period, so that its activity is that of
+# 900 MHz.
+workload = "test=workload +period_ns=1.1111"
