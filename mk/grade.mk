@@ -7,6 +7,7 @@ GRADE_BUILD       := build/g$(GRADE)
 GRADE_SDC         := $(GRADE_BUILD)/constraints
 GRADE_PATCHES     := $(sort $(wildcard grade/$(GRADE)/*.patch))
 GRADE_PERIOD      := 1111.1
+GRADE_PERIOD_NS   := 1.1111
 GRADE_DOC_SECTION := 11.1
 GRADE_LEVELS       = $(LEVELS)
 
@@ -117,3 +118,23 @@ path-classes-%:
 
 grade-classes: grade-sources
 	@$(MAKE) --no-print-directory $(GRADE_VARS) path-classes
+
+# ============================================================================
+# Testbench at the grade's clock
+# ============================================================================
+# Every run of release 1.3's testbench in the four-state simulator with clk at
+# the grade's period and pclk at 10 ns, on a copy of the design description
+# with the grade's clk. The testbench holds each record to the cycle taken
+# from a run at 1,204.8 ps, and the records move with the clk to pclk ratio,
+# so this target fails and stands as a listed miss.
+GRADE_BENCH := $(GRADE_BUILD)/bench
+
+grade-bench: eco-sources
+	@mkdir -p $(GRADE_BENCH)
+	@sed -e 's/"period_ns": 1.2048/"period_ns": $(GRADE_PERIOD_NS)/' -e 's/"target_ns": 1.2048/"target_ns": $(GRADE_PERIOD_NS)/' \
+	  $(ECO_SRC)/design.json > $(GRADE_BENCH)/design.json
+	@test "$$(grep -c '"period_ns": $(GRADE_PERIOD_NS)' $(GRADE_BENCH)/design.json)" = 1 \
+	  || { echo "FAIL  grade bench: no clk period of 1.2048 ns in $(ECO_SRC)/design.json"; exit 1; }
+	BENCH_DESIGN=$(GRADE_BENCH)/design.json BENCH_OUT=$(GRADE_BENCH)/runs tools/poppy_bench.sh
+
+.PHONY: grade-bench
