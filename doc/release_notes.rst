@@ -6,8 +6,8 @@
 Bafoussam-ASD release 1.3
 ===============================
 
-1 Release
-=========
+8.1 Release
+-----------
 
 Release 1.3 is release 1.2 with one functional ECO on the top, the reset stretch
 (eco/reset_stretch). The partitions ``asd_bank`` and ``asd_factor``, their layouts and views, and
@@ -24,8 +24,8 @@ which adds the ECO's record, a report target of the reset paths and documents, a
 commits hold documents only. Section 8 keeps
 the notes of release 1.2.
 
-2 Change
-========
+8.2 Change
+----------
 
 In release 1.2 a low level on ``rst_n`` that one rising edge of ``clk`` samples reaches every unit
 as a reset of one cycle. That leaves a held exchange beat in the banks and a running conversion in
@@ -44,8 +44,8 @@ fix, the [frozen] report and the timing before and after. The review of the chan
 to E6 to doc/design_review.rst. Four of them were fixed in doc/interface.rst, one is left in the
 RTL for its extra cell, and one, which release 1.2 has too, stays open.
 
-3 Runs of the release
-=====================
+8.3 Runs of the release
+-----------------------
 
 The release rests on the following runs, in this order, all on one build folder under /var/cache
 that started empty, on 23 December 2026.
@@ -63,19 +63,19 @@ that started empty, on 23 December 2026.
 3. ``signoff run signoff/asd_top_eco.toml --release -j 8`` on commit f86def7, on the same build,
    from 05:21 to 05:57 UTC: SIGNOFF PASS, 31 passed, its ``record`` check among them, with
    mutants 29 of 30 and 17 of 20 and coverage 99.4% of lines and 97.2% of branches.
-4. ``make handoff`` on the same build and checkout (section 5).
+4. ``make handoff`` on the same build and checkout (section 8.5).
 
 The partitions are not changed by the ECO, so their runs of step 1 are release 1.3's too. The
 checkout of step 1 holds the ECO's files, and the commits after it add the record, a report target
 for the reset paths and documents. A CI run (``.ci/run``, with only PATH and an empty HOME) on a
 clean clone of commit 4d81a23 passed in 22 minutes beside the pass.
 
-4 Figures against release 1.2
-=============================
+8.4 Figures against release 1.2
+-------------------------------
 
 The figures of release 1.3 beside those of release 1.2 are given in the following table. Release
-1.2's come from its signed-off run of commit 5426568 (section 8.2), which step 1 of section 3
-repeated to the last digit. Release 1.3's come from steps 1 and 2 of section 3.
+1.2's come from its signed-off run of commit 5426568 (section 9.2), which step 1 of section 8.3
+repeated to the last digit. Release 1.3's come from steps 1 and 2 of section 8.3.
 
 ================================  ==================  ======================  ======================
 Figure                            Specification       Release 1.2             Release 1.3
@@ -95,8 +95,8 @@ Power at TT, workload             estimate            158.5 mW                15
 Cells added by the ECO            at most 1           \-                      1
 ================================  ==================  ======================  ======================
 
-5 Hand-off views
-================
+8.5 Hand-off views
+------------------
 
 ``make handoff`` collects release 1.3's top beside release 1.2's: its netlist, SPEF, GDS with the
 partitions merged in, LEF, Liberty at SS, TT and FF and the constraint set of each mode, and its
@@ -108,8 +108,8 @@ gives with ``-to``, and doc/integration.rst, section 9.5, gives the parent's SDC
 the same parent with the block flat, at SS and FF, and passed on the views of both releases, with
 the margins of doc/integration.rst, section 9.6 (runs/parent_views.rst).
 
-6 What was run and what was not
-===============================
+8.6 What was run and what was not
+---------------------------------
 
 Run: the sign-off command's checks on every level in step 1 and on the ECO's configuration in
 steps 2 and 3, among them the bench with the reset pulse sequence (in the ``reset_transfer`` run
@@ -132,16 +132,16 @@ Not run, or not judged:
   ECO's incremental route of three nets stored no congestion marker of its own, and its detailed
   route ended with none.
 
-7 Estimates
-===========
+8.7 Estimates
+-------------
 
 Every figure that includes an SRAM rests on its one typical Liberty view and is an estimate, as
-for release 1.2 (section 8.6). The ECO touches no path of a memory.
+for release 1.2 (section 9.6). The ECO touches no path of a memory.
 
-8 Release 1.2
+9 Release 1.2
 =============
 
-8.1 Release
+9.1 Release
 -----------
 
 Release 1.2 is ``asd_top`` as a hardened block for the 800G DSP, with its partitions ``asd_bank``
@@ -162,9 +162,9 @@ fourth word, which kills a mutant that the earlier cases left alive (tests/cases
 
 The block is built in ASAP7 for a core clock of 830 MHz. Its datasheet is doc/integration.rst, its
 function and interfaces are given in doc/specification.rst and doc/interface.rst, and ``make
-handoff`` collects its views (section 8.3).
+handoff`` collects its views (section 9.3).
 
-8.2 Runs of the release
+9.2 Runs of the release
 -----------------------
 
 The release rests on three sets of runs, in this order, all on one build folder under /var/cache
@@ -198,7 +198,7 @@ Each release run's ``record`` check found every figure of runs/signoff.csv measu
 its bar (for example ``2584, recorded as 2584 (within 51.7)``), and its timing figures equal to
 the recorded ones. No pending row stands (there is no signoff/pending file).
 
-8.3 Hand-off views
+9.3 Hand-off views
 ------------------
 
 ``make handoff`` wrote 100 files into build/handoff, with MANIFEST.csv naming each file's level,
@@ -211,11 +211,11 @@ SPEF, the SDC of each mode, and its own LEF abstract and Liberty at SS, TT and F
 timing reports and the rebudget record. Nothing under build/ is committed. ``make handoff`` stops
 on a missing view or one older than its layout.
 
-8.4 Figures
+9.4 Figures
 -----------
 
 The figures of the release are given in the following table, each with the run that made it. The
-whole runs are those of step 1 of section 8.2, whose figures the release runs of step 2 repeated
+whole runs are those of step 1 of section 9.2, whose figures the release runs of step 2 repeated
 within the record's bar.
 
 ================================  ==================  ============================================  ==============================
@@ -234,10 +234,10 @@ Power at TT, workload             estimate            158.5 mW                  
 Placed cells, all copies          about 120,000       142,102                                       whole runs
 ================================  ==================  ============================================  ==============================
 
-8.5 What was run and what was not
+9.5 What was run and what was not
 ---------------------------------
 
-Run, besides the steps of section 2: the sign-off command's bench, gate simulation, coverage,
+Run, besides the steps of section 9.2: the sign-off command's bench, gate simulation, coverage,
 mutants, equivalence, crossings, DRC, LVS, IR, power and timing checks at every level, within the
 whole runs; the project's own checks of ``make checks``; the extraction comparison
 (runs/extraction.rst); and the testbench in the project's simulator with the record times
@@ -247,7 +247,7 @@ Not run, or not judged:
 
 * No silicon exists, and no figure here comes from one.
 * The SRAMs have typical-only views, no GDS and no layout-versus-schematic check of their own
-  (section 8.6).
+  (section 9.6).
 * At-speed capture with ``test_mode`` high was not timed; capture was timed at the shift clock.
 * The top's timing views leave out the block's exceptions given with ``-to`` (crossing and reset
   bounds). No parent has read the views.
@@ -262,7 +262,7 @@ Not run, or not judged:
   the edges of the eastern received-word buffer; detailed routing is clean
   (runs/top_column_channel.rst). The partitions' global routes end with none.
 
-8.6 Estimates
+9.6 Estimates
 -------------
 
 Every figure that includes an SRAM rests on its one typical Liberty view under a 10% derate at
@@ -271,7 +271,7 @@ partitions' and the top's timing views where a path passes a memory, the power o
 which the memories take about 152 mW), and the IR drops in so far as they include the memories.
 MANIFEST.csv marks the views that rest on them.
 
-8.7 Reading of the released layouts
+9.7 Reading of the released layouts
 -----------------------------------
 
 The released layouts were read once more as an integration engineer would. What was read, and

@@ -1184,8 +1184,23 @@ The exchange reserves 65% of the period outside the bank in each direction, 722.
 68% out and 62% in came from the first flat timing of the routed design, which used 732.3 ps
 outside on the way out and 657.8 ps on the way in (run record "Flat timing of the routed design
 and rebudget"). At 900 MHz that split leaves 69.2 ps beyond the released top's 686.3 ps out and
-230.8 ps beyond its 458.1 ps in. An even split would leave 35.9 ps out. The grade starts from the
-release's split, and the one rebudget of section 14.7 may move it with the sum kept at 130%.
+230.8 ps beyond its 458.1 ps in. An even split would leave 35.9 ps out. The grade started from the
+release's split, and its one rebudget (section 14.7) moved each partition port group to where its
+slack inside the partition and its margin outside were about even on the grade's first flat
+timing, with the exchange's sum kept at 130%. The grade's shares are given in the following table.
+
+===============================  ============  ============
+Ports                            830 MHz       900 MHz
+===============================  ============  ============
+``xo_`` (out) / ``xi_`` (in)     68% / 62%     70% / 60%
+``poly_`` / ``cand_``            54% / 46%     53% / 46%
+``rst_n`` of the partitions      50%           40%
+``scan_in``, ``scan_out``        40%           50%
+``scan_en``, ``test_mode``       25%           25%
+===============================  ============  ============
+
+The run record "Speed grade 900 MHz, closure" (section 3) gives each group's slack before and
+after.
 
 The top's symbol and codeword budgets of 540 ps and 480 ps become 48.6% and 43.2% of the period.
 The top's core scan ports keep 40% (444.4 ps). In shift every budget stays that of release 1.3.

@@ -178,82 +178,83 @@ port in every placement).
      - +62.9
      - +178.8
      - +56.3
-     - +176.3
-     - +259.3
+     - +202.6
+     - +283.0
    * - bank ``xi_``
      - 62 to 60%
      - +178.7
      - +199.6
      - +403.9
      - +177.8
-     - +225.5
-     - +442.8
+     - +209.6
+     - +419.8
    * - bank ``rst_n``
      - 50 to 40%
      - +99.8
      - +359.0
      - +458.8
      - +73.4
-     - +286.3
-     - +359.7
+     - +266.5
+     - +339.9
    * - bank ``scan_in``
      - 40 to 50%
      - +422.0
      - +77.6
      - +520.6
      - +291.3
-     - +135.6
-     - +437.1
+     - +141.8
+     - +433.1
    * - bank ``scan_out``
      - 40 to 50%
      - +381.8
      - +83.7
      - +472.1
      - +236.3
-     - +170.1
-     - +437.1
+     - +166.1
+     - +433.1
    * - factorization ``poly_``
      - 54 to 53%
      - +32.9
      - +54.0
      - +270.8
      - +52.6
-     - +129.1
-     - +363.9
+     - +165.8
+     - +400.6
    * - factorization ``cand_``
      - 46%
      - +83.9
      - +91.6
      - +251.1
      - +178.3
-     - +92.0
-     - +360.1
+     - +136.1
+     - +342.6
    * - factorization ``rst_n``
      - 50 to 40%
      - +51.4
      - +311.4
      - +362.8
      - +63.9
-     - +269.6
-     - +333.5
+     - +275.3
+     - +339.2
    * - factorization ``scan_in``
      - 40 to 50%
      - +380.3
      - +91.8
      - +472.1
      - +342.2
-     - +189.9
-     - +534.6
+     - +207.4
+     - +552.1
    * - factorization ``scan_out``
      - 40 to 50%
      - +286.0
      - +183.4
      - +469.4
      - +285.4
-     - +311.8
-     - +601.2
+     - +312.4
+     - +601.8
 
-The least margin rose from +54.0 to +92.0 ps. The layouts of both partitions and of the top
-changed with the budgets, so the figures after do not follow from the shares alone: the top's
-exchange paths used 91 ps less outside the bank once the partitions' ports were constrained
-afresh, and the bank kept 45 ps less inside on ``xo_``.
+The least margin rose from +54.0 to +136.1 ps (``cand_valid``). The layouts of both partitions
+and of the top changed with the budgets, so the figures after do not follow from the shares
+alone: once the partitions' ports were constrained afresh, the top's exchange paths used 117 ps
+less outside the bank, and the bank kept 45 ps less inside on ``xo_``. The figures after are
+those of the final layout (section 5), on which the whole pass ran.
