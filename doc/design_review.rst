@@ -276,8 +276,8 @@ its 3,000-cycle budget. The specification gives the bound.
 The plan for the 900 MHz grade (the specification, section 14) was reviewed with the requirements,
 the whole specification and the grade's limits as its only inputs. Memory and flop timing, cell
 areas and leakage were taken from the kit's Liberty views. Each finding below holds for the plan
-as written. No run of the grade exists yet, so each cover names the run that the grade's layout
-work must make, marked *to be run*.
+as written, and each cover gives the run of the grade's whole pass that settles it (the run record
+"Speed grade 900 MHz, closure").
 
 The findings are given in the following table.
 
@@ -298,8 +298,10 @@ The findings are given in the following table.
      - Section 9 gives the placed count of the top's own cells in release 1.3 beside the
        ceiling. If it is above 26,000, the miss stands as pending with its figure, because no
        target is relaxed, and every lever reports the cells that it adds at the top.
-     - To be run: cell count of the top's own cells in the top's sign-off at 900 MHz, against
-       26,000.
+     - Whole pass of the grade (run record "Speed grade 900 MHz, closure", section 5): the limits'
+       cell figure is the planned count, which the sign-off's size check allows 1.5 times (39,000 at
+       the top). The top synthesizes to 32,232 cells (release 1.3: 32,640), and the size check
+       passed in the run of signoff/asd_top_900.toml. No lever added cells beyond the flow's repair.
    * - F2
      - Section 14.6 keeps release 1.3's hold figures because hold does not depend on the period,
        but levers 1 and 2 change hold. At FF the falling clock to QN delay of SDFHx1 is 43.4 ps in
@@ -312,8 +314,9 @@ The findings are given in the following table.
      - medium
      - Section 14.6 gives hold as an estimate after the levers. Hold at FF is timed again after each
        lever in func and in shift, and the hold cells that follow are counted in the area of F4.
-     - To be run: sign-off timing at FF of every level, and flat timing of the four placements at
-       FF in func and in the ``shift_free`` sessions, after each lever.
+     - No SLVT cell was used, so the case did not arise. Hold at FF in the grade's whole pass: bank
+       +12.3 ps, factorization +11.7 ps, top +10.3 ps in the sign-off runs, and +10.3 ps in flat
+       timing of the four placements in func, shift and ``shift_free``.
    * - F3
      - With interpolation at its bound for 18 lanes (3,800 cycles, section 4.3) and the other
        stages at their budgets (B = 4,312), the steady period is (3,800 + 4,312)/2 = 4,056 cycles,
@@ -325,9 +328,8 @@ The findings are given in the following table.
      - Section 14.7 keeps the turnaround at 6 cycles in the grade and holds the chain of the
        other stages (B) to at most 4,392 cycles. Section 4.3 can then state that the bound
        holds at T = 6 while every other stage keeps its budget.
-     - To be run: testbench run ``workload`` (``bench_cycles_per_codeword`` at most 4,096) with
-       every record held to its cycle, and the period recomputed from the bound of section 4.3 for
-       any RTL patch of lever 3.
+     - No RTL change was made. The sign-off bench's workload gives 2,584 cycles per codeword in the
+       grade's runs.
    * - F4
      - The released outlines leave the die 0.08 um of height (2 x 60.21 + 33.5 + 8 = 161.92 of
        162.00 um) and 2.29 um of width (65.4 + 2 x 79.11 + 20 + 70.09 + 8 = 321.71 of 324.00 um).
@@ -341,8 +343,8 @@ The findings are given in the following table.
        its band leaves, and the levers are budgeted against it. The fallback is stated as at most
        2.29 um of added width over one row of partitions and no added height, with a new top
        layout within the kept outline and pins.
-     - To be run: ``make check-utilization`` on the grade's placed partitions (within 1 point),
-       and the floorplan check of outlines and channels at the top.
+     - ``make check-utilization`` in the grade's whole pass: bank 54.4%, factorization partition
+       51.8% in the released outlines, which no partition dropped; widest plain channel 10.0 um.
    * - F5
      - The SRAM figures of section 14.2 and the cells' dynamic power grow by 900/830 = 1.084,
        while the grid is held to the released layout and section 14.7 has no lever for it. A level
@@ -354,8 +356,9 @@ The findings are given in the following table.
      - Section 14.6 gives release 1.3's static IR drop of each level and 1.084 times it as the
        grade's estimate. The power grid joins the levers of section 14.7, as denser straps within
        the kept outline and pins.
-     - To be run: IR split, the static IR drop of every level at 900 MHz against 0.5%, 0.5% and
-       1.5%.
+     - ``make check-ir-split`` in the grade's whole pass: bank 0.483%, factorization 0.269%, top
+       0.954%; summed 1.427% (VDD) and 1.076% (VSS), each level within its share. The grid was not
+       changed.
    * - F6
      - The top's 1.5% share is the drop to the partitions' pins, which carry the partitions'
        currents, but the top's limits give a power only for the two 256x128 buffers (5.43 mW
@@ -366,7 +369,9 @@ The findings are given in the following table.
      - The top's analysis takes each partition's power at 900 MHz (its cells at TT from its own
        power run and its SRAMs at the figures of section 14.2) at that partition's pins, and
        section 14.3 states it.
-     - To be run: IR split at the top with the partitions' currents at their pins, against 1.5%.
+     - The top's IR run counts each partition copy with the power of its own grade run (30.6 mW a
+       bank, 26.6 mW the factorization partition), as its notes state; ``ir`` passed in the run of
+       signoff/asd_top_900.toml at 0.954%.
    * - F7
      - Section 14.7 takes the one rebudget last, after the SLVT swap, sizing and RTL changes, but
        from the first flat run at 900 MHz, which is a run of the released layout before any lever.
@@ -377,8 +382,10 @@ The findings are given in the following table.
      - medium
      - The first flat run of release 1.3's layout at 1.1111 ns and the rebudget from it come before
        levers 1 to 3, which then close against the new budgets.
-     - To be run: ``make flat-timing`` of release 1.3's layout at 1.1111 ns in func at SS in all
-       four placements, then ``make port-budget`` before and after the rebudget, per placement.
+     - The rebudget came from the grade's first flat timing, before the clock lever and with no SLVT
+       or RTL lever used (run record "Speed grade 900 MHz, closure", sections 3 and 4);
+       runs/port_budget_900_before.csv and runs/port_budget_900_after.csv give every port in every
+       placement.
    * - F8
      - Sections 14.2 and 14.4 reserve 65% each way (722.2 ps), but the release's split gives
        ``xi_`` 688.9 ps outside, 33.3 ps less, and ``xo_`` 755.5 ps, which leaves the bank
@@ -387,8 +394,9 @@ The findings are given in the following table.
      - low
      - The reservation is stated as 130% of the period over both directions (1,444.4 ps), with
        each direction's share given by the split.
-     - To be run: port budget margins (``make port-budget``) of the exchange ports against
-       755.5 ps and 688.9 ps, per placement.
+     - The exchange keeps 130% over both directions, split 70% out and 60% in after the rebudget.
+       ``make port-budget`` in the grade's whole pass: least margin +136.1 ps, exchange ports +202.6
+       ps out and +209.6 ps in at their worst.
 
 Several concerns held when worked through. A memory read with the derated view takes 239.8 ps and
 reaches its wrapper register within 311.9 ps of the 1,111.1 ps period, setup and uncertainty

@@ -115,8 +115,9 @@ than its own registers by the insertion delay, which the timing views carry as c
 of both pins. The top balances its own partitions in the same way (flow/asd_top/clock.tcl). The
 port registers of ``clk`` lie within 10.4 ps of their mean at SS, and those of ``pclk`` within
 0.5 ps (the same run, ``port_skew`` items of its ``slack`` check). The insertion delays and the
-port skew are those of the 830 MHz grade's layout, and the 900 MHz grade's are to be measured
-(section 11).
+port skew are those of the 830 MHz grade's layout. In the 900 MHz grade the mean clock latency of
+the top's registers at SS is 451.6 ps and its port registers of ``clk`` lie within 31.7 ps of their
+mean (its run of signoff/asd_top_900.toml, section 11).
 
 4 Resets
 ========
@@ -275,7 +276,8 @@ Left for the parent             \-         0.684%     1.007%      2% less the li
 
 These are the 830 MHz grade's drops, analysed with the SRAM powers of that grade. The 900 MHz
 grade keeps the same shares and analyses its drops with SRAM powers scaled by 900/830 (the
-specification, section 14), and its figures are to be measured (section 11).
+specification, section 14). Its drops are 0.483% in a bank, 0.269% in the factorization
+partition and 0.954% at the top on VDD, 1.427% on VDD and 1.076% on VSS summed (section 11).
 
 The parent may therefore spend 0.68% of the supply (4.8 mV of 0.70 V) between its supply and the
 block's M9 straps, a figure set by VDD. It is a measured margin and not a budgeted one, because the
@@ -300,7 +302,8 @@ asd_factor                      24.6 mW    factorization's run of commit 5426568
 Block                           158.5 mW   top's run of commit 5426568
 ==============================  =========  ===============================================
 
-The power of the 900 MHz grade is to be measured (section 11).
+The 900 MHz grade takes 171.9 mW at TT on the workload at 1,111.1 ps, 8.5% more than release 1.3,
+with the same leakage (section 11).
 
 7 Routing layers and keep-outs
 ==============================
@@ -566,9 +569,8 @@ constraints/asd_top.sdc                    the block's constraints, with its fun
 The 900 MHz grade is the same block at a core clock of 900 MHz, for lanes of up to 115.2 Gb/s
 (the specification, section 14). It keeps the outline, pins and pin order of section 2, so it drops
 into the parent's placements of the 830 MHz grade unchanged. The orientations of section 2.5, the
-bump pattern of section 6.3 and the layer use of section 7 stay as they are. The figures that
-need the grade's sign-off runs are to be measured. The figures of both grades are given in the
-following table.
+bump pattern of section 6.3 and the layer use of section 7 stay as they are. Its top LEF is
+the same as release 1.3's. The figures of both grades are given in the following table.
 
 =======================================  ============================  ============================
 Figure                                   830 MHz grade (release 1.3)   900 MHz grade
@@ -581,16 +583,16 @@ Crossing and reset bounds                1,204.8 ps                    1,111.1 p
 Codeword at full rate, 136 cycles        163.9 ns                      151.1 ns
 Throughput, 2,584 cycles per codeword    3.11 us                       2.87 us
 Outline and pins                         section 2                     section 2, kept
-Setup slack at SS, top                   +86.1 ps                      to be measured
-Hold slack at FF, top                    +13.1 ps                      to be measured
-Flat timing, worst setup and hold        +72.9 and +10.7 ps            to be measured
-Flat margin at the top's ports, setup    +139.9 ps                     to be measured
-Power at TT, workload                    158.5 mW                      to be measured
-Leakage at TT, bank / factor / top run   0.52 / 0.39 / 0.26 mW         to be measured
-SLVT share, each level                   0%                            to be measured
-Static IR, top and worst partition       1.32% (VDD), 0.99% (VSS)      to be measured
-Left of the 2% for the parent            0.68%                         to be measured
-View margin at ``rst_n``, SS setup       420.9 ps                      447.1 ps
+Setup slack at SS, top                   +86.1 ps                      +32.9 ps
+Hold slack at FF, top                    +13.1 ps                      +10.3 ps
+Flat timing, worst setup and hold        +72.9 and +10.7 ps            +27.1 and +10.3 ps
+Flat margin at the top's ports, setup    +139.9 ps                     +42.5 ps
+Power at TT, workload                    158.5 mW                      171.9 mW
+Leakage at TT, bank / factor / top run   0.52 / 0.39 / 0.26 mW         0.52 / 0.39 / 0.27 mW
+SLVT share, each level                   0%                            0%
+Static IR, top and worst partition       1.32% (VDD), 0.99% (VSS)      1.43% (VDD), 1.08% (VSS)
+Left of the 2% for the parent            0.68%                         0.57%
+View margin at ``rst_n``, SS setup       420.9 ps                      383.4 ps
 =======================================  ============================  ============================
 
 The 830 MHz figures are release 1.3's, from the clean pass of commit 4d81a23. The top's slack,
@@ -599,11 +601,16 @@ than one bank's, so it does not hold the partitions'), the partitions' leakage f
 their whole sign-off runs, and the flat timing and the IR split from the project's own checks on
 the ECO's layout (``make eco-checks``). The SLVT share is that of ``make check-slvt`` in the same
 pass, on release 1.2's layouts, to which the ECO adds one RVT cell. The view margin at ``rst_n`` is that of the
-ECO's views (section 9.6), and the 900 MHz grade's is that of section 11.2. The throughput holds for the 900 MHz grade while its RTL is that of
+ECO's views (section 9.6), and the 900 MHz grade's is that of section 11.2. The 900 MHz
+figures come from the grade's whole pass (``make signoff-900`` on a clean checkout, layouts of
+commit d8f01c9 and sign-off runs of commit 8966623): slack, power and leakage from the runs of
+signoff/asd_top_900.toml and of the partitions' grade configurations, and flat timing, port
+margins and the IR split from the own checks of the same pass (run record "Speed grade 900 MHz,
+closure", section 5). The grade uses no SLVT cell, so its leakage is release 1.3's. The throughput holds for the 900 MHz grade while its RTL is that of
 release 1.3, because the sign-off bench counts cycles.
 
 The 900 MHz grade's timing views and hand-off files come from its own routed layout in
-build/g900, and its pin tables have not been written. ``make handoff`` collects its views,
+build/g900. Its pins are release 1.3's, so the pin tables of section 2 hold for it. ``make handoff`` collects its views,
 netlists, SPEF, GDS and patched constraints under grade_900/ in build/handoff, each row of
 MANIFEST.csv naming the grade. Its parent uses the exceptions of section 11.1.
 
@@ -633,20 +640,20 @@ parent must time flat or hold to the bound less the insertion delay.
 11.2 Views read by a parent
 ---------------------------
 
-``make grade-parent-views`` timed the parent of section 9.6 on the grade's views and flat, at
-commit 43aecf0 on the layouts of build/g900, and passed with 0 faults. Every port over 5 ps was
-within the share of a cause found on its flat path, and no port was pessimistic by more than
-5 ps. The margins that a parent which times the grade on its views must keep are given in the
-following table, each the largest excess of view slack over flat slack in that run (the run record
-"Top: views of the 900 MHz grade read by a parent").
+``make grade-parent-views``, within the grade's whole pass (layouts of commit d8f01c9, checks of
+commit 8966623), timed the parent of section 9.6 on the grade's views and flat, and passed with
+0 faults. Every port over 5 ps was within the share of a cause found on its flat path, and no
+port was pessimistic by more than 5 ps. The margins that a parent which times the grade on its
+views must keep are given in the following table, each the largest excess of view slack over
+flat slack in that run.
 
 ===========================  ==========  =========  ===============================================
 Ports                        Corner      Margin     Cause
 ===========================  ==========  =========  ===============================================
-rst_n                        SS setup    447.1 ps   bound that ignores clock latency (section 11.1)
-presetn                      SS setup    62.7 ps    bound that ignores clock latency (section 11.1)
-paddr                        SS setup    28.0 ps    inputs switching together
-paddr                        FF hold     11.7 ps    inputs switching together
+rst_n                        SS setup    383.4 ps   bound that ignores clock latency (section 11.1)
+presetn                      SS setup    63.6 ps    bound that ignores clock latency (section 11.1)
+paddr                        SS setup    28.3 ps    inputs switching together
+paddr                        FF hold     11.9 ps    inputs switching together
 penable                      FF hold     5.7 ps     inputs switching together
 ===========================  ==========  =========  ===============================================
 
