@@ -1,10 +1,139 @@
 .. ----------------------------------------------------------------------------
-.. release_notes.rst -- releases 1.3 and 1.2 of the decoder as a hardened block
+.. release_notes.rst -- releases 1.4, 1.3 and 1.2 of the decoder block
 .. ----------------------------------------------------------------------------
 
 ===============================
-Bafoussam-ASD release 1.3
+Bafoussam-ASD release 1.4
 ===============================
+
+1 Release
+=========
+
+Release 1.4 is the 900 MHz speed grade of release 1.3: the same RTL (the released RTL with the
+reset stretch patch of release 1.3), closed at a core period of 1,111.1 ps for lanes of up to
+115.2 Gb/s, in the released footprints and pins, so that it drops into the parent's placements of
+release 1.3 unchanged. Release 1.3 stays the 830 MHz grade, and it and release 1.2 stay buildable
+by ``make eco-signoff`` and ``make signoff``, whose inputs the grade leaves as they are. The
+grade is built by ``make signoff-900`` into build/g900 and signed off by
+signoff/asd_bank_900.toml, signoff/asd_factor_900.toml and signoff/asd_top_900.toml, each
+with the locked limits of its level changed in the func period of ``clk`` and the SRAM powers
+alone (signoff/NAME_900.limits.toml), and a [frozen] table that holds ports, pins, pin order and
+outline to the released layout of its level. The specification, section 14, gives the grade's
+targets and their reasons. Release 1.4 is the commit that adds these notes. Section 8 keeps the
+notes of release 1.3 and section 9 those of release 1.2.
+
+2 Change
+========
+
+Only the core period and the SRAM powers for IR analysis change among the targets. The grade's
+constraints are the released ones with a patch (grade/900/constraints.patch), which make applies
+to a copy in build/g900/constraints: the period of ``clk`` and the bounds of one core period
+(clock crossings and resets) move to 1,111.1 ps, and the partition port shares move once, from
+the grade's first flat timing, to 70% and 60% on the exchange, 53% on ``poly_`` and 40% and 50% on
+reset and scan. The layout runs the released stages at the grade's period with three settings of
+the grade's own (mk/grade.mk): the floorplan takes the outline and places every pin as the
+released layout has them, the top's delay buffers at the partitions' ``clk`` pins are BUFx4 or
+stronger, and sign-off's power check runs the workload at the grade's period. No RTL changed and
+no cell is SLVT. The run record "Speed grade 900 MHz, closure" gives the first placement, each
+lever with the report that asked for it, and the final figures. The review of the grade's plan
+added rows F1 to F8 to doc/design_review.rst.
+
+3 Runs of the release
+=====================
+
+The release rests on the following runs, in this order, all on one build folder under /var/cache
+that started empty, on 23 December 2026.
+
+1. ``make signoff-900 SIGNOFF_RECORD=--record`` on a clean checkout of commit d8f01c9, from 08:31
+   to 09:06 UTC: the layouts of release 1.2's partitions and release 1.3's top, which the grade's
+   frozen tables read, then the grade's layouts and views. Its first sign-off run failed the power
+   check, whose workload ran at the design description's 1,204.8 ps, and the pass was stopped.
+2. The same target on commit 8966623, which adds the workload's period to the grade's
+   configurations, on the same build, from 09:06 to 10:27 UTC. Make redid no stage, since no
+   stamped input had changed. The whole ``signoff run`` with ``--record`` of
+   signoff/asd_bank_900.toml, signoff/asd_factor_900.toml and signoff/asd_top_900.toml gave
+   SIGNOFF PASS (28, 28 and 30 passed), and every own check on the grade's layouts passed: SLVT,
+   utilization, channels, scan shift, flat timing, port budgets, clock report, IR split,
+   four-state reset, the reset pulse case and the parent reading of the views. Exit 0. The record
+   was committed as runs/signoff.csv in commit e39c1d5.
+3. ``signoff run --release -j 8`` on each of the three configurations, on a checkout of commit
+   e39c1d5 on the same build, from 10:52 UTC: @@RELEASE@@
+4. ``make handoff`` and ``make grade-bench`` on the development build, whose grade layouts are the
+   same, to the byte of DEF, netlist and SPEF, as those of the pass.
+
+The pass rebuilt the released layouts of releases 1.2 and 1.3 equal to those signed off in the
+clean pass of commit 4d81a23 (DEF, netlist, SPEF, the partitions' Liberty and LEF after their
+date lines, and GDS by KLayout's comparison), and no input of their sign-off runs has changed
+since that commit. A CI run (``.ci/run``, with only PATH and an empty HOME) on a clean clone of
+commit 95dfca6 passed in 21 minutes.
+
+4 Figures against release 1.3
+=============================
+
+The figures of release 1.4 beside those of release 1.3 are given in the following table. Release
+1.3's come from the clean pass of commit 4d81a23, release 1.4's from step 2 of section 3.
+
+=================================  ==================  ======================  ======================
+Figure                             Limit               Release 1.3, 830 MHz    Release 1.4, 900 MHz
+=================================  ==================  ======================  ======================
+Core clock                         \-                  1,204.8 ps              1,111.1 ps
+Bank setup / hold                  0 ps or more        +134.9 / +12.1 ps       +71.8 / +12.3 ps
+Factorization setup / hold         0 ps or more        +76.7 / +10.7 ps        +45.2 / +11.7 ps
+Top setup / hold                   0 ps or more        +86.1 / +13.1 ps        +32.9 / +10.3 ps
+Flat timing, setup / hold          0 / +10 ps          +72.9 / +10.7 ps        +27.1 / +10.3 ps
+Least partition port margin        0 ps or more        +133.0 ps               +136.1 ps
+Bank against spine, SS / FF        within 25 ps        +12.2 / -17.5 ps        +11.1 / -3.5 ps
+SLVT share                         at most 32%         0%                      0%
+Static IR summed, VDD / VSS        at most 2%          1.316% / 0.993%         1.427% / 1.076%
+Power at TT, workload              estimate            158.5 mW                171.9 mW
+Cycles per codeword                at most 4,096       2,584                   2,584
+Die area                           at most 53,500 um2  52,488 um2              52,488 um2
+=================================  ==================  ======================  ======================
+
+5 Hand-off views
+================
+
+``make handoff`` collects the grade's views beside release 1.3's and release 1.2's, under
+grade_900/: for each level its LEF, Liberty at SS, TT and FF, routed netlist, SPEF, GDS and the
+grade's patched constraint set of each mode, with the grade's flat timing reports and port budget
+table. Every row of MANIFEST.csv for them names the grade. The grade's top LEF is the same as
+release 1.3's, since outline, pins and pin order are kept. The parent uses the exceptions of
+doc/integration.rst, section 11.1, which carry the grade's period, and ``make
+grade-parent-views`` times the grade's views in the parent against the block flat (section 3).
+
+6 What was run and what was not
+===============================
+
+Run: the sign-off command's checks on the three grade configurations in steps 2 and 3, among
+them bench, gate simulation, coverage, mutants, equivalence, crossings, [frozen], DRC, LVS,
+power, IR and timing; the project's own checks on the grade's layouts; the testbench at the
+grade's clock in the four-state simulator; the parent reading of the grade's views.
+
+Not run, or not judged:
+
+* No silicon exists, and no figure here comes from one.
+* The testbench with ``clk`` at 1,111.1 ps (``make grade-bench``) fails eight of its twelve runs
+  on record end cycles alone, moved 2 to 25 cycles by the ratio of ``clk`` to ``pclk``, with
+  every record's data correct. The testbench holds each record to the cycle of a run at
+  1,204.8 ps, and it is locked. signoff/pending lists the miss. The sign-off's bench, coverage,
+  mutants and gate simulation of the grade ran at the design description's 1,204.8 ps.
+* The whole sign-off runs of releases 1.2 and 1.3 were not repeated on this checkout (section
+  3), and their own checks were not repeated with the scripts that now take the constraints
+  folder and the period from make.
+* The module proofs run on the released RTL, which the grade does not change.
+* The review findings E1 and E3 of release 1.3 stay open in the grade, whose RTL is release
+  1.3's.
+
+7 Estimates
+===========
+
+Every figure that includes an SRAM rests on its one typical Liberty view and is an estimate, as in
+release 1.3. The SRAM powers for IR are release 1.3's estimates scaled by 900/830 and rounded up.
+The power figures come from the workload's activity at 1,111.1 ps in a simulation without cell
+delays, so glitch power is left out.
+
+8 Release 1.3
+=============
 
 8.1 Release
 -----------
@@ -18,10 +147,9 @@ eco/reset_stretch, which ``make eco-sources`` applies to a copy, and its layout 
 on release 1.2's routed top (flow/asd_top/eco_reset_stretch.tcl), which ``make eco-signoff`` runs
 after the base build. Release 1.3 is signed off by signoff/asd_top_eco.toml, which holds the same
 locked limits as the top, a [frozen] table whose start is release 1.2's routed top, and the
-ECO's own targets. Release 1.3 is the commit that adds these notes. Every file that the
+ECO's own targets. Release 1.3 is commit 9ca8e58, which added these notes. Every file that the
 sign-off command read in its runs is that of commit 4d81a23 or, for the release run, f86def7,
-which adds the ECO's record, a report target of the reset paths and documents, and the later
-commits hold documents only. Section 8 keeps
+which adds the ECO's record, a report target of the reset paths and documents. Section 9 keeps
 the notes of release 1.2.
 
 8.2 Change
