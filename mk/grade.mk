@@ -138,3 +138,23 @@ grade-bench: eco-sources
 	BENCH_DESIGN=$(GRADE_BENCH)/design.json BENCH_OUT=$(GRADE_BENCH)/runs tools/poppy_bench.sh
 
 .PHONY: grade-bench
+
+# ============================================================================
+# Pictures
+# ============================================================================
+# The grade's routed levels, beside the release's pictures
+GRADE_IMAGES := $(foreach l,$(LEVELS),doc/images/$(l)_$(GRADE).png)
+
+grade-images: $(GRADE_IMAGES)
+
+$(GRADE_IMAGES): doc/images/%_$(GRADE).png: flow/lib/picture.tcl
+	@test -f $(GRADE_BUILD)/$*/final.def || { echo "FAIL  grade image: no $(GRADE_BUILD)/$*/final.def"; exit 1; }
+	@QT_QPA_PLATFORM=offscreen $(call KIT_ENV,$*) PICTURE_DEF=$(GRADE_BUILD)/$*/final.def \
+	  PARTITION_LEFS="$(foreach p,$(PARTITION_LEFS_$*),$(subst $(B)/,$(GRADE_BUILD)/,$(p)))" \
+	  PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" PICTURE_PNG=$@ \
+	  $(VIEWER) -no_init -exit flow/lib/picture.tcl > $(GRADE_BUILD)/$*/image.log 2>&1 \
+	  || { tail -20 $(GRADE_BUILD)/$*/image.log; exit 1; }
+	@convert $@ -colors 16 PNG8:$@
+	@echo "image    $@ $$(du -k $@ | cut -f1) kB"
+
+.PHONY: grade-images

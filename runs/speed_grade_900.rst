@@ -492,3 +492,9 @@ Die area                           at most 53,500 um2  52,488 um2              5
 * The own checks of the released layouts (``make checks``, ``make eco-checks``) were not repeated
   with the changed scripts, which now take the constraints folder and the period from make.
 * No silicon exists. Every figure that includes an SRAM rests on its typical view.
+
+8 Pictures
+==========
+
+doc/images/asd_bank_900.png, doc/images/asd_factor_900.png and doc/images/asd_top_900.png show
+the grade's routed levels (``make grade-images``), beside the release's pictures.
