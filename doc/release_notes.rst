@@ -57,7 +57,9 @@ that started empty, on 23 December 2026.
    four-state reset, the reset pulse case and the parent reading of the views. Exit 0. The record
    was committed as runs/signoff.csv in commit e39c1d5.
 3. ``signoff run --release -j 8`` on each of the three configurations, on a checkout of commit
-   e39c1d5 on the same build, from 10:52 UTC: @@RELEASE@@
+   e39c1d5 on the same build, from 10:52 UTC: SIGNOFF PASS on all three (29, 29 and 31 passed, the
+   ``record`` check among them), the bank's and factorization partition's by 11:28 UTC and the
+   top's by 12:10 UTC.
 4. ``make handoff`` and ``make grade-bench`` on the development build, whose grade layouts are the
    same, to the byte of DEF, netlist and SPEF, as those of the pass.
 
