@@ -46,7 +46,7 @@
       "+test=framing +seed=2",
       "+test=rst_core +seed=3",
       "+test=rst_apb +seed=4",
-      "+test=reset_transfer +seed=5",
+      "+test=reset_transfer +seed=5 +pulse",
       "+test=apb",
       "+test=backpressure +seed=6",
       "+test=asd_beats_hd",
