@@ -78,7 +78,9 @@ module asd_config_cdc (
     end
   end
 
-  assign config_pending = pending_q | request_q;
+  // A write is pending from the cycle after its access phase, in which
+  // config_update is high and pending_q not yet set.
+  assign config_pending = config_update | pending_q | request_q;
 
   // ==========================================================================
   // Core side
