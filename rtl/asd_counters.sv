@@ -78,35 +78,35 @@ module asd_counters (
     .data_out (request_sync)
   );
 
-  // A capture waits out a pending carry, at most one cycle
-  assign capture = request_sync & ~snapshot_ack & ~(|carry_q);
+  // A capture waits out a pending carry, at most one cycle, and happens only
+  // while the core is out of reset.
+  assign capture = rst_n & request_sync & ~snapshot_ack & ~(|carry_q);
 
+  // The acknowledge and the word are outside the core reset, so that a
+  // reset at any point of the four-phase handshake leaves both as they were:
+  // the word stays as captured until the APB side's request has fallen, and
+  // the acknowledge falls only after the request.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      snapshot_ack <= 1'b0;
-    end else if (capture) begin
+    if (capture) begin
       snapshot_ack <= 1'b1;
     end else if (!request_sync) begin
       snapshot_ack <= 1'b0;
     end
   end
 
+  // Open only on a capture
   asd_clock_gate u_snapshot_gate (
     .clk       (clk),
     .enable    (capture),
-    .reset     (~rst_n),
+    .reset     (1'b0),
     .scan_en   (scan_en),
     .gated_clk (snapshot_clk)
   );
 
   // Held while the acknowledge is high, which is when pclk samples it
   always_ff @(posedge snapshot_clk) begin
-    if (!rst_n) begin
-      snapshot_data <= '0;
-    end else begin
-      snapshot_data <= {high_q[CORRECTED], low_q[CORRECTED], high_q[FRAMING], low_q[FRAMING],
-                        high_q[FAILED], low_q[FAILED], high_q[DECODED], low_q[DECODED]};
-    end
+    snapshot_data <= {high_q[CORRECTED], low_q[CORRECTED], high_q[FRAMING], low_q[FRAMING],
+                      high_q[FAILED], low_q[FAILED], high_q[DECODED], low_q[DECODED]};
   end
 
 endmodule
