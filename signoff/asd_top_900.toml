@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 include = "signoff/asd_top_900.limits.toml"
-design  = "build/eco/src/design.json"
+design  = "design.json"
 
 [files]
 synth = "build/g900/asd_top/synth/synth.v"
@@ -13,12 +13,11 @@ gds   = "build/g900/asd_top/final.gds"
 # ============================================================================
 # Released footprint
 # ============================================================================
-# The grade drops into the parent's placements of release 1.3's routed top,
-# read from its DEF because the checker's database reader is older than the
-# layout's. Outline, ports and pins stay; cells, wires and the tree are the
-# grade's. The RTL is release 1.3's, the released RTL with the reset stretch.
+# The grade keeps the die, rows and pins of the released top, written into
+# flow/asd_top/footprint.def, so that it drops into the parent's placement
+# unchanged. Cells, wires and the tree are the grade's.
 [frozen]
-start  = "build/eco/asd_top/final.def"
+start  = "flow/asd_top/footprint.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 
 # ============================================================================
