@@ -19,7 +19,6 @@ include mk/docs.mk
 include mk/handoff.mk
 include mk/mutants.mk
 include mk/formal.mk
-include mk/eco.mk
 include mk/views.mk
 
 SHELL   := /bin/bash
@@ -33,6 +32,10 @@ STAGES  := 1_floorplan 2_scan 3_gplace 4_stitch 5_dplace 6_clock 7_groute 8_drou
 DESIGN_JSON_asd_bank   ?= designs/asd_bank.json
 DESIGN_JSON_asd_factor ?= designs/asd_factor.json
 DESIGN_JSON_asd_top    ?= design.json
+
+# The top keeps the footprint of its released layout (die, rows, partitions,
+# buffers and every pin), so that it drops into the parent unchanged
+KEEP_OUTLINE_DEF_asd_top ?= flow/asd_top/footprint.def
 
 # Hardened partitions, black boxes at the top and abstracts in its layout
 BLACKBOXES_asd_top       := asd_bank asd_factor
@@ -128,8 +131,7 @@ all: $(foreach l,$(LEVELS),place-$(l))
 # pinned thread counts, 15 threads in all: the top's function checks; the
 # bank's function checks, its flow and then the top's synthesis and early
 # checks; the factorization partition's function checks, synthesis and early
-# checks, then the bench of the top's ECO on its patched copy; and the module
-# proofs. The top's mutants check is the longest
+# checks; and the module proofs. The top's mutants check is the longest
 # part, so its lane gets the most threads.
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS     ?= 8
@@ -164,8 +166,6 @@ test-factor:
 	$(MAKE) --no-print-directory synth-asd_factor || status=1; \
 	signoff run signoff/asd_factor.toml --early $(B)/asd_factor/synth/synth.v -j $(TEST_JOBS_asd_factor) \
 	  || status=1; \
-	$(MAKE) --no-print-directory eco-sources || status=1; \
-	signoff run signoff/asd_top_eco.toml --only lock,design,bench -j $(TEST_JOBS_asd_factor) || status=1; \
 	exit $$status
 
 # The longest proofs take five minutes alone and up to twice that beside

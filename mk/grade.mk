@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# grade.mk -- the 900 MHz speed grade of release 1.3
+# grade.mk -- the 900 MHz speed grade
 # ----------------------------------------------------------------------------
 
 GRADE             := 900
@@ -27,8 +27,7 @@ GRADE_DOC_SECTION_$(GRADE) := $(GRADE_DOC_SECTION)
 # Sources
 # ============================================================================
 # The released constraints and the parent view check's SDC are copied and the
-# grade's patches applied to the copy. The top's RTL is release 1.3's patched
-# copy, which the ECO's sources rule makes in the released build.
+# grade's patches applied to the copy. The RTL is the released one.
 $(GRADE_SDC)/inputs.stamp: FORCE
 	@flow/lib/stamp.sh $@ $(GRADE_PATCHES) $(wildcard constraints/*.sdc) tests/parent_views/asd_parent.sdc
 
@@ -40,7 +39,7 @@ $(GRADE_SDC)/asd_top.sdc: $(GRADE_SDC)/inputs.stamp
 	  patch -s -d $(GRADE_BUILD) -p1 < $$patch || { echo "FAIL  grade: $$patch does not apply"; exit 1; }; \
 	done
 
-grade-sources: $(GRADE_SDC)/asd_top.sdc eco-sources
+grade-sources: $(GRADE_SDC)/asd_top.sdc
 
 # ============================================================================
 # Layout
@@ -50,13 +49,12 @@ grade-sources: $(GRADE_SDC)/asd_top.sdc eco-sources
 # holds the grade's parent SDC to the exceptions of the grade's own section
 # of the integration notes.
 GRADE_VARS = B=$(GRADE_BUILD) SDC_DIR=$(GRADE_SDC) CLK_PERIOD_PS=$(GRADE_PERIOD) \
-    DESIGN_JSON_asd_top=$(ECO_SRC)/design.json ECO_SRC=$(ECO_SRC) \
     SIGNOFF_DIR=$(B)/signoff CONFIG_SUFFIX=_$(GRADE) VIEW_SDC=$(GRADE_SDC)/asd_parent.sdc \
     VIEW_DOC_SECTION=$(GRADE_DOC_SECTION) \
     $(foreach l,$(PARTITIONS),KEEP_OUTLINE_DEF_$(l)=$(B)/$(l)/final.def) \
-    KEEP_OUTLINE_DEF_asd_top=$(ECO_LAYOUT)/final.def BALANCE_BUFFERS_asd_top="$(GRADE_BALANCE_BUFFERS)"
+    BALANCE_BUFFERS_asd_top="$(GRADE_BALANCE_BUFFERS)"
 
-GRADE_OUTLINES = $(foreach l,$(PARTITIONS),$(B)/$(l)/final.def) $(ECO_LAYOUT)/final.def
+GRADE_OUTLINES = $(foreach l,$(PARTITIONS),$(B)/$(l)/final.def)
 
 grade-place: grade-sources | $(GRADE_OUTLINES)
 	@$(MAKE) --no-print-directory $(GRADE_VARS) $(foreach l,$(GRADE_LEVELS),place-$(l))
@@ -70,14 +68,14 @@ grade-layout: grade-sources | $(GRADE_OUTLINES)
 # The released layouts first, since the grade's frozen tables read them, then
 # the grade's layouts, the sign-off command on each configuration, one at a
 # time, and the project's own checks on the grade's layouts.
-GRADE_RELEASED  = $(foreach p,$(PARTITIONS),gds-$(p)) eco-layout
+GRADE_RELEASED  = $(foreach p,$(PARTITIONS),gds-$(p))
 
 GRADE_CHECKS ?= check-slvt check-utilization check-channels check-scan flat-timing port-budget \
-                clock-report check-ir-split eco-reset-x eco-case check-parent-views
+                clock-report check-ir-split check-reset-x check-parent-views
 
 grade-checks:
 	@$(MAKE) --no-print-directory -k $(GRADE_VARS) FLAT_HOLD_MARGIN=10 \
-	  ECO_CHECKS_DIR=$(GRADE_BUILD)/checks $(GRADE_CHECKS)
+	  $(GRADE_CHECKS)
 
 # The parent of one asd_top on the grade's views and flat, on the grade's
 # parent SDC
@@ -122,19 +120,19 @@ grade-classes: grade-sources
 # ============================================================================
 # Testbench at the grade's clock
 # ============================================================================
-# Every run of release 1.3's testbench in the four-state simulator with clk at
+# Every run of the testbench in the four-state simulator with clk at
 # the grade's period and pclk at 10 ns, on a copy of the design description
 # with the grade's clk. The testbench holds each record to the cycle taken
 # from a run at 1,204.8 ps, and the records move with the clk to pclk ratio,
 # so this target fails and stands as a listed miss.
 GRADE_BENCH := $(GRADE_BUILD)/bench
 
-grade-bench: eco-sources
+grade-bench:
 	@mkdir -p $(GRADE_BENCH)
 	@sed -e 's/"period_ns": 1.2048/"period_ns": $(GRADE_PERIOD_NS)/' -e 's/"target_ns": 1.2048/"target_ns": $(GRADE_PERIOD_NS)/' \
-	  $(ECO_SRC)/design.json > $(GRADE_BENCH)/design.json
+	  design.json > $(GRADE_BENCH)/design.json
 	@test "$$(grep -c '"period_ns": $(GRADE_PERIOD_NS)' $(GRADE_BENCH)/design.json)" = 1 \
-	  || { echo "FAIL  grade bench: no clk period of 1.2048 ns in $(ECO_SRC)/design.json"; exit 1; }
+	  || { echo "FAIL  grade bench: no clk period of 1.2048 ns in design.json"; exit 1; }
 	BENCH_DESIGN=$(GRADE_BENCH)/design.json BENCH_OUT=$(GRADE_BENCH)/runs tools/poppy_bench.sh
 
 .PHONY: grade-bench
