@@ -279,9 +279,9 @@ droute-$(1):    $(B)/$(1)/8_droute.odb
 route-$(1):     $(B)/$(1)/final.odb
 gds-$(1):       $(B)/$(1)/final.gds
 
-# The final stage writes the parasitics beside its database, so that a
-# parallel make waits for that stage rather than stop on a missing file
-$(B)/$(1)/final.spef: $(B)/$(1)/final.odb
+# The final stage writes the parasitics and netlist beside its database, so
+# that a parallel make waits for that stage rather than stop on a missing file
+$(B)/$(1)/final.spef $(B)/$(1)/final.v: $(B)/$(1)/final.odb
 	@test -f $$@ || { echo "FAIL  $$@ was not written by the final stage"; exit 1; }
 
 # GDS of the routed level, with the cells' and partitions' own GDS. The

@@ -33,15 +33,17 @@ check-channels: $(B)/asd_top/5_dplace.odb
 # ============================================================================
 # Scan shift
 # ============================================================================
+# The routed netlists, which sign-off judges and the hand-off delivers: the
+# tree, hold repair and the ECO round all edit scan paths after stitching.
 # The top's chains run through the partitions, so their netlists come along.
 check-scan: check-scan-asd_bank check-scan-asd_factor check-scan-asd_top
 
-check-scan-asd_bank check-scan-asd_factor: check-scan-%: $(B)/%/5_dplace.odb
-	SCAN_SIM=$(SCAN_SIM) tests/scan/run_scan.sh $* $(CHECKS_DIR)/scan/$* $(B)/$*/5_dplace.v
+check-scan-asd_bank check-scan-asd_factor: check-scan-%: $(B)/%/final.v
+	SCAN_SIM=$(SCAN_SIM) tests/scan/run_scan.sh $* $(CHECKS_DIR)/scan/$* $(B)/$*/final.v
 
-check-scan-asd_top: $(B)/asd_top/5_dplace.odb $(B)/asd_bank/5_dplace.odb $(B)/asd_factor/5_dplace.odb
+check-scan-asd_top: $(B)/asd_top/final.v $(B)/asd_bank/final.v $(B)/asd_factor/final.v
 	SCAN_SIM=$(SCAN_SIM) tests/scan/run_scan.sh asd_top $(CHECKS_DIR)/scan/asd_top \
-	  $(B)/asd_top/5_dplace.v $(B)/asd_bank/5_dplace.v $(B)/asd_factor/5_dplace.v
+	  $(B)/asd_top/final.v $(B)/asd_bank/final.v $(B)/asd_factor/final.v
 
 # ============================================================================
 # Four-state reset
@@ -133,9 +135,9 @@ check-bad-channels:
 
 # One SI pin moved, found by the trace, and one SE pin tied low, found only
 # by the shift
-check-bad-scan: $(B)/asd_bank/5_dplace.odb
+check-bad-scan: $(B)/asd_bank/final.v
 	mkdir -p $(CHECKS_DIR)/scan_bad
-	python3 tests/cases/scan_bad/break_netlist.py $(B)/asd_bank/5_dplace.v $(CHECKS_DIR)/scan_bad
+	python3 tests/cases/scan_bad/break_netlist.py $(B)/asd_bank/final.v $(CHECKS_DIR)/scan_bad
 	! SCAN_SIM=$(SCAN_SIM) tests/scan/run_scan.sh asd_bank $(CHECKS_DIR)/scan_bad/si_moved $(CHECKS_DIR)/scan_bad/si_moved.v
 	! SCAN_SIM=$(SCAN_SIM) tests/scan/run_scan.sh asd_bank $(CHECKS_DIR)/scan_bad/se_low $(CHECKS_DIR)/scan_bad/se_low.v
 
