@@ -17,10 +17,8 @@ HANDOFF_DIR := $(B)/handoff
 # layouts come first (make signoff, abstract-asd_top and port-budget).
 HANDOFF_SRAM_LEVELS = $(foreach l,$(LEVELS),$(if $(MACROS_$(l)),$(l)))
 
-# Release 1.3, the ECO of the top, stands beside release 1.2 under
-# release_1.3/, each file naming the ECO and its start database. Each speed
-# grade of HANDOFF_GRADES stands under grade_MHZ/ from its own build, each
-# file naming the grade. A grade without its build fails the collection, and
+# Each speed grade of HANDOFF_GRADES stands under grade_MHZ/ from its own
+# build, each file naming the grade. A grade without its build fails the collection, and
 # HANDOFF_GRADES= on the command line leaves every grade out.
 HANDOFF_GRADES ?= $(GRADE)
 
@@ -29,7 +27,6 @@ handoff_grades = $(foreach g,$(HANDOFF_GRADES),--grade $(g)=$(B)/g$(g) --grade-s
 handoff:
 	$(if $(HANDOFF_GRADES),,@echo "handoff: no speed grade collected, HANDOFF_GRADES is empty")
 	python3 scripts/handoff.py --build $(B) --output $(HANDOFF_DIR) --sram-levels $(HANDOFF_SRAM_LEVELS) \
-	  --eco $(ECO)=1.3 --eco-folder $(ECO_LAYOUT) --eco-checks $(ECO_CHECKS_DIR) --eco-start $(ECO_START) \
 	  $(handoff_grades)
 
 # ============================================================================

@@ -14,8 +14,8 @@ B ?= build
 # SS for setup and FF for hold. A port fails where its view slack exceeds
 # its flat slack by more than VIEW_TOLERANCE and by more than the share of
 # a cause that scripts/parent_views.py finds on the flat path. VIEW_DIR,
-# VIEW_NETLIST and VIEW_SPEF may name another build of the top, such as an
-# ECO's, and the partition folders another build of theirs. The parent's
+# VIEW_NETLIST and VIEW_SPEF may name another build of the top, and the
+# partition folders another build of theirs. The parent's
 # SDC must hold the exceptions of VIEW_DOC_SECTION of the integration notes,
 # which a speed grade gives with its own bounds.
 VIEW_DIR          ?= $(B)/asd_top
