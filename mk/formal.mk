@@ -370,10 +370,11 @@ property-control-%: FORCE
 # Reset path of the top
 # ----------------------------------------------------------------------------
 # make reset-path-proof proves, with test_mode low, that reset_top_n and
-# reset_factor_n follow the rst_n port four cycles late, so a port pulse that
-# keeps the rule of two low edges reaches the partitions as two low cycles.
-# make reset-path-control drops that rule and passes only on a
-# counterexample. The units of the top are boxes and are removed.
+# reset_factor_n follow the rst_n port four cycles late and stretched by one
+# cycle, so that a port pulse of any width, one edge included, reaches the
+# partitions as two low cycles or more. make reset-path-control holds them
+# to the port unstretched and passes only on a counterexample. The units of
+# the top are boxes and are removed.
 RESET_PATH_DIR := $(B)/reset_path
 
 # $(1) proof or control

@@ -30,14 +30,19 @@ module reset_path (
     factor_before <= {factor_before[0], reset_factor_n};
   end
 
-  // A pulse on the port stays low for two rising edges (interface, 3.2).
+  // The end flops take the stage and its input together, so the units see
+  // the port four cycles late, stretched by one cycle, and every low lasts
+  // at least two cycles whatever the port's pulse width. The control holds
+  // the units to the port unstretched, which the stretch breaks.
   always @(*) begin
-`ifndef CONTROL
-    if (cycle >= 3'd2 && port_before[1] && !port_before[0]) assume (!rst_n);
-`endif
     if (cycle >= 3'd4) begin
+`ifndef CONTROL
+      assert (reset_top_n == (port_before[3] & port_before[2]));
+      assert (reset_factor_n == (port_before[3] & port_before[2]));
+`else
       assert (reset_top_n == port_before[3]);
       assert (reset_factor_n == port_before[3]);
+`endif
     end
     if (cycle >= 3'd6 && top_before[1] && !top_before[0]) assert (!reset_top_n);
     if (cycle >= 3'd6 && factor_before[1] && !factor_before[0]) assert (!reset_factor_n);
