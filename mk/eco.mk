@@ -2,6 +2,10 @@
 # eco.mk -- release 1.3, the reset stretch ECO on the routed top
 # ----------------------------------------------------------------------------
 
+# The Makefile no longer includes this file: the stretch is part of the RTL,
+# so the patches in eco/reset_stretch no longer apply. It builds release 1.3
+# at commit 2ddf3a3 (make signoff, then make eco-signoff).
+
 B           ?= build
 ECO         := reset_stretch
 ECO_DIR     := $(B)/eco

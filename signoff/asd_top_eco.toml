@@ -2,6 +2,9 @@
 # asd_top_eco.toml -- sign-off of release 1.3, the reset stretch ECO
 # ----------------------------------------------------------------------------
 
+# Its files are built at commit 2ddf3a3 by mk/eco.mk, which later commits
+# no longer include.
+
 include = ["signoff/asd_top.limits.toml", "signoff/asd_top.common.toml"]
 design  = "build/eco/src/design.json"
 
