@@ -12,8 +12,8 @@ Bafoussam-ASD interface specification
 Bafoussam-ASD (module ``asd_top``) decodes flagged RS(544,514) codewords by algebraic
 soft-decision decoding. A codeword enters as 136 beats of four soft symbols on the symbol stream
 and leaves as 136 beats of four corrected symbols, or as one failure beat, on the codeword stream.
-Both streams run on the core clock ``clk``, at 830 MHz in release 1.3 and at 900 MHz in the 900 MHz
-speed grade (the specification, section 14). Configuration and event counters are reached over an
+Both streams run on the core clock ``clk``, at 830 MHz or at 900 MHz depending on the speed grade
+(the specification, section 14). Configuration and event counters are reached over an
 APB slave on ``pclk`` at 100 MHz, which is asynchronous to ``clk``. The decoding algorithm
 and its bounds are given in the specification, sections 2 to 4.
 
@@ -43,7 +43,7 @@ leaves a flop.
 =================  =====  ===  ======  =========================================================
 Port               Width  Dir  Clock   Function
 =================  =====  ===  ======  =========================================================
-clk                1      in           core clock, 830 MHz (release 1.3) or 900 MHz
+clk                1      in           core clock, 830 MHz or 900 MHz
 rst_n              1      in   async   core reset, active low
 pclk               1      in           APB clock, 100 MHz
 presetn            1      in   async   APB reset, active low
@@ -86,7 +86,7 @@ The frequency of ``clk`` depends on the speed grade, as given in the following t
 =======================  ==========  ==========
 Grade                    clk         Period
 =======================  ==========  ==========
-830 MHz (release 1.3)    830 MHz     1,204.8 ps
+830 MHz                  830 MHz     1,204.8 ps
 900 MHz                  900 MHz     1,111.1 ps
 =======================  ==========  ==========
 
@@ -117,22 +117,20 @@ presetn rises, APB logic leaves reset              pclk        2 edges
 =================================================  ==========  =============
 
 A pulse that stays low across two rising edges of its clock, one period with the first flop's
-setup and hold, is always seen. A shorter pulse that a rising edge samples may or may not be seen,
-because the first synchronizer flop can settle either way, and when it is seen it is a full reset
-of its domain. The block never filters a pulse out. In the core, a level sampled by k edges holds
-every unit in reset for k + 1 cycles, so a pulse of one edge gives two cycles. Two cycles is what every unit
-needs, because the banks' exchange input registers and the expansion unit's conversion flag take
-their reset value only in the second cycle of a reset. In the APB logic every register takes its
-reset value in the first cycle, so a pulse of one ``pclk`` edge resets it for one cycle, which is
-its full reset. The block does not filter short pulses, because a pulse that the synchronizer has
-sampled cannot be told from a reset that the parent asked for. A parent that must ignore glitches
-filters them before the port. A pulse that spans no rising edge may be seen or not, and when it is
-seen it is a full reset. Two pulses whose sampled edges are one edge apart hold the units in reset
-without a break.
+setup and hold, is always seen. A shorter pulse, even one that spans no rising edge, may or may not
+be seen, because the first synchronizer flop can settle either way. A pulse that is seen is a full
+reset of its domain.
 
-Release 1.2 differs here. Its last stage follows the stage before it alone, so a pulse of one
-edge reaches the units as a reset of one cycle, which can leave a held exchange beat and a running
-conversion behind it.
+In the core, a level sampled by k edges holds every unit in reset for k + 1 cycles, so a pulse of
+one edge gives two cycles. Two cycles is what every unit needs, because the banks' exchange input
+registers and the expansion unit's conversion flag take their reset value only in the second cycle
+of a reset. A level sampled low, high and low on three edges in a row holds the units in reset for
+four cycles without a break. In the APB logic every register takes its reset value in the first
+cycle, so a pulse of one ``pclk`` edge is a full reset there.
+
+The block does not filter short pulses, because a pulse that the synchronizer has sampled cannot
+be told from a reset that the parent asked for. A parent that must ignore glitches filters them
+before the port.
 
 3.3 Handshake outputs during reset
 ----------------------------------
