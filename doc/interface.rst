@@ -78,7 +78,10 @@ scan_out           9      out  both    tied low in RTL, driven by the chains aft
 ``clk`` clocks the whole datapath, the received-word buffers and both hardened partitions.
 ``pclk`` clocks only the APB register file. The two clocks have no phase relation. Every signal
 that crosses between them passes a two-flop synchronizer (``asd_sync``), and multi-bit values
-cross only as held data under a request and acknowledge handshake (section 7).
+cross only as held data under a request and acknowledge handshake (section 7). Every latency
+through a synchronizer in this document assumes that its first flop takes a change on the first
+edge after it, as simulation does. A change that falls within that flop's setup and hold window
+can be taken one edge later.
 
 The frequency of ``clk`` depends on the speed grade, as given in the following table, and
 ``pclk`` is 100 MHz in both.
@@ -110,11 +113,19 @@ Event                                              Clock       Latency
 =================================================  ==========  =============
 rst_n falls, core logic enters reset               clk         3 edges
 rst_n rises, core logic leaves reset               clk         4 edges
-rst_n rises, STATUS[0] clears                      pclk        2 or 3 edges
+rst_n falls, STATUS[0] sets                        pclk        2 or 3 edges
+                                                               after the core
+rst_n rises, STATUS[0] clears                      pclk        2 edges
+                                                               after the core
+rst_n falls, STATUS[1] sets                        pclk        3 or 4 edges
                                                                after the core
 presetn falls, APB logic enters reset              pclk        2 edges
 presetn rises, APB logic leaves reset              pclk        2 edges
 =================================================  ==========  =============
+
+STATUS[1] sets after a core reset even when the reset is too short for STATUS[0] to show it, and
+it is already set when a configuration transfer is in flight. presetn holds it set through the APB
+reset.
 
 A pulse that stays low across two rising edges of its clock, one period with the first flop's
 setup and hold, is always seen. A shorter pulse, even one that spans no rising edge, may or may not
@@ -319,10 +330,14 @@ The STATUS bits are listed in the following table.
 ======  ==========================================================================
 Bits    Meaning
 ======  ==========================================================================
-[0]     core in reset, the synchronized core reset as seen in pclk
-[1]     configuration transfer pending, from a CONFIG write, presetn or a core
-        reset until the core has taken the value
+[0]     core in reset, the synchronized core reset as seen in pclk (section 7.3)
+[1]     configuration transfer pending, until the core has taken the value. A CONFIG
+        write sets it for every read set up after its access phase, and presetn and a
+        core reset set it as section 3.2 gives.
 ======  ==========================================================================
+
+A read returns the bits as they stand at the ``pclk`` edge that ends its setup phase, so a bit
+that changes on that edge is returned with its old value.
 
 6.5 Counters
 ------------
