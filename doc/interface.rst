@@ -187,19 +187,21 @@ Bits of sym_data       Field
 4.2 Flow control
 ----------------
 
-A beat is accepted on a rising edge of ``clk`` with ``sym_valid`` and ``sym_ready`` high. The
-source may hold ``sym_valid`` high for any time and may change the beat only after it has been
-accepted. ``sym_ready`` is low in each of the following cases:
+A beat is accepted on a rising edge of ``clk`` with ``sym_valid`` and ``sym_ready`` high. Once
+``sym_valid`` is high, it stays high with the beat unchanged until the beat is accepted or
+``rst_n`` is asserted, however long that takes. ``sym_ready`` is low in each of the following
+cases:
 
 * while the core logic is in reset,
 * after the core reset until the configuration has arrived from the APB side (section 7.1),
 * while neither buffer is free,
-* from the cycle after a frame closes until the prepare stage has taken the frame's syndromes and
-  LRP list (about 60 cycles after prepare starts),
+* from the cycle after a good frame closes until the prepare stage has taken the frame's syndromes
+  and LRP list (about 60 cycles after prepare starts),
 * while the frame's closing writes are made (four or five cycles after the last beat).
 
-While beats are dropped after a long frame, ``sym_ready`` is high whether a buffer is free or
-not.
+While beats are dropped after a long frame, from the cycle after its 136th beat up to the closing
+``sym_last``, ``sym_ready`` is high whether a buffer is free or not, even in the cycles of that
+frame's closing writes.
 
 4.3 Framing
 -----------
