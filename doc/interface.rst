@@ -227,10 +227,10 @@ own ``sym_last`` ends the drop.
 -------------------------------
 
 The core holds the last configuration received from the APB side. A frame copies it into its own
-context when its first beat is accepted, and every later stage of that codeword uses the copy.
-A configuration that arrives at the core in the same cycle as a frame's first beat is taken by
-that frame or by the next one. The order is free, but each frame sees one whole configuration,
-never a mix of two.
+context when its first beat is accepted, and every later stage of that codeword uses the copy, so
+each frame sees one whole configuration, never a mix of two. A frame uses the last value that the
+core took two or more cycles before the edge that accepts its first beat. Section 7.1 gives the
+first frame that uses a written value.
 
 5 Codeword stream
 =================
@@ -384,11 +384,14 @@ which it sees the request. A transfer is started by a CONFIG write, by the end o
 defaults), and whenever the core holds no configuration, which is the case from its reset until
 a transfer lands. The last case covers a core reset too short to be seen in ``pclk``. Writes made
 while a transfer is in flight are merged into one further transfer of the latest value, so the
-core always ends with the value that CONFIG reads back.
+core always ends with the value that CONFIG reads back. A transfer starts 2 ``pclk`` periods
+after the write that asks for it and keeps the crossing busy for 6 ``pclk`` periods, so a write
+that completes less than 6 ``pclk`` periods after the previous one waits behind its transfer.
 
 With no transfer in flight, the core takes a written value at most 2 ``pclk`` periods and 3
-``clk`` cycles after the access phase of the write (30 ns in the tb_apb run, at the 830 MHz
-period). After a core reset, ``sym_ready`` can rise at most 5 ``pclk`` periods and 5 ``clk``
+``clk`` cycles after the write completes. In that case every frame whose first beat is accepted
+more than 2 ``pclk`` periods and 4 ``clk`` cycles after the write completes uses the new value.
+After a core reset, ``sym_ready`` can rise at most 5 ``pclk`` periods and 5 ``clk``
 cycles after the core logic leaves reset. A transfer started while the core is still in reset
 lands in its first cycles out of reset (7 ``clk`` cycles from rst_n to ``sym_ready`` in the tb_top
 core reset run).
@@ -426,6 +429,12 @@ sym_ready, cw_valid    low from the cycle the core logic enters    unaffected
                        reset
 core configuration     reset, then taken again from CONFIG, which  defaults sent and taken at once. Codewords
                        kept its value                              already started keep their context copy.
+                                                                   A CONFIG write is lost, and the core keeps
+                                                                   its earlier value until the defaults land,
+                                                                   when the APB logic enters reset within the
+                                                                   two ``pclk`` cycles after the write
+                                                                   completes or while the write waits behind
+                                                                   a transfer in flight.
 counters               cleared                                     kept
 APB registers          kept                                        CONFIG returns to 32'h0000_13A0
 APB transfers          complete, counter reads with pslverr        pready low during the reset. A transfer
@@ -438,7 +447,7 @@ The first accesses after each reset ends behave as follows.
   happens once the configuration has arrived (section 7.1). The first frame after the reset uses
   the value that the core has taken when the frame starts. This is the value CONFIG holds, unless
   a CONFIG write was still waiting behind a transfer in flight when the reset came. The core then
-  first takes the transfer in flight again, and the written value follows as section 9 gives it.
+  first takes the transfer in flight again, and the written value follows as section 7.1 gives it.
   No codeword is output until a new frame has been decoded.
 * After rst_n: an APB counter read completes with pslverr = 1 while STATUS[0] is still set, and
   with the cleared counter values after it has cleared.
@@ -466,9 +475,8 @@ two-port macro (bank, factorization partition)     models do. The bank never rea
                                                    row in one cycle and asserts it.
 write cycle of a single-port buffer                the macro also returns the old word, which the
                                                    arbiter never passes on (no buf_rvalid)
-CONFIG written while a codeword is in flight       the codeword keeps its context copy. Frames
-                                                   whose first beat is accepted after the core has
-                                                   taken the value use it (section 4.4).
+CONFIG written while a codeword is in flight       the codeword keeps its context copy. Later
+                                                   frames take the new value as section 4.4 gives.
 two CONFIG writes in quick succession              the core ends with the second value
 counter event in the cycle of a snapshot           the order is free (section 6.5)
 APB access while the core is in reset              section 6.6 and section 8
