@@ -281,10 +281,10 @@ order their frames were accepted.
 -------------
 
 The slave follows APB with ``pready`` and ``pslverr``. Every transfer completes with no wait state,
-except a read of a counter, which waits for a snapshot from the core. Such a read has 4 or 5
-wait states, depending on the phase of the two clocks (4 in every counter read of the tb_apb run
-of section 11, which runs ``clk`` at the 830 MHz period). The count at the 900 MHz period has not
-been simulated. ``prdata`` is zero on every write and on every error response.
+except a read of a counter, which waits for a snapshot from the core. With the core running, such
+a read has 4 wait states at either grade and at any phase of the two clocks, because the core
+acknowledges at most 4 ``clk`` cycles after the request rises, before the next ``pclk`` edge.
+``prdata`` is zero on every write and on every error response.
 
 6.2 Register map
 ----------------
@@ -362,10 +362,12 @@ The outcome of every kind of access is given in the following table.
 Access                                   pslverr    Waits    Effect
 =======================================  =========  =======  ====================================
 read ID, CONFIG, STATUS                  0          0        value
-read a counter, core running             0          4 or 5   snapshot value
+read a counter, core running             0          4        snapshot value
 read a counter, STATUS[0] = 1            1          0        prdata = 0
-read a counter that waits when the       1          \-       completes in the cycle after STATUS[0]
-core enters reset                                            is set, prdata = 0
+read a counter that waits when the       1 or 0     \-       pslverr 1 and prdata = 0, in the cycle
+core enters reset                                            after STATUS[0] is set, or, when its
+                                                             snapshot was taken before the reset,
+                                                             pslverr 0 and that snapshot
 write CONFIG                             0          0        stored, transfer to the core
 write ID, STATUS or a counter            1          0        none
 read or write an unmapped address        1          0        none, prdata = 0
@@ -403,6 +405,10 @@ A counter read raises a request to the core (``asd_counters``), which copies the
 into a held register and acknowledges. The APB side returns the selected word when it sees the
 acknowledge and drops its request. A new request waits until the previous acknowledge has fallen.
 
+The core copies the counters only while it is out of reset. The held word and the acknowledge are
+outside the core reset, so a core reset of any length leaves the handshake where it was. The word
+stays as copied until the request has fallen, and the acknowledge falls only after the request.
+
 7.3 Core in reset
 -----------------
 
@@ -410,9 +416,10 @@ A flop in ``clk`` that follows the synchronized core reset is synchronized to ``
 STATUS[0]. It lets counter reads complete without the core (section 6.6). The flop takes the stage
 before the units' last reset stage, so it rises one cycle after the units enter reset and falls
 when they leave it. A core reset shorter than about one ``pclk`` period can pass without STATUS[0]
-being seen, and two pulses one edge apart show as two in it while the units stay in reset. A
-counter read that waits across such a reset completes when the core has left reset, with
-pslverr = 0 and the counts that the core holds then, which are those taken after the reset.
+being seen, and a level sampled low, high and low on three edges in a row gives two pulses of the
+flop while the units stay in reset. A counter read that waits across a reset that STATUS[0] does
+not show completes with pslverr = 0. It returns the snapshot taken before the reset if there is
+one, and otherwise the cleared counts, which the core copies once it has left reset.
 
 8 Reset behaviour
 =================
@@ -437,8 +444,8 @@ core configuration     reset, then taken again from CONFIG, which  defaults sent
                                                                    a transfer in flight.
 counters               cleared                                     kept
 APB registers          kept                                        CONFIG returns to 32'h0000_13A0
-APB transfers          complete, counter reads with pslverr        pready low during the reset. A transfer
-                       (section 6.6)                               held across it completes afterwards.
+APB transfers          complete, counter reads as section 6.6      pready low during the reset. A transfer
+                       gives                                       held across it completes afterwards.
 =====================  ==========================================  ==========================================
 
 The first accesses after each reset ends behave as follows.
