@@ -105,8 +105,9 @@ two flops, so that both its assertion and its release reach the logic on a clock
 functional flop of the block has a synchronous reset or none. The synchronized core reset passes
 two more register stages before it reaches the units of the top and the ``rst_n`` ports of the
 banks and the factorization partition. The last stage takes the stage before it and that stage's
-input together, so it asserts one edge early and releases with the stage. The latencies are given
-in the following table, counted in rising edges of the named clock after the port changes.
+input together, so it asserts one edge after the synchronizer's output falls and releases two
+edges after it rises. The latencies are given in the following table, counted in rising edges of
+the named clock after the port changes.
 
 =================================================  ==========  =============
 Event                                              Clock       Latency
