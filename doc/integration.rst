@@ -154,7 +154,8 @@ sym_ready, cw_valid    low from the cycle the core enters reset    unaffected
 Core configuration     taken again from CONFIG after the reset     defaults sent to the core and taken
 CONFIG register        kept                                        returns to 32'h0000_13A0
 Counters               cleared                                     kept
-APB transfers          complete, counter reads with pslverr        pready low during the reset
+APB transfers          complete, counter reads as                  pready low during the reset
+                       doc/interface.rst, section 6.6, gives
 =====================  ==========================================  ==========================================
 
 4.3 Power-up sequence
@@ -606,8 +607,9 @@ figures come from the grade's whole pass (``make signoff-900`` on a clean checko
 commit d8f01c9 and sign-off runs of commit 8966623): slack, power and leakage from the runs of
 signoff/asd_top_900.toml and of the partitions' grade configurations, and flat timing, port
 margins and the IR split from the own checks of the same pass (run record "Speed grade 900 MHz,
-closure", section 5). The grade uses no SLVT cell, so its leakage is release 1.3's. The throughput holds for the 900 MHz grade while its RTL is that of
-release 1.3, because the sign-off bench counts cycles.
+closure", section 5). The grade uses no SLVT cell, so its leakage is release 1.3's. The
+throughput in cycles holds for both grades, because the sign-off bench counts cycles and both
+grades build from the RTL of rtl/, whose decoding path is that of release 1.3.
 
 The 900 MHz grade's timing views and hand-off files come from its own routed layout in
 build/g900. Its pins are release 1.3's, so the pin tables of section 2 hold for it. ``make handoff`` collects its views,
