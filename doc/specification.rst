@@ -1032,14 +1032,13 @@ its value through shift and capture, and that run fails on any register without 
 14.1 Grades
 -----------
 
-The block is made in two speed grades of one design. The 830 MHz grade is release 1.3 (and
-release 1.2 before it), for lanes of 106.25 Gb/s. The 900 MHz grade runs the core clock at
-900 MHz for lanes of up to 115.2 Gb/s. In both grades the core clock is the line rate divided by
-128. Both releases stay products and stay buildable, so the released RTL, scripts, constraints
-and sign-off configurations stay as they are. The 900 MHz grade is to be signed off by
-signoff/asd_bank_900.toml, signoff/asd_factor_900.toml and signoff/asd_top_900.toml. Each
-includes its level's locked limits and changes exactly two of them, the func period of ``clk``
-and the SRAM powers of section 14.2.
+The block is made in two speed grades of one design, and both grades are built from the RTL in
+rtl/. The 830 MHz grade, for lanes of 106.25 Gb/s, was released as release 1.2 and then 1.3.
+The 900 MHz grade runs the core clock at 900 MHz for lanes of up to 115.2 Gb/s. In both grades
+the core clock is the line rate divided by 128. Both releases stay products. The 900 MHz grade is
+to be signed off by signoff/asd_bank_900.toml, signoff/asd_factor_900.toml and
+signoff/asd_top_900.toml. Each includes its level's locked limits and changes exactly two of
+them, the func period of ``clk`` and the SRAM powers of section 14.2.
 
 The 900 MHz grade keeps the released footprints and pins, so it drops into the parent's eight
 placements unchanged. Each level's sign-off holds the grade's layout to the released routed layout
@@ -1274,11 +1273,10 @@ The levers are used in the following order, which is their order of cost.
    report shows room for it, and the clock tree, each justified from the path reports. Pin
    placement is open only to a partition that has dropped its pins under section 14.1.
 3. RTL changes, only where a path report shows that the levers above cannot reach, each with that
-   report named. Each is a patch that make applies to a copy of release 1.3's RTL (the released
-   RTL with the reset stretch patch). A retimed or added pipeline stage keeps the cycle bound,
-   passes the locked testbench and the mutants at least as release 1.3 does, and has the
-   equivalence checker's proof where it is combinationally equal. Note that the testbench holds
-   every record to its cycle (section 5.3), so a stage that moves a record in time fails the
-   locked testbench.
+   report named. Each is a change to the RTL in rtl/, from which both grades are built. A retimed
+   or added pipeline stage keeps the cycle bound, passes the locked testbench and the mutants at
+   least as release 1.3 does, and has the equivalence checker's proof where it is combinationally
+   equal. Note that the testbench holds every record to its cycle (section 5.3), so a stage that
+   moves a record in time fails the locked testbench.
 4. One rebudget of the bank and factorization ports, from the first flat run at 900 MHz. Every
    bank port's budget and flat slack are recorded before and after, per placement.
