@@ -394,10 +394,10 @@ that completes less than 6 ``pclk`` periods after the previous one waits behind 
 With no transfer in flight, the core takes a written value at most 2 ``pclk`` periods and 3
 ``clk`` cycles after the write completes. In that case every frame whose first beat is accepted
 more than 2 ``pclk`` periods and 4 ``clk`` cycles after the write completes uses the new value.
-After a core reset, ``sym_ready`` can rise at most 5 ``pclk`` periods and 5 ``clk``
-cycles after the core logic leaves reset. A transfer started while the core is still in reset
-lands in its first cycles out of reset (7 ``clk`` cycles from rst_n to ``sym_ready`` in the tb_top
-core reset run).
+After a core reset, ``sym_ready`` can rise at most 5 ``pclk`` periods and 5 ``clk`` cycles after
+the core logic leaves reset. A transfer started while the core is still in reset lands in its
+first cycles out of reset (7 ``clk`` cycles from rst_n to ``sym_ready`` in the tb_top core reset
+run).
 
 7.2 Counter snapshot
 --------------------
@@ -407,7 +407,7 @@ into a held register and acknowledges. The APB side returns the selected word wh
 acknowledge and drops its request. A new request waits until the previous acknowledge has fallen.
 
 The core copies the counters only while it is out of reset. The held word and the acknowledge are
-outside the core reset, so a core reset of any length leaves the handshake where it was. The word
+outside the core reset, so a core reset of any length does not disturb the handshake. The word
 stays as copied until the request has fallen, and the acknowledge falls only after the request.
 
 7.3 Core in reset
