@@ -12,8 +12,8 @@ Bafoussam-ASD interface specification
 Bafoussam-ASD (module ``asd_top``) decodes flagged RS(544,514) codewords by algebraic
 soft-decision decoding. A codeword enters as 136 beats of four soft symbols on the symbol stream
 and leaves as 136 beats of four corrected symbols, or as one failure beat, on the codeword stream.
-Both streams run on the core clock ``clk``, at 830 MHz in release 1.3 and at 900 MHz in the 900 MHz
-speed grade (the specification, section 14). Configuration and event counters are reached over an
+Both streams run on the core clock ``clk``, at 830 MHz or at 900 MHz depending on the speed grade
+(the specification, section 14). Configuration and event counters are reached over an
 APB slave on ``pclk`` at 100 MHz, which is asynchronous to ``clk``. The decoding algorithm
 and its bounds are given in the specification, sections 2 to 4.
 
@@ -43,7 +43,7 @@ leaves a flop.
 =================  =====  ===  ======  =========================================================
 Port               Width  Dir  Clock   Function
 =================  =====  ===  ======  =========================================================
-clk                1      in           core clock, 830 MHz (release 1.3) or 900 MHz
+clk                1      in           core clock, 830 MHz or 900 MHz
 rst_n              1      in   async   core reset, active low
 pclk               1      in           APB clock, 100 MHz
 presetn            1      in   async   APB reset, active low
@@ -78,7 +78,10 @@ scan_out           9      out  both    tied low in RTL, driven by the chains aft
 ``clk`` clocks the whole datapath, the received-word buffers and both hardened partitions.
 ``pclk`` clocks only the APB register file. The two clocks have no phase relation. Every signal
 that crosses between them passes a two-flop synchronizer (``asd_sync``), and multi-bit values
-cross only as held data under a request and acknowledge handshake (section 7).
+cross only as held data under a request and acknowledge handshake (section 7). Every latency
+through a synchronizer in this document assumes that its first flop takes a change on the first
+edge after it, as simulation does. A change that falls within that flop's setup and hold window
+can be taken one edge later.
 
 The frequency of ``clk`` depends on the speed grade, as given in the following table, and
 ``pclk`` is 100 MHz in both.
@@ -86,7 +89,7 @@ The frequency of ``clk`` depends on the speed grade, as given in the following t
 =======================  ==========  ==========
 Grade                    clk         Period
 =======================  ==========  ==========
-830 MHz (release 1.3)    830 MHz     1,204.8 ps
+830 MHz                  830 MHz     1,204.8 ps
 900 MHz                  900 MHz     1,111.1 ps
 =======================  ==========  ==========
 
@@ -102,37 +105,44 @@ two flops, so that both its assertion and its release reach the logic on a clock
 functional flop of the block has a synchronous reset or none. The synchronized core reset passes
 two more register stages before it reaches the units of the top and the ``rst_n`` ports of the
 banks and the factorization partition. The last stage takes the stage before it and that stage's
-input together, so it asserts one edge early and releases with the stage. The latencies are given
-in the following table, counted in rising edges of the named clock after the port changes.
+input together, so it asserts one edge after the synchronizer's output falls and releases two
+edges after it rises. The latencies are given in the following table, counted in rising edges of
+the named clock after the port changes.
 
 =================================================  ==========  =============
 Event                                              Clock       Latency
 =================================================  ==========  =============
 rst_n falls, core logic enters reset               clk         3 edges
 rst_n rises, core logic leaves reset               clk         4 edges
-rst_n rises, STATUS[0] clears                      pclk        2 or 3 edges
+rst_n falls, STATUS[0] sets                        pclk        2 or 3 edges
+                                                               after the core
+rst_n rises, STATUS[0] clears                      pclk        2 edges
+                                                               after the core
+rst_n falls, STATUS[1] sets                        pclk        3 or 4 edges
                                                                after the core
 presetn falls, APB logic enters reset              pclk        2 edges
 presetn rises, APB logic leaves reset              pclk        2 edges
 =================================================  ==========  =============
 
-A pulse that stays low across two rising edges of its clock, one period with the first flop's
-setup and hold, is always seen. A shorter pulse that a rising edge samples may or may not be seen,
-because the first synchronizer flop can settle either way, and when it is seen it is a full reset
-of its domain. The block never filters a pulse out. In the core, a level sampled by k edges holds
-every unit in reset for k + 1 cycles, so a pulse of one edge gives two cycles. Two cycles is what every unit
-needs, because the banks' exchange input registers and the expansion unit's conversion flag take
-their reset value only in the second cycle of a reset. In the APB logic every register takes its
-reset value in the first cycle, so a pulse of one ``pclk`` edge resets it for one cycle, which is
-its full reset. The block does not filter short pulses, because a pulse that the synchronizer has
-sampled cannot be told from a reset that the parent asked for. A parent that must ignore glitches
-filters them before the port. A pulse that spans no rising edge may be seen or not, and when it is
-seen it is a full reset. Two pulses whose sampled edges are one edge apart hold the units in reset
-without a break.
+STATUS[1] sets after a core reset even when the reset is too short for STATUS[0] to show it, and
+it is already set when a configuration transfer is in flight. presetn holds it set through the APB
+reset.
 
-Release 1.2 differs here. Its last stage follows the stage before it alone, so a pulse of one
-edge reaches the units as a reset of one cycle, which can leave a held exchange beat and a running
-conversion behind it.
+A pulse that stays low across two rising edges of its clock, one period with the first flop's
+setup and hold, is always seen. A shorter pulse, even one that spans no rising edge, may or may not
+be seen, because the first synchronizer flop can settle either way. A pulse that is seen is a full
+reset of its domain.
+
+In the core, a level sampled by k edges holds every unit in reset for k + 1 cycles, so a pulse of
+one edge gives two cycles. Two cycles is what every unit needs, because the banks' exchange input
+registers and the expansion unit's conversion flag take their reset value only in the second cycle
+of a reset. A level sampled low, high and low on three edges in a row holds the units in reset for
+four cycles without a break. In the APB logic every register takes its reset value in the first
+cycle, so a pulse of one ``pclk`` edge is a full reset there.
+
+The block does not filter short pulses, because a pulse that the synchronizer has sampled cannot
+be told from a reset that the parent asked for. A parent that must ignore glitches filters them
+before the port.
 
 3.3 Handshake outputs during reset
 ----------------------------------
@@ -178,19 +188,21 @@ Bits of sym_data       Field
 4.2 Flow control
 ----------------
 
-A beat is accepted on a rising edge of ``clk`` with ``sym_valid`` and ``sym_ready`` high. The
-source may hold ``sym_valid`` high for any time and may change the beat only after it has been
-accepted. ``sym_ready`` is low in each of the following cases:
+A beat is accepted on a rising edge of ``clk`` with ``sym_valid`` and ``sym_ready`` high. Once
+``sym_valid`` is high, it stays high with the beat unchanged until the beat is accepted or
+``rst_n`` is asserted, however long that takes. ``sym_ready`` is low in each of the following
+cases:
 
 * while the core logic is in reset,
 * after the core reset until the configuration has arrived from the APB side (section 7.1),
 * while neither buffer is free,
-* from the cycle after a frame closes until the prepare stage has taken the frame's syndromes and
-  LRP list (about 60 cycles after prepare starts),
+* from the cycle after a good frame closes until the prepare stage has taken the frame's syndromes
+  and LRP list (about 60 cycles after prepare starts),
 * while the frame's closing writes are made (four or five cycles after the last beat).
 
-While beats are dropped after a long frame, ``sym_ready`` is high whether a buffer is free or
-not.
+While beats are dropped after a long frame, from the cycle after its 136th beat up to the closing
+``sym_last``, ``sym_ready`` is high whether a buffer is free or not, even in the cycles of that
+frame's closing writes.
 
 4.3 Framing
 -----------
@@ -216,10 +228,10 @@ own ``sym_last`` ends the drop.
 -------------------------------
 
 The core holds the last configuration received from the APB side. A frame copies it into its own
-context when its first beat is accepted, and every later stage of that codeword uses the copy.
-A configuration that arrives at the core in the same cycle as a frame's first beat is taken by
-that frame or by the next one. The order is free, but each frame sees one whole configuration,
-never a mix of two.
+context when its first beat is accepted, and every later stage of that codeword uses the copy, so
+each frame sees one whole configuration, never a mix of two. A frame uses the last value that the
+core took two or more cycles before the edge that accepts its first beat. Section 7.1 gives the
+first frame that uses a written value.
 
 5 Codeword stream
 =================
@@ -270,10 +282,10 @@ order their frames were accepted.
 -------------
 
 The slave follows APB with ``pready`` and ``pslverr``. Every transfer completes with no wait state,
-except a read of a counter, which waits for a snapshot from the core. Such a read has 4 or 5
-wait states, depending on the phase of the two clocks (4 in every counter read of the tb_apb run
-of section 11, which runs ``clk`` at the 830 MHz period). The count at the 900 MHz period has not
-been simulated. ``prdata`` is zero on every write and on every error response.
+except a read of a counter, which waits for a snapshot from the core. With the core running, such
+a read has 4 wait states at either grade and at any phase of the two clocks, because the core
+acknowledges at most 4 ``clk`` cycles after the request rises, before the next ``pclk`` edge.
+``prdata`` is zero on every write and on every error response.
 
 6.2 Register map
 ----------------
@@ -321,10 +333,14 @@ The STATUS bits are listed in the following table.
 ======  ==========================================================================
 Bits    Meaning
 ======  ==========================================================================
-[0]     core in reset, the synchronized core reset as seen in pclk
-[1]     configuration transfer pending, from a CONFIG write, presetn or a core
-        reset until the core has taken the value
+[0]     core in reset, the synchronized core reset as seen in pclk (section 7.3)
+[1]     configuration transfer pending, until the core has taken the value. A CONFIG
+        write sets it for every read set up after its access phase, and presetn and a
+        core reset set it as section 3.2 gives.
 ======  ==========================================================================
+
+A read returns the bits as they stand at the ``pclk`` edge that ends its setup phase, so a bit
+that changes on that edge is returned with its old value.
 
 6.5 Counters
 ------------
@@ -347,10 +363,12 @@ The outcome of every kind of access is given in the following table.
 Access                                   pslverr    Waits    Effect
 =======================================  =========  =======  ====================================
 read ID, CONFIG, STATUS                  0          0        value
-read a counter, core running             0          4 or 5   snapshot value
+read a counter, core running             0          4        snapshot value
 read a counter, STATUS[0] = 1            1          0        prdata = 0
-read a counter that waits when the       1          \-       completes in the cycle after STATUS[0]
-core enters reset                                            is set, prdata = 0
+read a counter that waits when the       1 or 0     \-       pslverr 1 and prdata = 0, in the cycle
+core enters reset                                            after STATUS[0] is set, or, when its
+                                                             snapshot was taken before the reset,
+                                                             pslverr 0 and that snapshot
 write CONFIG                             0          0        stored, transfer to the core
 write ID, STATUS or a counter            1          0        none
 read or write an unmapped address        1          0        none, prdata = 0
@@ -369,14 +387,17 @@ which it sees the request. A transfer is started by a CONFIG write, by the end o
 defaults), and whenever the core holds no configuration, which is the case from its reset until
 a transfer lands. The last case covers a core reset too short to be seen in ``pclk``. Writes made
 while a transfer is in flight are merged into one further transfer of the latest value, so the
-core always ends with the value that CONFIG reads back.
+core always ends with the value that CONFIG reads back. A transfer starts 2 ``pclk`` periods
+after the write that asks for it and keeps the crossing busy for 6 ``pclk`` periods, so a write
+that completes less than 6 ``pclk`` periods after the previous one waits behind its transfer.
 
 With no transfer in flight, the core takes a written value at most 2 ``pclk`` periods and 3
-``clk`` cycles after the access phase of the write (30 ns in the tb_apb run, at the 830 MHz
-period). After a core reset, ``sym_ready`` can rise at most 5 ``pclk`` periods and 5 ``clk``
-cycles after the core logic leaves reset. A transfer started while the core is still in reset
-lands in its first cycles out of reset (7 ``clk`` cycles from rst_n to ``sym_ready`` in the tb_top
-core reset run).
+``clk`` cycles after the write completes. In that case every frame whose first beat is accepted
+more than 2 ``pclk`` periods and 4 ``clk`` cycles after the write completes uses the new value.
+After a core reset, ``sym_ready`` can rise at most 5 ``pclk`` periods and 5 ``clk`` cycles after
+the core logic leaves reset. A transfer started while the core is still in reset lands in its
+first cycles out of reset (7 ``clk`` cycles from rst_n to ``sym_ready`` in the tb_top core reset
+run).
 
 7.2 Counter snapshot
 --------------------
@@ -385,6 +406,10 @@ A counter read raises a request to the core (``asd_counters``), which copies the
 into a held register and acknowledges. The APB side returns the selected word when it sees the
 acknowledge and drops its request. A new request waits until the previous acknowledge has fallen.
 
+The core copies the counters only while it is out of reset. The held word and the acknowledge are
+outside the core reset, so a core reset of any length does not disturb the handshake. The word
+stays as copied until the request has fallen, and the acknowledge falls only after the request.
+
 7.3 Core in reset
 -----------------
 
@@ -392,9 +417,10 @@ A flop in ``clk`` that follows the synchronized core reset is synchronized to ``
 STATUS[0]. It lets counter reads complete without the core (section 6.6). The flop takes the stage
 before the units' last reset stage, so it rises one cycle after the units enter reset and falls
 when they leave it. A core reset shorter than about one ``pclk`` period can pass without STATUS[0]
-being seen, and two pulses one edge apart show as two in it while the units stay in reset. A
-counter read that waits across such a reset completes when the core has left reset, with
-pslverr = 0 and the counts that the core holds then, which are those taken after the reset.
+being seen, and a level sampled low, high and low on three edges in a row gives two pulses of the
+flop while the units stay in reset. A counter read that waits across a reset that STATUS[0] does
+not show completes with pslverr = 0. It returns the snapshot taken before the reset if there is
+one, and otherwise the cleared counts, which the core copies once it has left reset.
 
 8 Reset behaviour
 =================
@@ -411,10 +437,16 @@ sym_ready, cw_valid    low from the cycle the core logic enters    unaffected
                        reset
 core configuration     reset, then taken again from CONFIG, which  defaults sent and taken at once. Codewords
                        kept its value                              already started keep their context copy.
+                                                                   A CONFIG write is lost, and the core keeps
+                                                                   its earlier value until the defaults land,
+                                                                   when the APB logic enters reset within the
+                                                                   two ``pclk`` cycles after the write
+                                                                   completes or while the write waits behind
+                                                                   a transfer in flight.
 counters               cleared                                     kept
 APB registers          kept                                        CONFIG returns to 32'h0000_13A0
-APB transfers          complete, counter reads with pslverr        pready low during the reset. A transfer
-                       (section 6.6)                               held across it completes afterwards.
+APB transfers          complete, counter reads as section 6.6      pready low during the reset. A transfer
+                       gives                                       held across it completes afterwards.
 =====================  ==========================================  ==========================================
 
 The first accesses after each reset ends behave as follows.
@@ -423,7 +455,7 @@ The first accesses after each reset ends behave as follows.
   happens once the configuration has arrived (section 7.1). The first frame after the reset uses
   the value that the core has taken when the frame starts. This is the value CONFIG holds, unless
   a CONFIG write was still waiting behind a transfer in flight when the reset came. The core then
-  first takes the transfer in flight again, and the written value follows as section 9 gives it.
+  first takes the transfer in flight again, and the written value follows as section 7.1 gives it.
   No codeword is output until a new frame has been decoded.
 * After rst_n: an APB counter read completes with pslverr = 1 while STATUS[0] is still set, and
   with the cleared counter values after it has cleared.
@@ -451,9 +483,8 @@ two-port macro (bank, factorization partition)     models do. The bank never rea
                                                    row in one cycle and asserts it.
 write cycle of a single-port buffer                the macro also returns the old word, which the
                                                    arbiter never passes on (no buf_rvalid)
-CONFIG written while a codeword is in flight       the codeword keeps its context copy. Frames
-                                                   whose first beat is accepted after the core has
-                                                   taken the value use it (section 4.4).
+CONFIG written while a codeword is in flight       the codeword keeps its context copy. Later
+                                                   frames take the new value as section 4.4 gives.
 two CONFIG writes in quick succession              the core ends with the second value
 counter event in the cycle of a snapshot           the order is free (section 6.5)
 APB access while the core is in reset              section 6.6 and section 8
