@@ -58,7 +58,7 @@ module tb_apb;
 
   always_ff @(posedge clk) begin
     core_reset_stage_n <= core_reset_sync_n;
-    reset_top_n        <= core_reset_stage_n;
+    reset_top_n        <= core_reset_stage_n & core_reset_sync_n;
     core_in_reset_q    <= ~core_reset_stage_n;
   end
 
