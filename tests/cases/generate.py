@@ -424,6 +424,15 @@ def framing():
     return beats, DEFAULT, description
 
 
+def short_frames():
+    rng = random.Random(8008)
+    filler = channel.flagged_word(rng, lrp_errors=16)
+    data = stream.pack_frame(filler["hard"], filler["second"], filler["reliability"])
+    beats = [(b == 2, data[b]) for b in range(3)]
+    beats += [(b == 11, data[b]) for b in range(12)]
+    return beats, DEFAULT, "two short frames (sym_last on beats 3 and 12), for the counter reads across a core reset"
+
+
 CASES = [
     ("workload", workload),
     ("noise", noise),
@@ -433,6 +442,7 @@ CASES = [
     ("failures", failures),
     ("budget", budget),
     ("reset", reset),
+    ("short_frames", short_frames),
 ]
 
 
