@@ -51,7 +51,7 @@
       "+test=backpressure +seed=6",
       "+test=asd_beats_hd",
       "+test=failures",
-      "+test=budget +seed=7"
+      "+test=budget +seed=7 +status_poll"
     ]
   },
   "spec": "doc/specification.rst",
