@@ -44,7 +44,7 @@
       "+test=noise +seed=1",
       "+test=backtoback",
       "+test=framing +seed=2",
-      "+test=rst_core +seed=3",
+      "+test=rst_core +seed=3 +reset_sweep",
       "+test=rst_apb +seed=4",
       "+test=reset_transfer +seed=5 +pulse",
       "+test=apb",
