@@ -588,6 +588,9 @@ generation takes about 25 s. The file formats are given in the following table.
      - for each testbench run, the clk cycle on which each record's last beat was taken, counted
        from the first input beat, 8 digits. Written by ``python3 tests/cases/record_times.py``
        from a run of the RTL
+   * - cycles/TEST_SEED_PART.hex
+     - the same for the records of a sequence that a run times after its own part
+       (``+status_poll`` of budget, ``+reset_sweep`` of rst_core)
 
 A flagged word has its errors at the LRPs, where the second choice is usually the sent symbol,
 and a few more among the next least reliable positions. The cases are listed in the following
@@ -680,13 +683,22 @@ built 18 lanes.
      - 1,457 to 1,460
      - 39 to 41
      - CONFIG 32'h0000_1264 for both frames, used by the core reset run
+   * - short_frames
+     - 2
+     - 2
+     - \-
+     - \-
+     - \-
+     - \-
+     - two short frames (sym_last on beats 3 and 12), which refill FAILED after each core reset
+       of the rst_core run's ``+reset_sweep``
 
 Budget frame 12 has two accepted candidates. No case has three, so the status value [3:2] = 3
 is not exercised by the cases.
 
 ``python3 model/compare.py tests/cases/NAME`` decodes a case again and compares the result with
 NAME_out.hex beat by beat. All eight cases passed, and a case with one changed output digit was
-seen to fail.
+seen to fail. The short_frames case, added later, passed as well.
 
 The testbench also holds every record to its cycle in cycles/TEST_SEED.hex, so that a unit which
 gives the right result in more or fewer cycles fails. The cycles are not derived from the model.
