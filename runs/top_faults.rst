@@ -161,10 +161,10 @@ The mended RTL was judged by the sign-off's lock, design and bench groups::
    signoff run signoff/asd_top.toml --only lock,design,bench -j 2 --out build/signoff_bench
 
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  design       14 of 14 items passed, 5 s
-   PASS  bench        16 of 16 items passed, 70 s
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  bench        16 of 16 items passed, 83 s
 
-The twelve runs took 11.2 s together in that group, 3.2 s of them for budget and 1.3 s for
+The twelve runs took 12.1 s together in that group, 3.4 s of them for budget and 1.3 s for
 rst_core. The four-state runs, their commands and the wall times of each run in both simulators
 are given in tools/README.rst, section 7. Both simulators gave the same log lines for both
 sequences on both RTL versions.
