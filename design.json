@@ -44,14 +44,14 @@
       "+test=noise +seed=1",
       "+test=backtoback",
       "+test=framing +seed=2",
-      "+test=rst_core +seed=3",
+      "+test=rst_core +seed=3 +reset_sweep",
       "+test=rst_apb +seed=4",
       "+test=reset_transfer +seed=5 +pulse",
       "+test=apb",
       "+test=backpressure +seed=6",
       "+test=asd_beats_hd",
       "+test=failures",
-      "+test=budget +seed=7"
+      "+test=budget +seed=7 +status_poll"
     ]
   },
   "spec": "doc/specification.rst",
