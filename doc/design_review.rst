@@ -198,7 +198,8 @@ marked *planned* names a test or run that does not exist yet.
 The rows C1 to C3 come from a third review, of the routed layouts at closure, which worked the
 flat timing, clock arrivals and placed utilization of the whole design through the plan.
 
-The reset stretch ECO of release 1.3 changes the reset scheme, so it had the same kind of review,
+The reset stretch, first an ECO of release 1.3 and now part of the RTL, changed the reset scheme,
+so it had the same kind of review,
 which worked one-edge pulses against both clocks, the crossings, test mode and the documents'
 latencies through the changed scheme, in simulations of the reset logic with the crossing units.
 Its findings are given in the following table. E3 and E5 hold for release 1.2 as well.
@@ -232,9 +233,11 @@ Its findings are given in the following table. E3 and E5 hold for release 1.2 as
        counter snapshot clears ``snapshot_data`` under a raised acknowledge, so the read can take
        mixed bits.
      - minor
-     - None in release 1.3: removing the snapshot's reset changes the inputs of 128 flops, beyond
-       the ECO. Listed open in the README.
-     - None. A directed run that places the counters' reset there is planned.
+     - ``snapshot_ack`` and ``snapshot_data`` are outside the core reset, the core captures only
+       out of reset, and the snapshot clock gate opens only on a capture, so the word stays as
+       captured until the request falls. doc/interface.rst 6.6 and 7.2 give the outcomes.
+     - Run ``rst_core`` with ``+reset_sweep``: a FAILED read with ``rst_n`` falling at 100 offsets,
+       each ending with pslverr 1 and prdata 0 or with the count held (runs/top_faults.rst).
    * - E4
      - A pulse that falls inside the first synchronizer flop's setup window and rises before the
        next edge can settle high and reset nothing, where the new text said every sampled low is
