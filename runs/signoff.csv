@@ -52,33 +52,33 @@ asd_factor_900,synth_cells,27949
 asd_factor_900,timed_endpoints,18930
 asd_factor_900,wire_length_um,254669
 asd_top,bench_cycles_per_codeword,2584
-asd_top,cell_area_um2,6418.07
+asd_top,cell_area_um2,6304.61
 asd_top,core_area_um2,51442.9
 asd_top,die_area_um2,52488
-asd_top,excepted_endpoints,314
+asd_top,excepted_endpoints,326
 asd_top,exceptions,8
-asd_top,hold_slack_ns,0.013135
+asd_top,hold_slack_ns,0.01299
 asd_top,max_delays_ns,1.2048
 asd_top,period_ns,1.2048
-asd_top,power_mw,158.488
-asd_top,setup_slack_ns,0.086076
-asd_top,synth_cells,32396
+asd_top,power_mw,158.639
+asd_top,setup_slack_ns,0.104943
+asd_top,synth_cells,32140
 asd_top,timed_endpoints,31400
-asd_top,wire_length_um,414483
+asd_top,wire_length_um,428093
 asd_top_900,bench_cycles_per_codeword,2584
-asd_top_900,cell_area_um2,6200.95
+asd_top_900,cell_area_um2,6147.39
 asd_top_900,core_area_um2,51442.9
 asd_top_900,die_area_um2,52488
 asd_top_900,excepted_endpoints,326
 asd_top_900,exceptions,8
-asd_top_900,hold_slack_ns,0.01034
+asd_top_900,hold_slack_ns,0.013703
 asd_top_900,max_delays_ns,1.1111
 asd_top_900,period_ns,1.1111
-asd_top_900,power_mw,171.892
-asd_top_900,setup_slack_ns,0.032898
-asd_top_900,synth_cells,32232
+asd_top_900,power_mw,171.965
+asd_top_900,setup_slack_ns,0.098095
+asd_top_900,synth_cells,32369
 asd_top_900,timed_endpoints,31400
-asd_top_900,wire_length_um,472286
+asd_top_900,wire_length_um,442850
 asd_top_eco,bench_cycles_per_codeword,2584
 asd_top_eco,cell_area_um2,6418.16
 asd_top_eco,core_area_um2,51442.9
