@@ -88,3 +88,8 @@ pass_4d81a23,asd_bank,final,134.2,0,12.1,0,0,2211.5
 pass_4d81a23,asd_factor,final,72.9,0,10.7,0,0,4586.0
 pass_4d81a23,asd_top,final,84.7,0,13.2,5,0,6418.1
 eco_reset_stretch_4d81a23,asd_top,final,84.7,0,13.2,5,0,6418.2
+top_release_15_a055d95,asd_top,final,98.4,0,13.0,5,0,6304.6
+top_release_15_900_a055d95,asd_top,final,98.3,0,13.7,4,0,6147.3
+top_pin_rebalance_900_a7eb3be,asd_top,final,98.0,0,13.7,4,0,6147.4
+pass_7a8a374,asd_top,final,98.4,0,13.0,5,0,6304.6
+pass_7a8a374_900,asd_top,final,98.0,0,13.7,4,0,6147.4
