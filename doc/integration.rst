@@ -10,8 +10,8 @@ Bafoussam-ASD integration notes
 ========
 
 ``asd_top`` is the Bafoussam-ASD decoder as one hardened block, built in ASAP7 in two speed
-grades. The 830 MHz grade (release 1.3) serves lanes of 106.25 Gb/s, and the 900 MHz grade lanes
-of up to 115.2 Gb/s. It takes the RS(544,514) codewords that one lane's hard-decision decoder flags
+grades from one RTL (release 1.5). The 830 MHz grade serves lanes of 106.25 Gb/s, and the 900 MHz
+grade lanes of up to 115.2 Gb/s. It takes the RS(544,514) codewords that one lane's hard-decision decoder flags
 and returns the corrected codeword or a failure record. The parent DSP holds eight copies, one for
 each lane. Inside the block are four placements of the interpolation bank ``asd_bank``,
 the factorization partition ``asd_factor`` and 21 SRAMs, at 18 coefficient lanes. Its ports,
@@ -29,16 +29,15 @@ APB clock ``pclk``              100 MHz (10 ns)                              con
 Supply                          one domain, 0.70 V nominal                   section 6.1
 Throughput                      2,584 cycles per codeword (3.11 us)          sign-off bench, test=workload
 Throughput, 900 MHz grade       2,584 cycles per codeword (2.87 us)          section 11
-Power at TT, workload           158.5 mW                                     section 6.5
+Power at TT, workload           158.6 mW                                     section 6.5
 Outline and pins                generated from the routed top                section 2
 ==============================  ===========================================  ==============================
 
-Every level gave SIGNOFF PASS in one ``make signoff`` from a clean checkout of commit 5426568
-(runs/signoff_whole.rst), and every check of ``make checks`` that it runs afterwards passed.
-The release runs of 1.2 gave SIGNOFF PASS at every level on the same build (doc/release_notes.rst).
-Unless another run is named, the figures in this document come from that sign-off pass and from the
-layout that it built. They belong to the 830 MHz grade, which release 1.3 shares with release 1.2,
-unless they name the 900 MHz grade. Section 11 gives the 900 MHz grade.
+Every level of both grades gave SIGNOFF PASS in one pass from a clean checkout of commit 7a8a374,
+``make signoff`` and then ``make signoff-900`` (runs/top_release_15.rst), and every own check that
+they run afterwards passed. Unless another run is named, the figures in this document come from
+that pass and from the layouts that it built. They belong to the 830 MHz grade unless they name
+the 900 MHz grade, and section 11 gives the 900 MHz grade.
 
 2 Outline and pins
 ==================
@@ -216,10 +215,11 @@ Every input was timed as driven by a BUFx4_ASAP7_75t_R and every output with a l
 flow and at sign-off (signoff/asd_top.toml). The timing views are written without the driving cell
 and take other drivers and loads from their tables.
 
-The codeword stream has the least margin at the block's ports. In the flat timing of the pass
-of commit 5426568 the worst path at a port of the top starts at ``cw_ready`` and meets its
-480.0 ps budget by 140.1 ps at SS (``make flat-timing``, session func.ss). This is the 830 MHz
-grade's margin. At 900 MHz the same budget leaves 93.7 ps less of the period inside the block.
+The symbol stream has the least margin at the block's ports. In the flat timing of the pass of
+commit 7a8a374 the worst path at a port of the top starts at ``sym_valid`` and meets its 540.0 ps
+budget by 104.3 ps at SS (``make flat-timing``, session func.ss). This is the 830 MHz grade's
+margin. At 900 MHz the same budget leaves 93.7 ps less of the period inside the block, and the
+grade's worst port path has 98.9 ps (section 11).
 
 6 Power
 =======
@@ -268,17 +268,17 @@ the parent.
 ==============================  =========  =========  ==========  ======================================
 Level                           Share      VDD        VSS         Source
 ==============================  =========  =========  ==========  ======================================
-asd_top, to the partition pins  1.5%       0.879%     0.547%      top's run of commit 5426568
-asd_bank                        0.5%       0.437%     0.446%      bank's run of commit 5426568
-asd_factor                      0.5%       0.242%     0.260%      factorization's run of commit 5426568
-Top and worst partition         2.0%       1.316%     0.993%      ``make check-ir-split``, with asd_bank
-Left for the parent             \-         0.684%     1.007%      2% less the line above
+asd_top, to the partition pins  1.5%       0.880%     0.547%      top's run
+asd_bank                        0.5%       0.437%     0.446%      bank's run
+asd_factor                      0.5%       0.242%     0.260%      factorization's run
+Top and worst partition         2.0%       1.318%     0.993%      ``make check-ir-split``, with asd_bank
+Left for the parent             \-         0.682%     1.007%      2% less the line above
 ==============================  =========  =========  ==========  ======================================
 
 These are the 830 MHz grade's drops, analysed with the SRAM powers of that grade. The 900 MHz
 grade keeps the same shares and analyses its drops with SRAM powers scaled by 900/830 (the
 specification, section 14). Its drops are 0.483% in a bank, 0.269% in the factorization
-partition and 0.954% at the top on VDD, 1.427% on VDD and 1.076% on VSS summed (section 11).
+partition and 0.955% at the top on VDD, 1.428% on VDD and 1.076% on VSS summed (section 11).
 
 The parent may therefore spend 0.68% of the supply (4.8 mV of 0.70 V) between its supply and the
 block's M9 straps, a figure set by VDD. It is a measured margin and not a budgeted one, because the
@@ -297,14 +297,14 @@ four placements. The memories have typical views only, so their share is an esti
 ==============================  =========  ===============================================
 Level                           Power      Source
 ==============================  =========  ===============================================
-asd_top, own cells and SRAMs    21.2 mW    block less the lines below
-asd_bank, four placements       112.7 mW   4 x 28.18 mW, bank's run of commit 5426568
-asd_factor                      24.6 mW    factorization's run of commit 5426568
-Block                           158.5 mW   top's run of commit 5426568
+asd_top, own cells and SRAMs    21.3 mW    block less the lines below
+asd_bank, four placements       112.7 mW   4 x 28.18 mW, bank's run
+asd_factor                      24.6 mW    factorization's run
+Block                           158.6 mW   top's run
 ==============================  =========  ===============================================
 
-The 900 MHz grade takes 171.9 mW at TT on the workload at 1,111.1 ps, 8.5% more than release 1.3,
-with the same leakage (section 11).
+The 900 MHz grade takes 172.0 mW at TT on the workload at 1,111.1 ps, 8.4% more than the 830 MHz
+grade, with the same leakage (section 11).
 
 7 Routing layers and keep-outs
 ==============================
@@ -369,7 +369,7 @@ shifts a pattern through it in simulation.
 The sign-off mode ``shift`` holds ``scan_en`` and ``test_mode`` at 1, where a clock gate passes no
 edge to the timer. The scan paths between gated registers were therefore timed flat on the final
 parasitics with ``scan_en`` free and ``test_mode`` at 1, and every path from ``scan_en`` met by
-366.5 ps of setup and 29.5 ps of hold (``make flat-timing`` in the sign-off pass of commit 5426568,
+157.4 ps of setup and 49.2 ps of hold (``make flat-timing`` in the sign-off pass of commit 7a8a374,
 sessions ``shift_free``, on the 830 MHz grade's layout). Capture with ``test_mode`` high was timed
 at the shift clock only, and at-speed capture has not been timed.
 
@@ -393,7 +393,7 @@ TT       build/asd_top/asd_top_tt.lib         0.70 V     25 C         power, clo
 FF       build/asd_top/asd_top_ff.lib         0.77 V     0 C          hold
 =======  ===================================  =========  ===========  ===========================
 
-The views that flow/lib/abstract.tcl wrote from the layout of commit 5426568 carry clock tree path
+The views that flow/lib/abstract.tcl writes from the routed layout carry clock tree path
 arcs on ``clk`` and ``pclk``, setup and hold arcs at the synchronous inputs and clock-to-output
 arcs at the outputs. ``rst_n`` and ``presetn`` have a setup arc only, and the parent gives them the exceptions of
 section 9.5. ``pready``
@@ -499,33 +499,30 @@ The flat parent carries the wires of the block's port nets as its own. ``VIEW_DI
 of the views, whose final.v and final.spef the flat side reads, so the same target times the
 release or the ECO. A port fails where its slack on the views exceeds its flat slack by more than
 5 ps, unless a cause found on its flat path covers the excess to within 1 ps
-(runs/parent_views.rst). On the views of release 1.2 the check passed, with every port but 14 at SS
-and 11 at FF within 5 ps of the flat block. The views carry the block's
-derate in their setup and hold arcs, and the parent's own derate scales their delay arcs, so the
-parent derates the instance's cells (``-cell_delay``) but not its checks (``-cell_check``).
+(runs/parent_views.rst). On the views of release 1.5 the check passed with 0 faults. The views
+carry the block's derate in their setup and hold arcs, and the parent's own derate scales their
+delay arcs, so the parent derates the instance's cells (``-cell_delay``) but not its checks
+(``-cell_check``).
 
 Two effects remain that the views cannot hold. The margins that a parent which times the block on
 its views must keep at the ports concerned are given in the following table. Each is the largest
-excess of view slack over flat slack that the check found on the 830 MHz grade's views of
-release 1.2. The views of the ``reset_stretch`` ECO gave the same figures, except 420.9 ps at
-``rst_n``.
+excess of view slack over flat slack that the check found on the 830 MHz grade's views of release
+1.5, in the whole pass of commit 7a8a374.
 
 ===========================  ==========  =========  ===============================================
 Ports                        Corner      Margin     Cause
 ===========================  ==========  =========  ===============================================
-rst_n                        SS setup    420.4 ps   bound that ignores clock latency (section 9.5)
-presetn                      SS setup    58.5 ps    bound that ignores clock latency (section 9.5)
-paddr                        SS setup    20.7 ps    inputs switching together at the decoder
-paddr                        FF hold     20.1 ps    inputs switching together at the decoder
-penable                      FF hold     5.7 ps     inputs switching together
+rst_n                        SS setup    507.0 ps   bound that ignores clock latency (section 9.5)
+presetn                      SS setup    59.0 ps    bound that ignores clock latency (section 9.5)
+paddr                        SS setup    25.5 ps    inputs switching together at the decoder
+paddr                        FF hold     13.8 ps    inputs switching together at the decoder
 ===========================  ==========  =========  ===============================================
 
 A reset margin is mostly the early clock arrival at the register that ends the worst reset path
-(413.3 ps at ``core_reset_stage_n``, 58.7 ps at ``u_apb_regs.prdata_q[24]``), which the view's
-setup arc takes off. The ``paddr`` margins apply where the parent launches the address bits from registers on one
-``pclk`` edge, which the timer counts as switching together at the block's OR gates, while each
-view arc is characterized one port at a time. Every other port needs no margin beyond the check's
-5 ps.
+(496.5 ps behind ``rst_n``, 59.3 ps behind ``presetn``), which the view's setup arc takes off. The
+``paddr`` margins apply where the parent launches the address bits from registers on one ``pclk``
+edge, which the timer counts as switching together at the block's OR gates, while each view arc
+is characterized one port at a time. Every other port needs no margin beyond the check's 5 ps.
 
 10 Rebuilding the views
 =======================
@@ -547,8 +544,8 @@ make pin-table             doc/generated/asd_top_pins.rst, from the top's final.
 ``make bump-sources`` must follow any change of the top's outline or mesh and precede the top's
 sign-off run, because ``make signoff`` does not run it and the sources it writes are committed.
 ``make pin-table`` names the build by the checkout's commit, and ``DOC_BUILD_LABEL`` sets another
-name. ``make signoff`` was run end to end from a clean checkout of commit 5426568
-(runs/signoff_whole.rst).
+name. ``make signoff`` was run end to end from a clean checkout of commit 7a8a374
+(runs/top_release_15.rst).
 
 Besides the views of section 9, the parent takes the files of the same build that are given in the
 following table.
@@ -570,11 +567,12 @@ constraints/asd_top.sdc                    the block's constraints, with its fun
 The 900 MHz grade is the same block at a core clock of 900 MHz, for lanes of up to 115.2 Gb/s
 (the specification, section 14). It keeps the outline, pins and pin order of section 2, so it drops
 into the parent's placements of the 830 MHz grade unchanged. The orientations of section 2.5, the
-bump pattern of section 6.3 and the layer use of section 7 stay as they are. Its top LEF is
-the same as release 1.3's. The figures of both grades are given in the following table.
+bump pattern of section 6.3 and the layer use of section 7 stay as they are. Both grades' tops
+keep the footprint of flow/asd_top/footprint.def. The figures of both grades are given in the
+following table.
 
 =======================================  ============================  ============================
-Figure                                   830 MHz grade (release 1.3)   900 MHz grade
+Figure                                   830 MHz grade                 900 MHz grade
 =======================================  ============================  ============================
 Core clock ``clk``                       830 MHz (1,204.8 ps)          900 MHz (1,111.1 ps)
 Lane rate                                106.25 Gb/s                   up to 115.2 Gb/s
@@ -584,35 +582,26 @@ Crossing and reset bounds                1,204.8 ps                    1,111.1 p
 Codeword at full rate, 136 cycles        163.9 ns                      151.1 ns
 Throughput, 2,584 cycles per codeword    3.11 us                       2.87 us
 Outline and pins                         section 2                     section 2, kept
-Setup slack at SS, top                   +86.1 ps                      +32.9 ps
-Hold slack at FF, top                    +13.1 ps                      +10.3 ps
-Flat timing, worst setup and hold        +72.9 and +10.7 ps            +27.1 and +10.3 ps
-Flat margin at the top's ports, setup    +139.9 ps                     +42.5 ps
-Power at TT, workload                    158.5 mW                      171.9 mW
+Setup slack at SS, top                   +104.9 ps                     +98.1 ps
+Hold slack at FF, top                    +13.0 ps                      +13.7 ps
+Flat timing, worst setup and hold        +72.9 and +10.7 ps            +43.9 and +12.3 ps
+Flat margin at the top's ports, setup    +104.3 ps                     +98.9 ps
+Power at TT, workload                    158.6 mW                      172.0 mW
 Leakage at TT, bank / factor / top run   0.52 / 0.39 / 0.26 mW         0.52 / 0.39 / 0.27 mW
 SLVT share, each level                   0%                            0%
 Static IR, top and worst partition       1.32% (VDD), 0.99% (VSS)      1.43% (VDD), 1.08% (VSS)
 Left of the 2% for the parent            0.68%                         0.57%
-View margin at ``rst_n``, SS setup       420.9 ps                      383.4 ps
+View margin at ``rst_n``, SS setup       507.0 ps                      397.6 ps
 =======================================  ============================  ============================
 
-The 830 MHz figures are release 1.3's, from the clean pass of commit 4d81a23. The top's slack,
-power and leakage come from the run of signoff/asd_top_eco.toml (whose leakage figure is smaller
-than one bank's, so it does not hold the partitions'), the partitions' leakage from
-their whole sign-off runs, and the flat timing and the IR split from the project's own checks on
-the ECO's layout (``make eco-checks``). The SLVT share is that of ``make check-slvt`` in the same
-pass, on release 1.2's layouts, to which the ECO adds one RVT cell. The view margin at ``rst_n`` is that of the
-ECO's views (section 9.6), and the 900 MHz grade's is that of section 11.2. The 900 MHz
-figures come from the grade's whole pass (``make signoff-900`` on a clean checkout, layouts of
-commit d8f01c9 and sign-off runs of commit 8966623): slack, power and leakage from the runs of
-signoff/asd_top_900.toml and of the partitions' grade configurations, and flat timing, port
-margins and the IR split from the own checks of the same pass (run record "Speed grade 900 MHz,
-closure", section 5). The grade uses no SLVT cell, so its leakage is release 1.3's. The
-throughput in cycles holds for both grades, because the sign-off bench counts cycles and both
-grades build from the RTL of rtl/, whose decoding path is that of release 1.3.
+The figures of both grades come from the pass of commit 7a8a374: slack, power and leakage from
+the whole sign-off runs of each grade's configurations, and the flat timing, the IR split, the SLVT
+share and the view margins from the own checks of the same pass (sections 9.6 and 11.2). The grade
+uses no SLVT cell, so its leakage is that of the 830 MHz grade. The throughput in cycles holds for
+both grades, because the sign-off bench counts cycles and both grades build from the RTL of rtl/.
 
 The 900 MHz grade's timing views and hand-off files come from its own routed layout in
-build/g900. Its pins are release 1.3's, so the pin tables of section 2 hold for it. ``make handoff`` collects its views,
+build/g900. Its pins are those of section 2, so the pin tables there hold for it. ``make handoff`` collects its views,
 netlists, SPEF, GDS and patched constraints under grade_900/ in build/handoff, each row of
 MANIFEST.csv naming the grade. Its parent uses the exceptions of section 11.1.
 
@@ -642,21 +631,20 @@ parent must time flat or hold to the bound less the insertion delay.
 11.2 Views read by a parent
 ---------------------------
 
-``make grade-parent-views``, within the grade's whole pass (layouts of commit d8f01c9, checks of
-commit 8966623), timed the parent of section 9.6 on the grade's views and flat, and passed with
-0 faults. Every port over 5 ps was within the share of a cause found on its flat path, and no
-port was pessimistic by more than 5 ps. The margins that a parent which times the grade on its
-views must keep are given in the following table, each the largest excess of view slack over
-flat slack in that run.
+``make grade-parent-views``, within the grade's whole pass (commit 7a8a374), timed the parent of
+section 9.6 on the grade's views and flat, and passed with 0 faults. Every port over 5 ps was
+within the share of a cause found on its flat path, and no port was pessimistic by more than
+5 ps. The margins that a parent which times the grade on its views must keep are given in the
+following table, each the largest excess of view slack over flat slack in that run.
 
 ===========================  ==========  =========  ===============================================
 Ports                        Corner      Margin     Cause
 ===========================  ==========  =========  ===============================================
-rst_n                        SS setup    383.4 ps   bound that ignores clock latency (section 11.1)
-presetn                      SS setup    63.6 ps    bound that ignores clock latency (section 11.1)
-paddr                        SS setup    28.3 ps    inputs switching together
-paddr                        FF hold     11.9 ps    inputs switching together
-penable                      FF hold     5.7 ps     inputs switching together
+rst_n                        SS setup    397.6 ps   bound that ignores clock latency (section 11.1)
+presetn                      SS setup    57.2 ps    bound that ignores clock latency (section 11.1)
+paddr                        SS setup    26.3 ps    inputs switching together
+paddr                        FF hold     11.6 ps    inputs switching together
+penable                      FF hold     5.5 ps     inputs switching together
 ===========================  ==========  =========  ===============================================
 
 Every other port needs no margin beyond the check's 5 ps.
