@@ -18,8 +18,8 @@ Koetter interpolation with list size 3 then runs over the points at the 30 least
 in 1/x, so that candidates with errors among the reliable positions are found as well. The
 candidates are scored against the received reliabilities and the best one is sent.
 
-The design is implemented in ASAP7 at 830 MHz (release 1.3), and a second speed grade runs at
-900 MHz (section 14). The main figures are given in the following table.
+The design is implemented in ASAP7 at 830 MHz, and a second speed grade runs at 900 MHz
+(section 14). Release 1.5 holds both grades. The main figures are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -1045,17 +1045,16 @@ its value through shift and capture, and that run fails on any register without 
 -----------
 
 The block is made in two speed grades of one design, and both grades are built from the RTL in
-rtl/. The 830 MHz grade, for lanes of 106.25 Gb/s, was released as release 1.2 and then 1.3.
-The 900 MHz grade runs the core clock at 900 MHz for lanes of up to 115.2 Gb/s. In both grades
-the core clock is the line rate divided by 128. Both releases stay products. The 900 MHz grade is
+rtl/. The 830 MHz grade serves lanes of 106.25 Gb/s, and the 900 MHz grade runs the core clock at 900 MHz for lanes of up to 115.2 Gb/s. In both grades
+the core clock is the line rate divided by 128. Both grades stay products. The 900 MHz grade is
 to be signed off by signoff/asd_bank_900.toml, signoff/asd_factor_900.toml and
 signoff/asd_top_900.toml. Each includes its level's locked limits and changes exactly two of
 them, the func period of ``clk`` and the SRAM powers of section 14.2.
 
 The 900 MHz grade keeps the released footprints and pins, so it drops into the parent's eight
-placements unchanged. Each level's sign-off holds the grade's layout to the released routed layout
-of that level (release 1.3's top and release 1.2's partitions, which release 1.3 did not change)
-and keeps its ports, pins, pin order and outline. The die stays 324.00 x 162.00 um and the
+placements unchanged. Each level's sign-off holds the grade's layout to the released footprint of
+that level (the 830 MHz partitions' routed layouts and the top's flow/asd_top/footprint.def) and
+keeps its ports, pins, pin order and outline. The die stays 324.00 x 162.00 um and the
 partition outlines those of section 10. A partition whose utilization target cannot be held in
 its released outline drops its outline and pins from the kept set, with the measured reason
 written down. The top keeps its outline and pins in every case.
