@@ -1,13 +1,169 @@
 .. ----------------------------------------------------------------------------
-.. release_notes.rst -- releases 1.4, 1.3 and 1.2 of the decoder block
+.. release_notes.rst -- releases 1.5 to 1.2 of the decoder block
 .. ----------------------------------------------------------------------------
 
 ===============================
-Bafoussam-ASD release 1.4
+Bafoussam-ASD release 1.5
 ===============================
 
 1 Release
 =========
+
+Release 1.5 holds both speed grades of the decoder, built from the RTL in rtl/: the 830 MHz grade
+(``make signoff``, signoff/asd_bank.toml, asd_factor.toml and asd_top.toml, with the locked
+limits) and the 900 MHz grade (``make signoff-900``, the _900 configurations, with the locked
+limits changed in the func period of ``clk`` and the SRAM powers alone). It mends three faults of
+the top's own logic. The partitions' RTL, constraints and layout scripts are unchanged, so their
+layouts are those of release 1.2 at 830 MHz and release 1.4 at 900 MHz, rebuilt from the same
+inputs. The top is laid out again at each grade, once, in the released footprint: the floorplan
+reads die, rows and every pin from flow/asd_top/footprint.def, and the [frozen] table of each top
+configuration holds ports, pins, pin order and outline to it, so that either grade drops into the
+parent's placements unchanged. Release 1.5 is the commit that adds these notes, and it replaces
+releases 1.3 and 1.4. Sections 8, 9 and 10 keep the notes of releases 1.4, 1.3 and 1.2 as
+they were released, and the commands that they name run at the commits that they give.
+
+2 Changes
+=========
+
+The three mends are in the RTL itself, and each has a testbench sequence that fails on the RTL
+before it (runs/top_faults.rst).
+
+* Reset stretch (rtl/asd_top.sv). The core reset's end flops take the stage and its input
+  together, so a low level on ``rst_n`` that one rising edge of ``clk`` samples holds every core
+  unit in reset for two cycles. Release 1.3 had the same gate as an ECO on release 1.2's routed
+  top, with the RTL change as a patch applied to a copy. The testbench's reset pulse sequence
+  (``reset_transfer`` with ``+pulse``) is now one of the design description's runs, and the reset
+  path proof shows that every port pulse reaches the units as two low cycles or more.
+* STATUS[1] after a CONFIG write (rtl/asd_config_cdc.sv). The pending flag now includes the cycle
+  after the write's access phase, in which a STATUS read set up back to back read 0, so a frame
+  started on that read was decoded under the old value. The sequence ``budget`` with
+  ``+status_poll`` writes CONFIG before each of 13 frames, reads STATUS back to back until bit 1
+  clears and starts the frame at once.
+* Counter snapshot across a core reset (rtl/asd_counters.sv, review row E3). ``snapshot_ack`` and
+  ``snapshot_data`` are outside the core reset, a capture happens only while the core is out of
+  reset, and the snapshot clock gate opens only on a capture. A counter read that a core reset
+  meets now ends with pslverr 1 and prdata 0, or with pslverr 0 and the count captured before the
+  reset, where it could end with pslverr 0 and a cleared word. The sequence ``rst_core`` with
+  ``+reset_sweep`` drops ``rst_n`` at 100 phases of a FAILED read.
+
+The flow changed in three places. The top's floorplan reads the footprint at either grade, where
+the pin placer would follow the new netlist. The top's ECO round balances each partition's
+``clk`` pin again on the extracted wires when it is more than 12 ps off its exchange registers,
+which brought the 900 MHz grade's u_bank3 from +27.7 ps to +1.8 ps against its spine registers at
+SS, within the clock report's 25 ps (runs/top_release_15.rst). The scan shift simulation runs on
+the routed netlists (final.v) of every level, which sign-off judges and the hand-off delivers,
+where it ran on the stitched netlists before the tree, hold repair and the ECO round. The ECO of
+release 1.3 left the build: its patches no longer apply to rtl/, and they run at commit 2ddf3a3.
+
+doc/interface.rst now gives the behaviour of the mended design and closes several gaps: when a
+frame uses a written CONFIG value, how long a transfer is in flight, a held symbol beat, the drop
+after a long frame, the counter read's wait states at either grade, when STATUS[0] sets and which
+edge a read samples, and a CONFIG write that ``presetn`` meets.
+
+3 Runs of the release
+=====================
+
+The release rests on the following runs, in this order, all on one build folder under /var/cache
+that started empty, on 24 December 2026.
+
+1. ``make signoff SIGNOFF_RECORD=--record`` on a clean checkout of commit 7a8a374, from 00:02 to
+   00:50 UTC: every level built to GDS, SIGNOFF PASS on signoff/asd_bank.toml (27 passed),
+   signoff/asd_factor.toml (27) and signoff/asd_top.toml (30), and every own check passed (SLVT,
+   utilization, channels, scan shift, four-state reset, flat timing, port budgets, clock report,
+   IR split, parent views). Exit 0.
+2. ``make signoff-900 SIGNOFF_RECORD=--record`` on the same checkout and build, from 00:50 to
+   01:29 UTC: the grade's layouts, SIGNOFF PASS on signoff/asd_bank_900.toml (28 passed),
+   signoff/asd_factor_900.toml (28) and signoff/asd_top_900.toml (30), and every own check on the
+   grade's layouts passed. Exit 0. The record of both steps was committed as runs/signoff.csv in
+   commit 68370d8. The partitions' rows came out unchanged.
+3. ``signoff run --release -j 8`` on each of the six configurations, on a checkout of commit
+   68370d8 on the same build: @@RELEASE@@
+4. ``make handoff`` and ``make check-bad-handoff`` on the same build and checkout: 197 files, and
+   every failing case failed.
+
+The development build of commit a055d95 first laid out both tops and ran every sign-off
+configuration whole, which passed all but the record check, whose figures the new tops changed,
+and its own checks found the clock report miss of section 2 at 900 MHz. ``make grade-bench`` ran
+there on the RTL and testbench of the pass. A CI run (``.ci/run``, with only PATH and an empty
+HOME) on a clean clone of commit 7a8a374 passed in 25 minutes.
+
+4 Figures against releases 1.3 and 1.4
+======================================
+
+The figures of release 1.5 beside those of releases 1.3 and 1.4 are given in the following table.
+Release 1.3's come from the clean pass of commit 4d81a23, release 1.4's from its pass of commits
+d8f01c9 and 8966623, and release 1.5's from steps 1 and 2 of section 3.
+
+==================================  ==================  ===================  ===================
+Figure                              Limit               830 MHz, 1.3 / 1.5   900 MHz, 1.4 / 1.5
+==================================  ==================  ===================  ===================
+Top setup / hold, ps                0 or more           +86.1 / +104.9       +32.9 / +98.1
+                                                        +13.1 / +13.0        +10.3 / +13.7
+Bank setup / hold, ps               0 or more           +134.9 / +12.1       +71.8 / +12.3
+Factorization setup / hold, ps      0 or more           +76.7 / +10.7        +45.2 / +11.7
+Flat setup, ps                      0 or more           +72.9 / +72.9        +27.1 / +43.9
+Flat hold, ps                       +10 or more         +10.7 / +10.7        +10.3 / +12.3
+Least partition port margin, ps     0 or more           +133.0 / +105.3      +136.1 / +134.4
+Bank against spine at SS, ps        within 25           +12.2 / +14.4        +11.1 / +18.7
+Static IR summed, VDD               at most 2%          1.316% / 1.318%      1.427% / 1.428%
+Power at TT, workload               estimate            158.5 / 158.6 mW     171.9 / 172.0 mW
+Cells at synthesis, top             13,000 estimated    32,640 / 32,140      32,232 / 32,369
+Cycles per codeword                 at most 4,096       2,584 / 2,584        2,584 / 2,584
+Die area                            at most 53,500 um2  52,488 / 52,488 um2  52,488 / 52,488 um2
+==================================  ==================  ===================  ===================
+
+The partitions' figures are the same in both columns of each grade. The new tops' worst setup
+paths lie elsewhere than the old ones', so the tops' slack does not measure the mends alone.
+
+5 Hand-off views
+================
+
+``make handoff`` collects the views of both grades from the pass's build: LEF, Liberty at SS, TT
+and FF, routed netlists, SPEF, GDS and the constraint set of each mode, the flat timing reports and
+the rebudget records, with the 900 MHz grade under grade_900/ and every row of MANIFEST.csv for it
+naming the grade. The top's LEF is the same at both grades, since outline, pins and pin order are
+kept. doc/integration.rst gives the block's datasheet, with the parent's exceptions of each grade
+(sections 9.5 and 11.1) and the margins for a parent that times the block on its views (sections
+9.6 and 11.2).
+
+6 What was run and what was not
+===============================
+
+Run: the sign-off command's checks on the six configurations in steps 1 to 3, among them bench
+(with the reset pulse, STATUS poll and counter read sweep sequences), gate simulation, coverage,
+mutants, equivalence, crossings, [frozen], DRC, LVS, power, IR and timing; the project's own checks
+on both grades' layouts; the module proofs and the reset path proof on the RTL of rtl/, in ``make
+test``; the testbench at the 900 MHz grade's clock in the four-state simulator.
+
+Not run, or not judged:
+
+* No silicon exists, and no figure here comes from one.
+* Crosstalk is not analysed, and the router's crosstalk repair is off at the top.
+* The testbench with ``clk`` at 1,111.1 ps (``make grade-bench``) fails eight of its twelve runs on
+  record end cycles alone, which move with the ratio of ``clk`` to ``pclk`` by 2 to 226 cycles;
+  every record's data is correct, and the STATUS poll and counter read sweep checks pass there too.
+  signoff/pending lists the miss. The grade's sign-off bench, coverage, mutants and gate simulation
+  ran at the design description's 1,204.8 ps.
+* The partitions' own design descriptions run the testbench without the two new sequences, which
+  exercise only the top's logic.
+* Review findings E1 (STATUS[0] a cycle after the units enter reset), E4 (a pulse in the first
+  synchronizer flop's setup window) and E6 (test mode) stay open; test mode is not simulated.
+* signoff/asd_top_eco.toml, release 1.3's configuration, was not run, because its build is no longer
+  made.
+
+7 Estimates
+===========
+
+Every figure that includes an SRAM rests on its one typical Liberty view and is an estimate. The
+900 MHz grade's SRAM powers for IR are the 830 MHz estimates scaled by 900/830 and rounded up. The
+power figures come from the workload's activity in a simulation without cell delays, so glitch
+power is left out.
+
+8 Release 1.4
+=============
+
+8.1 Release
+-----------
 
 Release 1.4 is the 900 MHz speed grade of release 1.3: the same RTL (the released RTL with the
 reset stretch patch of release 1.3), closed at a core period of 1,111.1 ps for lanes of up to
@@ -19,11 +175,11 @@ signoff/asd_bank_900.toml, signoff/asd_factor_900.toml and signoff/asd_top_900.t
 with the locked limits of its level changed in the func period of ``clk`` and the SRAM powers
 alone (signoff/NAME_900.limits.toml), and a [frozen] table that holds ports, pins, pin order and
 outline to the released layout of its level. The specification, section 14, gives the grade's
-targets and their reasons. Release 1.4 is the commit that adds these notes. Section 8 keeps the
-notes of release 1.3 and section 9 those of release 1.2.
+targets and their reasons. Release 1.4 is commit 2ddf3a3, which added these notes. Section 9 keeps the
+notes of release 1.3 and section 10 those of release 1.2.
 
-2 Change
-========
+8.2 Change
+----------
 
 Only the core period and the SRAM powers for IR analysis change among the targets. The grade's
 constraints are the released ones with a patch (grade/900/constraints.patch), which make applies
@@ -38,8 +194,8 @@ no cell is SLVT. The run record "Speed grade 900 MHz, closure" gives the first p
 lever with the report that asked for it, and the final figures. The review of the grade's plan
 added rows F1 to F8 to doc/design_review.rst.
 
-3 Runs of the release
-=====================
+8.3 Runs of the release
+-----------------------
 
 The release rests on the following runs, in this order, all on one build folder under /var/cache
 that started empty, on 23 December 2026.
@@ -69,11 +225,11 @@ date lines, and GDS by KLayout's comparison), and no input of their sign-off run
 since that commit. A CI run (``.ci/run``, with only PATH and an empty HOME) on a clean clone of
 commit 95dfca6 passed in 21 minutes.
 
-4 Figures against release 1.3
-=============================
+8.4 Figures against release 1.3
+-------------------------------
 
 The figures of release 1.4 beside those of release 1.3 are given in the following table. Release
-1.3's come from the clean pass of commit 4d81a23, release 1.4's from step 2 of section 3.
+1.3's come from the clean pass of commit 4d81a23, release 1.4's from step 2 of section 8.3.
 
 =================================  ==================  ======================  ======================
 Figure                             Limit               Release 1.3, 830 MHz    Release 1.4, 900 MHz
@@ -92,8 +248,8 @@ Cycles per codeword                at most 4,096       2,584                   2
 Die area                           at most 53,500 um2  52,488 um2              52,488 um2
 =================================  ==================  ======================  ======================
 
-5 Hand-off views
-================
+8.5 Hand-off views
+------------------
 
 ``make handoff`` collects the grade's views beside release 1.3's and release 1.2's, under
 grade_900/: for each level its LEF, Liberty at SS, TT and FF, routed netlist, SPEF, GDS and the
@@ -101,10 +257,10 @@ grade's patched constraint set of each mode, with the grade's flat timing report
 table. Every row of MANIFEST.csv for them names the grade. The grade's top LEF is the same as
 release 1.3's, since outline, pins and pin order are kept. The parent uses the exceptions of
 doc/integration.rst, section 11.1, which carry the grade's period, and ``make
-grade-parent-views`` times the grade's views in the parent against the block flat (section 3).
+grade-parent-views`` times the grade's views in the parent against the block flat (section 8.3).
 
-6 What was run and what was not
-===============================
+8.6 What was run and what was not
+---------------------------------
 
 Run: the sign-off command's checks on the three grade configurations in steps 2 and 3, among
 them bench, gate simulation, coverage, mutants, equivalence, crossings, [frozen], DRC, LVS,
@@ -114,6 +270,7 @@ grade's clock in the four-state simulator; the parent reading of the grade's vie
 Not run, or not judged:
 
 * No silicon exists, and no figure here comes from one.
+* Crosstalk is not analysed, and the router's crosstalk repair is off at the top.
 * The testbench with ``clk`` at 1,111.1 ps (``make grade-bench``) fails eight of its twelve runs
   on record end cycles alone, moved 2 to 25 cycles by the ratio of ``clk`` to ``pclk``, with
   every record's data correct. The testbench holds each record to the cycle of a run at
@@ -126,18 +283,18 @@ Not run, or not judged:
 * The review findings E1 and E3 of release 1.3 stay open in the grade, whose RTL is release
   1.3's.
 
-7 Estimates
-===========
+8.7 Estimates
+-------------
 
 Every figure that includes an SRAM rests on its one typical Liberty view and is an estimate, as in
 release 1.3. The SRAM powers for IR are release 1.3's estimates scaled by 900/830 and rounded up.
 The power figures come from the workload's activity at 1,111.1 ps in a simulation without cell
 delays, so glitch power is left out.
 
-8 Release 1.3
+9 Release 1.3
 =============
 
-8.1 Release
+9.1 Release
 -----------
 
 Release 1.3 is release 1.2 with one functional ECO on the top, the reset stretch
@@ -151,10 +308,10 @@ after the base build. Release 1.3 is signed off by signoff/asd_top_eco.toml, whi
 locked limits as the top, a [frozen] table whose start is release 1.2's routed top, and the
 ECO's own targets. Release 1.3 is commit 9ca8e58, which added these notes. Every file that the
 sign-off command read in its runs is that of commit 4d81a23 or, for the release run, f86def7,
-which adds the ECO's record, a report target of the reset paths and documents. Section 9 keeps
+which adds the ECO's record, a report target of the reset paths and documents. Section 10 keeps
 the notes of release 1.2.
 
-8.2 Change
+9.2 Change
 ----------
 
 In release 1.2 a low level on ``rst_n`` that one rising edge of ``clk`` samples reaches every unit
@@ -174,7 +331,7 @@ fix, the [frozen] report and the timing before and after. The review of the chan
 to E6 to doc/design_review.rst. Four of them were fixed in doc/interface.rst, one is left in the
 RTL for its extra cell, and one, which release 1.2 has too, stays open.
 
-8.3 Runs of the release
+9.3 Runs of the release
 -----------------------
 
 The release rests on the following runs, in this order, all on one build folder under /var/cache
@@ -193,19 +350,19 @@ that started empty, on 23 December 2026.
 3. ``signoff run signoff/asd_top_eco.toml --release -j 8`` on commit f86def7, on the same build,
    from 05:21 to 05:57 UTC: SIGNOFF PASS, 31 passed, its ``record`` check among them, with
    mutants 29 of 30 and 17 of 20 and coverage 99.4% of lines and 97.2% of branches.
-4. ``make handoff`` on the same build and checkout (section 8.5).
+4. ``make handoff`` on the same build and checkout (section 9.5).
 
 The partitions are not changed by the ECO, so their runs of step 1 are release 1.3's too. The
 checkout of step 1 holds the ECO's files, and the commits after it add the record, a report target
 for the reset paths and documents. A CI run (``.ci/run``, with only PATH and an empty HOME) on a
 clean clone of commit 4d81a23 passed in 22 minutes beside the pass.
 
-8.4 Figures against release 1.2
+9.4 Figures against release 1.2
 -------------------------------
 
 The figures of release 1.3 beside those of release 1.2 are given in the following table. Release
-1.2's come from its signed-off run of commit 5426568 (section 9.2), which step 1 of section 8.3
-repeated to the last digit. Release 1.3's come from steps 1 and 2 of section 8.3.
+1.2's come from its signed-off run of commit 5426568 (section 10.2), which step 1 of section 9.3
+repeated to the last digit. Release 1.3's come from steps 1 and 2 of section 9.3.
 
 ================================  ==================  ======================  ======================
 Figure                            Specification       Release 1.2             Release 1.3
@@ -225,7 +382,7 @@ Power at TT, workload             estimate            158.5 mW                15
 Cells added by the ECO            at most 1           \-                      1
 ================================  ==================  ======================  ======================
 
-8.5 Hand-off views
+9.5 Hand-off views
 ------------------
 
 ``make handoff`` collects release 1.3's top beside release 1.2's: its netlist, SPEF, GDS with the
@@ -238,7 +395,7 @@ gives with ``-to``, and doc/integration.rst, section 9.5, gives the parent's SDC
 the same parent with the block flat, at SS and FF, and passed on the views of both releases, with
 the margins of doc/integration.rst, section 9.6 (runs/parent_views.rst).
 
-8.6 What was run and what was not
+9.6 What was run and what was not
 ---------------------------------
 
 Run: the sign-off command's checks on every level in step 1 and on the ECO's configuration in
@@ -251,6 +408,7 @@ reading of both releases' views.
 Not run, or not judged:
 
 * No silicon exists, and no figure here comes from one.
+* Crosstalk is not analysed, and the router's crosstalk repair is off at the top.
 * The module proofs run on the released RTL and were not repeated on the patched copy.
 * The testbench cannot reach inside the design, so the units' reset length is checked at the
   ports only. Test mode, and a pulse inside the first synchronizer flop's setup window, are not
@@ -262,17 +420,17 @@ Not run, or not judged:
   ECO's incremental route of three nets stored no congestion marker of its own, and its detailed
   route ended with none.
 
-8.7 Estimates
+9.7 Estimates
 -------------
 
 Every figure that includes an SRAM rests on its one typical Liberty view and is an estimate, as
-for release 1.2 (section 9.6). The ECO touches no path of a memory.
+for release 1.2 (section 10.6). The ECO touches no path of a memory.
 
-9 Release 1.2
-=============
+10 Release 1.2
+==============
 
-9.1 Release
------------
+10.1 Release
+------------
 
 Release 1.2 is ``asd_top`` as a hardened block for the 800G DSP, with its partitions ``asd_bank``
 and ``asd_factor``, at commit 34494d9, which added its notes. Its RTL, constraints, layout scripts and
@@ -292,10 +450,10 @@ fourth word, which kills a mutant that the earlier cases left alive (tests/cases
 
 The block is built in ASAP7 for a core clock of 830 MHz. Its datasheet is doc/integration.rst, its
 function and interfaces are given in doc/specification.rst and doc/interface.rst, and ``make
-handoff`` collects its views (section 9.3).
+handoff`` collects its views (section 10.3).
 
-9.2 Runs of the release
------------------------
+10.2 Runs of the release
+------------------------
 
 The release rests on three sets of runs, in this order, all on one build folder under /var/cache
 that started empty.
@@ -328,8 +486,8 @@ Each release run's ``record`` check found every figure of runs/signoff.csv measu
 its bar (for example ``2584, recorded as 2584 (within 51.7)``), and its timing figures equal to
 the recorded ones. No pending row stands (there is no signoff/pending file).
 
-9.3 Hand-off views
-------------------
+10.3 Hand-off views
+-------------------
 
 ``make handoff`` wrote 100 files into build/handoff, with MANIFEST.csv naming each file's level,
 content, corner, mode, stage, commit (ec9d2b5) and SHA-256, and marking as estimates the views
@@ -341,11 +499,11 @@ SPEF, the SDC of each mode, and its own LEF abstract and Liberty at SS, TT and F
 timing reports and the rebudget record. Nothing under build/ is committed. ``make handoff`` stops
 on a missing view or one older than its layout.
 
-9.4 Figures
------------
+10.4 Figures
+------------
 
 The figures of the release are given in the following table, each with the run that made it. The
-whole runs are those of step 1 of section 9.2, whose figures the release runs of step 2 repeated
+whole runs are those of step 1 of section 10.2, whose figures the release runs of step 2 repeated
 within the record's bar.
 
 ================================  ==================  ============================================  ==============================
@@ -364,10 +522,10 @@ Power at TT, workload             estimate            158.5 mW                  
 Placed cells, all copies          about 120,000       142,102                                       whole runs
 ================================  ==================  ============================================  ==============================
 
-9.5 What was run and what was not
----------------------------------
+10.5 What was run and what was not
+----------------------------------
 
-Run, besides the steps of section 9.2: the sign-off command's bench, gate simulation, coverage,
+Run, besides the steps of section 10.2: the sign-off command's bench, gate simulation, coverage,
 mutants, equivalence, crossings, DRC, LVS, IR, power and timing checks at every level, within the
 whole runs; the project's own checks of ``make checks``; the extraction comparison
 (runs/extraction.rst); and the testbench in the project's simulator with the record times
@@ -376,8 +534,9 @@ whole runs; the project's own checks of ``make checks``; the extraction comparis
 Not run, or not judged:
 
 * No silicon exists, and no figure here comes from one.
+* Crosstalk is not analysed, and the router's crosstalk repair is off at the top.
 * The SRAMs have typical-only views, no GDS and no layout-versus-schematic check of their own
-  (section 9.6).
+  (section 10.6).
 * At-speed capture with ``test_mode`` high was not timed; capture was timed at the shift clock.
 * The top's timing views leave out the block's exceptions given with ``-to`` (crossing and reset
   bounds). No parent has read the views.
@@ -392,8 +551,8 @@ Not run, or not judged:
   the edges of the eastern received-word buffer; detailed routing is clean
   (runs/top_column_channel.rst). The partitions' global routes end with none.
 
-9.6 Estimates
--------------
+10.6 Estimates
+--------------
 
 Every figure that includes an SRAM rests on its one typical Liberty view under a 10% derate at
 every corner, and is an estimate: the setup and hold margins at the pins of the 21 SRAMs, the
@@ -401,14 +560,14 @@ partitions' and the top's timing views where a path passes a memory, the power o
 which the memories take about 152 mW), and the IR drops in so far as they include the memories.
 MANIFEST.csv marks the views that rest on them.
 
-9.7 Reading of the released layouts
------------------------------------
+10.7 Reading of the released layouts
+------------------------------------
 
 The released layouts were read once more as an integration engineer would. What was read, and
 what was found, is given below.
 
-8.7.1 Top picture
-~~~~~~~~~~~~~~~~~
+10.7.1 Top picture
+~~~~~~~~~~~~~~~~~~
 
 doc/images/asd_top_floorplan.png and doc/images/asd_top.png, drawn from the top's final DEF,
 were read against the floorplan of doc/specification.rst, section 10. The west region holds the
@@ -419,8 +578,8 @@ The top's own cells lie in the west region and along the spine, and none stand i
 between the bank columns hold taps, seven buffers and one inverter. Nothing was found against
 the floorplan.
 
-8.7.2 Worst paths
-~~~~~~~~~~~~~~~~~
+10.7.2 Worst paths
+~~~~~~~~~~~~~~~~~~
 
 The worst setup path at SS and hold path at FF of each whole run, as its ``slack`` check names
 them, and of the flat timing are given in the following table (slack in ps).
@@ -456,8 +615,8 @@ The flat setup path lies inside the factorization partition and reads 3.8 ps wor
 partition's own worst, and the flat hold path is the partition's own worst hold path, read the
 same flat as alone.
 
-8.7.3 Pin map against the floorplan
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+10.7.3 Pin map against the floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make pin-map`` turned each partition pin by its placement's orientation. Every pin of the four
 banks lies on the edge that faces the spine, on M5: the south edge of ``u_bank0`` (N) and

@@ -89,20 +89,20 @@ development build, and their sign-off figures equal the earlier record.
 The figures of the tops are given in the following table. Slack and power come from the whole
 sign-off runs, the rest from the own checks of the same pass.
 
-=====================================  ==============================  ==============================
-Figure                                 830 MHz                         900 MHz
-=====================================  ==============================  ==============================
-Top setup / hold (sign-off)            +104.9 / +13.0 ps               +98.1 / +13.7 ps
-Frozen ports, pins, pin order, outline 0 changes                       0 changes
-Flat setup / hold                      +72.9 / +10.7 ps                +43.9 / +12.3 ps
-Least partition port margin            +105.3 ps (xo_discrepancy[3])   +134.4 ps (cand_valid)
-Bank against spine, SS                 -1.5 to +14.4 ps                -3.7 to +18.7 ps
-Bank against spine, FF                 -13.3 to -10.2 ps               -15.5 to -7.8 ps
-IR summed, VDD / VSS                   1.318% / 0.993%                 1.428% / 1.076%
-Power at TT, workload                  158.6 mW                        172.0 mW
-Scan shift on final.v                  9 chains, 0 bits wrong          9 chains, 0 bits wrong
-Parent views                           0 faults                        0 faults
-=====================================  ==============================  ==============================
+========================================  ==============================  ==============================
+Figure                                    830 MHz                         900 MHz
+========================================  ==============================  ==============================
+Top setup / hold (sign-off)               +104.9 / +13.0 ps               +98.1 / +13.7 ps
+Frozen ports, pins, pin order, outline    0 changes                       0 changes
+Flat setup / hold                         +72.9 / +10.7 ps                +43.9 / +12.3 ps
+Least partition port margin               +105.3 ps (xo_discrepancy[3])   +134.4 ps (cand_valid)
+Bank against spine, SS                    -1.5 to +14.4 ps                -3.7 to +18.7 ps
+Bank against spine, FF                    -13.3 to -10.2 ps               -15.5 to -7.8 ps
+IR summed, VDD / VSS                      1.318% / 0.993%                 1.428% / 1.076%
+Power at TT, workload                     158.6 mW                        172.0 mW
+Scan shift on final.v                     9 chains, 0 bits wrong          9 chains, 0 bits wrong
+Parent views                              0 faults                        0 faults
+========================================  ==============================  ==============================
 
 Release 1.4's top had +32.9 ps at 900 MHz. The new top's worst sign-off path lies elsewhere, and
 its synthesis gave 32,369 cells against 32,232, so the two layouts are not a like-for-like
