@@ -77,7 +77,9 @@ that started empty, on 24 December 2026.
    grade's layouts passed. Exit 0. The record of both steps was committed as runs/signoff.csv in
    commit 68370d8. The partitions' rows came out unchanged.
 3. ``signoff run --release -j 8`` on each of the six configurations, on a checkout of commit
-   68370d8 on the same build: @@RELEASE@@
+   68370d8 on the same build: SIGNOFF PASS on all six (28, 28 and 31
+   passed at 830 MHz, 29, 29 and 31 at 900 MHz, the ``record`` check among them), from 01:31 to
+   02:40 UTC.
 4. ``make handoff`` and ``make check-bad-handoff`` on the same build and checkout: 197 files, and
    every failing case failed.
 
